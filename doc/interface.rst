@@ -209,7 +209,8 @@ dropped and counted.
 The block holds ``ing<i>_ready`` or ``ing<i>_hv_ready`` low while it has no
 free header slot, no free payload pair, or no enqueue credit for a packet that
 has ended. At 188 bits per cycle for packets of 96 bytes and longer the
-block never holds ready low under uniform traffic once the TM answers.
+block carries that rate on average under uniform traffic once the TM answers.
+Ready can still fall for a cycle while a cell waits for its bank.
 
 Enqueue link
 ------------
@@ -219,8 +220,8 @@ taken on ``ing<i>``, in the order the packets ended. It sends only while it
 holds a credit. After a core reset it holds 8 credits, the depth of the TM's
 enqueue queue, and the TM returns one on ``tm<i>_enq_credit`` for each
 descriptor that it has taken out of that queue. A descriptor leaves only once
-every link of its packet's chain is written, so the packet can be dequeued in
-the next cycle.
+the packet's header vector, its last cell and every link of its chain are
+written, so the packet can be dequeued in the next cycle.
 
 .. list-table:: Enqueue descriptor
    :header-rows: 1
@@ -314,8 +315,9 @@ A packet of zero bytes is handled as a discard.
 
 The block keeps an allocated bit for every header slot of every owner. It is
 set when the slot's enqueue descriptor leaves and cleared when the packet's
-first beat is granted or the packet is discarded. A dequeue descriptor whose
-slot is free is rejected: it is counted in ``REJECTED`` and flagged in
+first beat is granted or the packet is discarded. Only this bit is checked:
+a descriptor whose pair, bank or length differ from the enqueued ones is
+outside this contract. A dequeue descriptor whose slot is free is rejected: it is counted in ``REJECTED`` and flagged in
 ``ERROR_STATUS``, takes no tag and has no other effect. A descriptor repeated
 after its slot has been enqueued again cannot be told from a new one.
 
@@ -367,7 +369,9 @@ both address and data are valid, and ``s_axi_arready`` when the read address
 is valid. An address outside the map answers SLVERR with read data 0 and
 writes nothing. Bytes whose ``wstrb`` bit is 0 are not written. A register
 access is carried into the core domain and answered from there, so it takes
-a few cycles. While either domain is in reset the slave holds
+a few cycles. When a write and a read are both waiting, the order in which
+they are served is free, so a read of the address being written returns
+either the old or the new value. While either domain is in reset the slave holds
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low.
 
 .. list-table::
@@ -455,13 +459,17 @@ They may be asserted in any order and at any time.
 
 A core reset (``rst_n`` alone) empties every store, queue and tracker, clears
 the allocated bits, the counters, ``ERROR_STATUS`` and the templates, and
-drops every packet in flight. Outputs on ``clk`` go low. The TM's side of the
-four links and the four ingress sources must be reset with ``rst_n`` and
-restart with a new packet on both the stream and the vector interface. A
+drops every packet in flight. Outputs on ``clk`` go low, so a packet being
+sent on ``egr<i>`` ends without its last beat. The TM's side of the four
+links, the four ingress sources and the four egress sinks must be reset with
+``rst_n``; the ingress sources restart with a new packet on both the stream
+and the vector interface, and the TM's credit counters are out of reset by
+the fourth rising edge of ``clk`` after ``rst_n`` rises. A
 register access in flight completes after the core reset ends.
 
-A register reset (``axi_rst_n`` alone) resets the AXI4-Lite slave. An access
-in flight is dropped without a response, and the core domain finishes its
+A register reset (``axi_rst_n`` alone) resets the AXI4-Lite slave, and the
+AXI master must be reset with it. An access in flight is dropped without a
+response, and the core domain finishes its
 part of it. The registers, which are held in the core domain, keep their
 values and traffic goes on.
 

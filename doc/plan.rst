@@ -1,0 +1,941 @@
+Polder-DPX plan
+===============
+
+Polder-DPX is the header-split and deparser-merge block at the traffic
+manager (TM) boundary of a 12.8 Tb/s switch. One block serves four 200G port
+groups, and the chip holds sixteen blocks. On ingress, each port group's
+packets are split in two. The parsed header vector goes into a header store,
+the rest of the packet goes into a payload store as 32-byte cells, and an
+enqueue descriptor tells the TM where the packet lies. On dequeue, the TM
+sends a descriptor with a template number and up to four field rewrites. The
+slice that owns the packet rebuilds the header from the stored vector, merges
+it with the payload and sends the finished beats across the top to the egress
+slice, which drives its egress stream.
+
+The block is closed on ASAP7 at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C with
+an end-of-life timing grade, and hold is also checked at FF. What is seen at
+the ports and registers is specified in *Polder-DPX interface*. This note
+holds the design behind that contract and derives its sizes and margins.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+   * - ``dpx_slice``
+     - four, ``u_slice0`` to ``u_slice3``
+     - one port group: ingress stage, splitter, slot pool, header and
+       payload stores, deparser, template table, read tracker, egress stage
+   * - ``dpx_top``
+     - one
+     - the four slices, the band (buffer managers, return crossbar), TM
+       links, request router, register block, reset synchronizers
+
+The slice is hardened once and placed four times. No instance overrides a
+parameter, so every shared size comes from the package ``dpx_pkg``
+(``TRACKER_ENTRIES`` is 16). SRAMs, clock gates and synchronizers sit behind
+wrappers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Cell
+   * - ``dpx_sram_256x128``
+     - ``fakeram_256x128``
+   * - ``dpx_sram_64x256``
+     - ``fakeram7_64x256``
+   * - ``dpx_sram_256x32``
+     - ``fakeram7_256x32``
+   * - ``dpx_clock_gate``
+     - ``ICGx2_ASAP7_75t_L``, test enable on ``scan_en``
+   * - ``dpx_sync``
+     - two flops on the receiving clock
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Reaches
+   * - ``clk``
+     - south edge, between ``egr1`` and ``egr2``
+     - 941 ps
+     - every slice and the top
+   * - ``axi_clk``
+     - west edge
+     - 1882 ps
+     - the register block only
+   * - scan shift
+     - both clock pins
+     - 5 ns
+     - every scan flop, in mode ``shift``
+
+``axi_clk`` is ``clk`` divided by two outside the block, with each of its
+rising edges on a rising edge of ``clk``. We time it as a clock related to
+``clk``, so a path between the two domains is an ordinary synchronous path
+and needs no synchronizer. The register access still crosses between the
+domains with a four-phase handshake, because each domain has its own reset
+(see Resets).
+
+There are two modes. In ``func`` the clocks run at their periods and
+``scan_en`` is 0. In ``shift`` both clock pins run at 5 ns and ``scan_en`` is
+1, which also opens every clock gate through its test enable. Setup
+uncertainty is 30 ps and hold uncertainty 10 ps in both modes.
+
+The external delays at the top's ports are budgets on the chip's side of each
+edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Clock
+     - Delay, each way
+   * - north
+     - ``ing<i>_*``
+     - ``clk``
+     - 375 ps
+   * - south
+     - ``egr<i>_*``
+     - ``clk``
+     - 425 ps
+   * - east
+     - ``tm<i>_*``
+     - ``clk``
+     - 515 ps
+   * - west
+     - ``s_axi_*``
+     - ``axi_clk``
+     - 940 ps
+
+Every slice port is registered inside the slice next to its pin, and every
+top path into a slice starts at a top register. Each wire between the levels
+therefore has most of a cycle, and one set of port budgets serves the slice
+in all four places.
+
+Units of a slice
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ingress stage
+     - registers ``ing_*`` and ``ing_hv_*`` at the pins, with skid buffers
+       and registered ready
+   * - splitter
+     - pairs the n-th vector with the n-th packet, takes a slot and a first
+       pair at the packet's start, strips ``hv_strip`` bytes, realigns the
+       payload to cell boundaries with a byte rotator, writes the cells,
+       sends a link for each pair after the first and, after the last cell,
+       the enqueue descriptor
+   * - slot pool
+     - 64 header slots, handed to the splitter and freed by the deparser
+       once the slot has been read
+   * - header store
+     - two ``fakeram7_64x256`` side by side, so one slot of 512 bits is read
+       or written per cycle
+   * - payload store
+     - bank 0 and bank 1, each two ``fakeram_256x128`` side by side, 256
+       cells of 256 bits
+   * - deparser
+     - on a start command reads the slot, applies the rewrites, copies the
+       template, emits 16 containers a beat through the container crossbar,
+       reads the payload cells in chain order, rotates the header tail
+       against the payload head and drives one return beat a cycle with its
+       tag
+   * - template table
+     - eight templates, written only by template-write commands
+   * - read tracker
+     - ``TRACKER_ENTRIES`` beat entries for this slice's egress, written by
+       tag from the two lane inputs and drained in tag order, with a credit
+       to the router for each entry read
+   * - egress stage
+     - drives ``egr_*`` from the tracker head, with a bypass from a lane
+       input when the tracker is empty and the beat carries the head tag
+
+Clock gates are placed on the tracker entries, the template table and the
+header vector that the deparser holds.
+
+The deparser emits the header first. A header is ``2n`` bytes for a template
+of ``n`` containers, so it takes at most two beats, and since ``2n`` is even
+the merge rotator needs only 16 positions of two bytes. With ``h`` =
+floor(2n/32) and ``r`` = 2n mod 32, byte ``j`` of beat ``k >= h`` is payload
+byte 32(k - h) + j - r (a negative index is a header byte). Bytes after the
+packet's end in the last beat are zero. Each beat needs at most one payload
+cell. The cells are read in chain order: the first pair's first cell from the
+descriptor's bank, its second cell from the other bank, then the next pair
+from the pointer queue.
+
+The deparser never stalls inside a chunk, so its beat timing is fixed once a
+chunk is granted. Between the chunks of a long packet it holds its walk
+position, rotator residue, container position, header vector and template
+copy. It releases each pair after the pair's last payload read, and a pair
+that has no read (payload length 0) when the header is read. A discard
+command frees the slot, and a template-write command writes the template
+table.
+
+Units of the top
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Place
+     - Function
+   * - TM links
+     - east end
+     - per port group, an enqueue queue (4 deep) that spends the TM's 8
+       credits, and a dequeue queue of ``TM_DEQ_DEPTH`` (8) entries whose
+       depth the TM holds as credits
+   * - request router
+     - east end
+     - allocated bits, rejects, discards, beat counts, order, chunks and
+       tags, by the rules below
+   * - buffer manager
+     - band, under each slice
+     - link RAM, free list, fresh-pair counter, link-write queue, walk
+       engine
+   * - return crossbar
+     - band
+     - each owner's lane along the band, and per egress slice the select of
+       up to two lanes onto its two lane inputs
+   * - register block
+     - west end
+     - AXI4-Lite slave on ``axi_clk``, and the template, control, counter
+       and error registers in the core domain
+   * - reset synchronizers
+     - west end
+     - one ``dpx_sync`` per reset, and one register per slice that drives
+       the slice's ``rst_n``
+
+The buffer manager keeps, for its slice, one ``fakeram7_256x32`` as the link
+RAM and one as the free list. A link word holds the next pair and the bank of
+that pair's first cell. The free list is a FIFO of free pairs, four to a
+word. After a reset, allocation takes pairs from a fresh-pair counter (0 to
+255, once), then from free-list words, then straight from the packing
+register, so no pair is stranded and no initialisation pass is needed. Pairs
+go to the splitter through a 4-deep allocation queue with credits. A pair
+returns to the free list only when its owner reports that the pair's last
+payload read is done.
+
+The walk engine follows a chain ahead of the deparser. On a start command it
+reads the link of the first pair, then of the next, and sends the owner
+``pairs - 1`` pointers (pair and bank) at most once every two cycles, while
+the slice's 4-deep pointer queue has credit. Walks are done one packet at a
+time, in command order. On a discard the walk follows the whole chain and
+releases every pair itself, ``max(1, ceil(length/64))`` pairs in all.
+
+Dequeue pipeline
+----------------
+
+With no contention a dequeue descriptor sampled at edge 0 gives the
+packet's first egress beat sampled at edge 11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+   * - 0
+     - dequeue queue input register at the east pins
+   * - 1
+     - router grant, tags given, command at the router output (grant cycle
+       ``g`` = 1)
+   * - 2
+     - command in the band at the owner's buffer manager, walk starts
+   * - 3
+     - command at the owner slice's pin register
+   * - 4
+     - SRAM addresses latched for the slot, and for the first cell if beat
+       0 needs one
+   * - 5
+     - read data, rewrites applied
+   * - 6
+     - container crossbar output
+   * - 7
+     - rotator output, which is the slice's ``ret_*`` output register
+       (``g + 6``)
+   * - 8
+     - lane in the egress slice's band section (return crossbar register)
+   * - 9
+     - lane input at the egress slice's ``rin`` pin register
+   * - 10
+     - egress output register through the tracker bypass, ``egr<i>_valid``
+       high
+
+That is 11 cycles of the 14 allowed. The SRAM address and enable paths at
+edge 4 come from the pin register or deparser flops through a short mux
+only. Every command and every lane takes the same number of cycles whatever
+the distance, so the router books owner lanes and egress inputs in one
+timeline. The longest single-cycle wire is the command from the router to
+slice 0's band section, about 740 um on M6. The three spare cycles are the
+reserve for distance, and any stage added later comes out of them.
+
+Router rules
+------------
+
+The router handles each egress port group ``e`` through its own dequeue
+queue. It looks at the first four entries of each queue (the look-ahead
+window).
+
+- Allocated bits are kept at the router, one per slot of every owner. A bit
+  is set when the slot's enqueue descriptor leaves on ``tm<owner>_enq`` and
+  cleared at the packet's first grant or at its discard.
+- A descriptor whose allocated bit is clear is rejected before any tag is
+  given. It is counted and flagged, its credit is returned, and it has no
+  other effect.
+- A discard clears the allocated bit and sends a discard command to the
+  owner slice (slot release) and to the owner's buffer manager (chain
+  release). It takes no tags. A packet of zero bytes (template count 0 and
+  length 0) is handled as a discard.
+- The beat count is ``ceil((2n + length)/32)`` and the last beat carries
+  ``2n + length - 32(beats - 1)`` bytes, with ``n`` from the router's copy
+  of the template counts. Both are computed once, at the first grant, and
+  travel in the start command.
+- From the window the router takes the oldest packet whose owner is free and
+  which has no older entry of the same owner in the queue. One owner's
+  packets to one egress keep the TM's order, and packets of different owners
+  may pass each other.
+- A grant is a chunk of ``min(remaining beats, free tags of e)`` beats. Tags
+  of one egress are given in grant order, modulo ``TRACKER_ENTRIES``.
+- Each egress has at most one packet in progress, between its first and
+  last chunk. A later packet to the same egress gets tags only after the
+  earlier packet's last chunk has them.
+- Under the owner rule, once a packet's first chunk is granted, its owner
+  gets no other packet, to any egress, until that packet's last chunk is
+  granted. A deparser holds the state of one packet between chunks.
+- A chunk of ``N`` beats holds the owner's lane and one of the egress
+  slice's two lane inputs for ``N`` consecutive cycles. The router tracks
+  both with busy counters in its own timeline.
+- The router makes at most one grant per egress per cycle (four in all).
+  Owner conflicts are resolved round robin.
+- A template write from the registers goes out as one template-write command
+  on all four command buses in one cycle, with no other command in that
+  cycle, and the router's count copy changes in the same cycle. Each
+  deparser copies the template at a packet's first chunk and uses the copy
+  to the packet's end, so traffic is not held back for a template write.
+
+Memories and access rules
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+     - Written by
+     - Read by
+     - Priority
+   * - ``fakeram_256x128``
+     - 4 per slice
+     - payload banks 0 and 1
+     - splitter, one cell a cycle
+     - deparser, at most one cell a beat
+     - read
+   * - ``fakeram7_64x256``
+     - 2 per slice
+     - header store
+     - splitter, one vector per packet
+     - deparser, one slot per packet
+     - read
+   * - ``fakeram7_256x32``
+     - 1 per slice, in the band
+     - link RAM
+     - buffer manager, from ``buf_link``
+     - walk engine
+     - walk
+   * - ``fakeram7_256x32``
+     - 1 per slice, in the band
+     - free list
+     - buffer manager, four released pairs a word
+     - buffer manager, for allocation
+     - either
+
+That is 24 macros in the slices and 8 in the band, 32 in all. Every macro is
+single-ported, so requests meet only inside one unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests in one cycle
+     - Outcome
+   * - header store
+     - header write and slot read
+     - the read is done and the vector waits in the splitter's register for
+       a cycle with no read
+   * - payload bank
+     - cell write and read of the same bank
+     - the read is done and the cell waits in the splitter's skid register
+       until the bank is free. While the skid register is full the splitter
+       takes no beat
+   * - payload bank
+     - first cell of a new pair
+     - it is written into the bank that is not read in that cycle, and the
+       pair's second cell goes to the other bank
+   * - payload banks
+     - first cell of a new pair while one bank is read and the skid register
+       writes the other
+     - the cell waits a cycle and the splitter takes no beat
+   * - link RAM
+     - link write and walk read
+     - the walk reads, and the link waits in the link-write queue. The walk
+       reads at most every other cycle, so the queue drains
+   * - free list
+     - word write and word read
+     - one goes first and the other waits one cycle in its register. The
+       order is free, because the FIFO never reads a word that is being
+       written
+   * - command bus
+     - template write and a grant
+     - the template write goes alone and the grant waits one cycle
+   * - router
+     - two egresses want one owner
+     - round robin
+
+No request pair can reach the same address, for these reasons:
+
+- A slot is written only while its packet is not yet enqueued and read only
+  after its enqueue descriptor has left, and the slot pool gives a slot out
+  again only after the deparser has read it.
+- A cell is written only while its pair belongs to a packet that is not yet
+  enqueued. A pair is released after its last read, and allocated again only
+  after release.
+- The enqueue descriptor waits in the TM link's enqueue queue until every
+  link sent before it is written, and the splitter sends it only after the
+  packet's last cell and its vector are in the stores. A dequeue in the next
+  cycle therefore never meets a write that is still pending.
+
+Formats
+-------
+
+The enqueue and dequeue descriptors, the rewrite fields and the templates
+are specified in *Polder-DPX interface*, sections Enqueue link, Dequeue link
+and Templates, and the slice's command and lane fields in its section Slice
+ports. Inside the block:
+
+- A cell is 32 bytes, one word of a payload bank.
+- Pair ``k`` is cell ``k`` of bank 0 and cell ``k`` of bank 1, 64 bytes in
+  all. A packet's payload fills a chain of pairs in its owner slice, and the
+  last pair may be half used or, for a 32-byte tail, hold one cell.
+- A link word is the next pair (8 bits) and the bank of that pair's first
+  cell (1 bit). A free-list word holds four pairs of 8 bits.
+- A tracker entry is 256 data bits, start, end and the byte count, 264 bits.
+- A lane carries valid, destination (2), lane input (1), tag (5), 256 data
+  bits, start, end and the byte count (6), 273 signals.
+
+Resets
+------
+
+``rst_n`` clears the core domain and ``axi_rst_n`` the register domain. Both
+are asynchronous at the pins and enter their domains through ``dpx_sync``.
+From there every flop uses a synchronous reset, because no ASAP7 scan flop
+has an asynchronous one. The slices receive ``rst_n`` from one top register
+each and register it again at their pin.
+
+A core reset alone empties every store, queue and tracker, clears the
+allocated bits, restarts the fresh-pair counters and drops every packet in
+flight. The templates, control, counters and ``ERROR_STATUS`` are held in the
+core domain, so they are cleared too, and every copy of a template (router,
+slices, registers) restarts equal. After the reset the block again holds 8
+enqueue credits per link and returns 8 dequeue credits per link, one a cycle.
+Because every store is emptied, the TM's side of the four links and the four
+ingress sources must be reset with ``rst_n`` and start again with a new
+packet on both the stream and the vector interface. A register access in
+flight is done again once the core leaves reset, because the reset clears
+the core's acknowledge while the register block still holds its request. A
+repeated write has the same effect as one.
+
+A register reset alone resets the AXI4-Lite slave. It drops its request, an
+access in flight gets no response, and the core finishes its part and drops
+the acknowledge. The registers keep their values and traffic goes on.
+
+While a domain is in reset no port behind it takes a transfer. The ingress
+readies are low, no descriptor or credit is taken or sent, the egress valids
+are low, and the slave holds ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` low while either domain is in reset. The slave learns of a
+core reset from a core-domain flop that it samples on ``axi_clk``.
+
+Every core unit, the top's own included, takes its reset through the same
+number of register stages as the slices. All core flops then leave reset on
+one edge, and no unit sends to a neighbour that is still in reset. Without
+this, a buffer manager could hand fresh pairs to a slice in the two cycles
+before the slice leaves reset, and those pairs would be lost until the next
+reset.
+
+The minimum length of each reset covers the path from its pin to the last
+flop that it clears, and the handshake to the other domain:
+
+.. list-table:: ``rst_n``, at least 8 ``clk`` cycles
+   :header-rows: 1
+
+   * - Stage
+     - ``clk`` edges
+   * - first synchronizer flop, with one edge lost to a metastable sample
+     - 2
+   * - second synchronizer flop
+     - 1
+   * - distribution register at the top
+     - 1
+   * - slice pin register
+     - 1
+   * - one edge in reset at every core flop and pin register
+     - 1
+   * - the register block samples the core reset on ``axi_clk``, one edge in
+       two
+     - 2
+   * - total
+     - 8
+
+.. list-table:: ``axi_rst_n``, at least 4 ``axi_clk`` cycles
+   :header-rows: 1
+
+   * - Stage
+     - ``axi_clk`` edges
+   * - first synchronizer flop, with one edge lost to a metastable sample
+     - 2
+   * - second synchronizer flop
+     - 1
+   * - one edge in reset at every slave flop, which drops the request, so
+       the core drops its acknowledge before the slave leaves reset
+     - 1
+   * - total
+     - 4
+
+Rates
+-----
+
+The line rate is 188 bits (23.5 bytes) per cycle in each direction. A packet
+of ``L`` bytes therefore arrives every ``L/23.5`` cycles and leaves as
+``ceil(L/32)`` beats. The worst sizes of 96 bytes and up sit just above a
+boundary:
+
+- For the egress path, 97 bytes is four beats in 4.13 cycles, 0.97 beats a
+  cycle. At 96 bytes it is three beats in 4.09 cycles, 0.73.
+- For the payload store, 111 bytes with a 14-byte header leaves 97 bytes of
+  payload, four cells in 4.72 cycles, 0.85 cells a cycle each way.
+- For the free list, 143 bytes with a 14-byte header is three pairs in 6.09
+  cycles, 0.49 pairs a cycle, 0.12 words each way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Worst case
+     - Load per cycle
+     - Capacity
+   * - one owner's lane
+     - 97 bytes
+     - 0.97 beats
+     - 1
+   * - one tracker's lane inputs
+     - 97 bytes
+     - 0.97 beats
+     - 2
+   * - one egress stream
+     - 97 bytes
+     - 0.97 beats
+     - 1
+   * - payload store, writes and reads
+     - 111 bytes
+     - 0.85 + 0.85 cells
+     - 2 banks
+   * - header store, writes and reads
+     - 96 bytes
+     - 0.24 + 0.24 slots
+     - 1
+   * - link RAM, walk and link writes
+     - long packets read at one beat a cycle
+     - 0.5 + 0.37
+     - 1
+   * - free list, writes and reads
+     - 143 bytes
+     - 0.12 + 0.12 words
+     - 1
+   * - TM enqueue and dequeue links
+     - 96 bytes
+     - 0.24 descriptors each
+     - 1
+
+The walk load is one pair per two beats, and the link writes arrive at the
+ingress rate of 23.5/64 = 0.37 pairs a cycle. The egress stream has 3% in
+hand at 97 bytes. The return path reaches 0.97 beats a cycle per egress only
+because each egress slice takes two lanes at once and because packets of
+different owners may pass each other. The reference model's measured table
+at 96, 97, 111, 128, 129, 1,500 and 9,000 bytes is in *Polder-DPX protocol*.
+
+Tag budget
+----------
+
+A tag is held from the grant (edge 1) through the drain into the egress
+register (edge 10), the slice's ``crd_valid`` register, the band register
+and the router, about 12 to 13 cycles. By Little's law a tracker of ``N``
+entries caps one egress at ``N/13`` beats a cycle, and 0.97 beats a cycle
+needs 0.97 x 13 = 12.6, so about 13 tags. We plan 16, which leaves three in
+hand for lane contention. The ceiling per entry count, against the 0.73 to
+0.97 beats a cycle that packets of 96 bytes and up need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - Ceiling, beats a cycle (hold 13 to 12)
+     - Packets of 96 bytes and up at full rate
+   * - 8
+     - 0.62 to 0.67
+     - none
+   * - 10
+     - 0.77 to 0.83
+     - every size from 643 bytes (hold 13) or 226 bytes (hold 12)
+   * - 11
+     - 0.85 to 0.92
+     - every size from 195 bytes (hold 13) or 103 bytes (hold 12)
+   * - 12
+     - 0.92 to 1
+     - all at hold 12, all but 97 to 101 bytes at hold 13
+   * - 16
+     - 1, the lane limit
+     - all
+   * - 24
+     - 1, the lane limit
+     - all
+
+The requirements state that below 12 entries the smallest packet carried at
+full rate rises to 128 bytes. This budget contradicts that. Sizes just above
+a beat boundary stay out of reach first (129 bytes needs 0.91 beats a
+cycle), so at 11 entries the limit lies between 103 and 195 bytes and at 10
+entries between 226 and 643 bytes. At 8 entries no packet of 96 bytes or
+more reaches full rate, because even a long packet needs 0.73 beats a cycle,
+more than 8/12. The reference model's table for 8, 12, 16 and 24 entries
+will confirm this and is the one that binds.
+
+Floorplan
+---------
+
+The die is a strip of 945 x 189 um (5:1) between the ingress pipe on the north
+side and the egress pipe on the south side. The four slices stand side by side
+along the north edge in slice order, west to east, with plain channels of 10
+um between them (12 um at most). A band 64 um high runs along the whole south
+side. The east end holds the TM links and the router, and the west end the
+register block and the reset synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Parts
+     - um
+   * - width
+     - west end 20, four slices 4 x 210, three channels 3 x 10, east end 55
+     - 945
+   * - height
+     - slice 122, band 64, die-edge margins 3
+     - 189
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Carries
+   * - north
+     - ``ing0_*`` to ``ing3_*``, each above its slice
+   * - south
+     - ``egr0_*`` to ``egr3_*``, each below its slice, and ``clk`` between
+       ``egr1`` and ``egr2``
+   * - east
+     - ``tm0_*`` to ``tm3_*``
+   * - west
+     - ``s_axi_*``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_*``
+
+Slice outline
+~~~~~~~~~~~~~
+
+Each slice is 210 x 122 um. Its six macros stand in one row against the
+slice's north edge with their pins facing the logic: payload bank 0 as a
+facing pair, then the two header macros facing each other across the container
+crossbar, then payload bank 1 as a facing pair. Macro backs meet macro backs,
+and the two outer backs lie on the slice's west and east edges. Macros are
+placed in R0 or MY only, which keeps their pins on vertical edges and on M4
+tracks. The splitter sits at the north ends of the three logic columns, the
+rotator below the header macros, and the read tracker and egress stage along
+the south edge next to the band.
+
+The macro row is 4 x 16.72 + 2 x 33.25 = 133.4 um wide, which leaves
+76.6 um for the three logic columns. Below the payload macros (84 um tall)
+there are 38 um of rows, and below the header macros (46.8 um) 75.2 um. The
+area at the planned 26,000 instances, 9,000 of them scan flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Each, um²
+     - Area, um²
+   * - ``fakeram_256x128``
+     - 4
+     - 1,404.5
+     - 5,617.9
+   * - ``fakeram7_64x256``
+     - 2
+     - 1,556.1
+     - 3,112.2
+   * - scan flops (``SDFHx1``, 1.35 x 0.27 um)
+     - 9,000
+     - 0.3645
+     - 3,280.5
+   * - other cells, 5.5 sites on average
+     - 17,000
+     - 0.08
+     - 1,360.0
+   * - total
+     -
+     -
+     - 13,370.6
+
+At 52% that needs 13,370.6 / 0.52 = 25,713 um², and 210 x 122 um gives
+25,620 um², 52.2%. Taps and end caps add about 3,600 cells of 0.029 um²,
+about 0.4%.
+
+The 9,000 flops are the planned figure. Counting the registers that the
+ports and units above imply gives more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Flops
+   * - ingress stage
+     - stream and vector pin registers with their skid copies
+     - 1,572
+   * - splitter
+     - rotator residue, cell register, bank skid, waiting vector
+     - 1,289
+   * - slot pool
+     - allocated bits and pointers
+     - 104
+   * - deparser
+     - command, held vector, template copy, crossbar, rotator and residue,
+       pointer queue
+     - 1,866
+   * - template table
+     - 8 x (6 + 32 x 5)
+     - 1,328
+   * - read tracker
+     - 16 x 264 entries, two lane-input registers of 270, pointers
+     - 4,794
+   * - egress stage
+     - output register and skid
+     - 530
+   * - band ports
+     - enqueue, buffer, credit and event registers
+     - 90
+   * - total
+     -
+     - 11,573
+
+With 11,573 flops among the same 26,000 instances the cells take
+5,373 um², and the slice is at 55.0% of 210 x 122 um. At 52% it would need
+about 27,100 um², for example 215 x 126 um, which at 5:1 makes the die about
+965 x 193 um. The outline is fixed from the first synthesis's flop count,
+before any placement.
+
+Slice pins
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice edge
+     - Ports
+     - Signals
+     - Room
+   * - north
+     - ``ing_*``, ``ing_hv_*``
+     - 787
+     - 210 um, one signal per 0.27 um
+   * - south
+     - ``egr_*``, ``ret_*``, ``rin0_*``, ``rin1_*``, ``cmd_*``, ``enq_*``,
+       ``buf_*``, ``crd_valid``, ``evt_*``, clock, reset, scan
+     - 1,497
+     - 210 um, one signal per 0.14 um
+
+The macros block only M1 to M4, so the ingress pins can stand over them
+and reach the splitter on the layers above. The south edge is the dense one,
+about three M5 tracks per pin (0.048 um pitch).
+
+Band
+~~~~
+
+Under each slice the band holds that slice's link and free-list macros
+against the band's south edge, the walk engine between them and the egress
+select of the return crossbar. The lanes, commands and enqueue buses run
+above the macros on M2, M4 and M6. Its height is set by the signals that
+pass the link macros, not by its cells.
+
+.. list-table:: Signals crossing the middle of the band
+   :header-rows: 1
+
+   * - Group
+     - Each
+     - Count
+     - Signals
+   * - lanes of all four owners
+     - 273
+     - 4
+     - 1,092
+   * - commands to slices 0 and 1, without template fields
+     - 151
+     - 2
+     - 302
+   * - template-write fields, common to every slice
+     - 166
+     - 1
+     - 166
+   * - enqueue buses and credits of slices 0 and 1
+     - 39
+     - 2
+     - 78
+   * - tracker credits, counter events and error flags
+     -
+     -
+     - about 32
+   * - total
+     -
+     -
+     - about 1,670
+
+A ``fakeram7_256x32`` is 42 um tall and blocks M1 to M4. In a band of height
+``H`` the tracks beside it are (H - 42)/0.036 on M2, (H - 42)/0.048 on M4
+and H/0.064 on M6 over the macro. At 64 um that is 611 + 458 + 1,000 =
+2,069 tracks, of which the middle uses 81%. Between slices 2 and 3 the
+commands to three slices raise the count to about 1,860, 90% of the tracks,
+so the band macros of slices 2 and 3 must stand where fewer signals pass,
+and the top's global route overflow and congestion map decide. The height
+cannot grow without shrinking the slices, since the die is fixed at 5:1.
+
+Top size
+~~~~~~~~
+
+The top's registers, counted the same way, come to about 14,000 flops. The
+dequeue queues alone hold 4 x 8 x 128 = 4,096, and the lane registers in the
+band 4 x 2 x 270 = 2,160. With about 11,000 repeaters on the long nets
+(*Polder-DPX design review*, R11) the top is nearer 30,000 instances than
+the 16,000 first estimated. In area this is harmless. At 0.36 um² a flop and
+0.06 um² a repeater it needs about 6,000 um², a tenth of the band's
+60,500 um².
+
+Power grid and IR budget
+------------------------
+
+M8 and M9 carry the top's power mesh, joined through M7 straps to the slices'
+M6 power pins. The static drop is 3% or less per rail. Because the drops of
+the two levels add, the budget is split between them. The top gets 2%, from
+its feed points to the slice pins, and each slice 1%, from its M6 pins to its
+cells. The top takes the larger share because its mesh spans the 945 um strip
+and feeds four slices. The drop is analysed at the typical corner, where the
+shares are 14 mV and 7 mV of 0.70 V. The macro power used for the analysis is
+5 mW for each ``fakeram_256x128`` and ``fakeram7_64x256`` and 2 mW for each
+``fakeram7_256x32``, 30 mW per slice and 16 mW in the band. The logic power
+comes from the workload run. The assumed feed points are given in *Polder-DPX
+integration notes*, section Static IR.
+
+Clock tree
+----------
+
+The top's clock spine runs from the ``clk`` pin at the centre of the south
+edge along the band, and drops to each slice's clock pin and to the top's
+register groups. ``axi_clk`` enters at the west edge next to the register
+block, which it alone clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Routing layers
+     - Clock trunk layers
+   * - ``dpx_slice``
+     - M1 to M6
+     - M5, M6
+   * - ``dpx_top``
+     - M1 to M7
+     - M6, M7
+
+At each level at least 90% of the clock wire from the root to the last
+level before the leaves lies on the trunk layers. Clock nets are limited to
+60 ps of transition and data nets to 90 ps, and the tree is built to meet the
+clock limit at the slow corner.
+
+Scan
+----
+
+Every flop is scanned, and each chain stays within one clock domain, so no
+lockup latch is needed. A slice has four chains (``scan_in[3:0]``). The top
+brings out 20, which are the 16 of the slices, three of its own on ``clk``
+and one on ``axi_clk``. The RTL ties ``scan_out`` low and the flow stitches the
+chains after placement. With about 9,000 flops a slice chain is about 2,250
+flops, 11 us of shift at 200 MHz.
+
+End-of-life grade
+-----------------
+
+The grade is a Python set-up script that runs on the installed kit at every
+build and writes the run-time kit and the timing settings of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Late
+     - Early
+   * - cell delay derate
+     - 1.11 (5% OCV, 6% aging)
+     - 0.95
+   * - net delay derate
+     - 1.05
+     - 0.95
+   * - SRAM delay derate
+     - 1.16 x SS/TT ratio
+     - 0.90 x FF/TT ratio
+   * - max transition, data nets
+     - 90 ps
+     -
+   * - max transition, clock nets
+     - 60 ps
+     -
+
+Hold gets no aging credit, so the early cell derate is the OCV alone. The SRAM
+Liberty is typical only (TT, 0.70 V, 25 C). Its derates are the cell derates
+with 5% more each way, so the early side has the 10% that a typical-only view
+needs and the late side 16%. On their own they would time the SRAMs at nearly
+typical speed beside logic at SS, so the script multiplies the late derate by
+the ratio of SS to TT delay and the early one by the ratio of FF to TT, both
+measured on the installed kit's standard cells at every build. Every SRAM path
+slack therefore rests on a scaled typical view and is an estimate.
+
+SLVT cells are capped at 35% of the instances at each level, and LVT is
+free. The script also sets the clock trunk layers of each level as in the
+clock tree section.
+
+Status
+------
+
+This note holds no measured figure. Every figure here is planned, or
+derived by the arithmetic shown. Measured figures
+(flop and instance counts, utilization, overflow, slack, power, drop,
+latency and rate) are kept in the run records and the run table.
