@@ -1,0 +1,6 @@
+Metal 8 RESOVER 0
+DIST count 1 width 0.04
+0 0 0 0.0084
+Metal 9 RESOVER 0
+DIST count 1 width 0.04
+0 0 0 0.0089

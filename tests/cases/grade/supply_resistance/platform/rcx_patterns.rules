@@ -1,0 +1,3 @@
+Metal 8 RESOVER 0
+DIST count 1 width 0.04
+0 0 0 0.0084
