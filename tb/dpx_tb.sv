@@ -1,0 +1,2058 @@
+// Self-checking testbench of dpx_top, which also covers slice 0 where it stands.
+`timescale 1ns / 1ps
+
+module dpx_tb;
+  import dpx_bench_pkg::*;
+
+  localparam int DEST_RANDOM = 0;
+  localparam int DEST_ROTATE = 1;
+  localparam int RESET_CORE = 0;
+  localparam int RESET_AXI = 1;
+  localparam int RESET_BOTH = 2;
+  localparam int VECTOR_WORDS = 1 << 17;
+
+  // CLOCKS AND RESETS
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  int cycle = 0;
+
+  // INGRESS PORTS
+  logic ing_valid[GROUPS] = '{default: 1'b0};
+  logic ing_ready[GROUPS];
+  logic [255:0] ing_data[GROUPS] = '{default: '0};
+  logic ing_sop[GROUPS] = '{default: 1'b0};
+  logic ing_eop[GROUPS] = '{default: 1'b0};
+  logic [5:0] ing_bytes[GROUPS] = '{default: '0};
+  logic ing_hv_valid[GROUPS] = '{default: 1'b0};
+  logic ing_hv_ready[GROUPS];
+  logic [511:0] ing_hv_data[GROUPS] = '{default: '0};
+  logic [6:0] ing_hv_strip[GROUPS] = '{default: '0};
+
+  // EGRESS PORTS
+  logic egr_valid[GROUPS];
+  logic egr_ready[GROUPS] = '{default: 1'b0};
+  logic [255:0] egr_data[GROUPS];
+  logic egr_sop[GROUPS];
+  logic egr_eop[GROUPS];
+  logic [5:0] egr_bytes[GROUPS];
+
+  // TM LINK PORTS
+  logic tm_enq_valid[GROUPS];
+  logic [63:0] tm_enq_desc[GROUPS];
+  logic tm_enq_credit[GROUPS] = '{default: 1'b0};
+  logic tm_deq_valid[GROUPS] = '{default: 1'b0};
+  logic [127:0] tm_deq_desc[GROUPS] = '{default: '0};
+  logic tm_deq_credit[GROUPS];
+
+  // AXI4-LITE PORTS
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr = '0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+
+  // SCAN
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  // DEVICE UNDER TEST
+`define DPX_GROUP_PORTS(i) \
+    .ing``i``_valid(ing_valid[i]), \
+    .ing``i``_ready(ing_ready[i]), \
+    .ing``i``_data(ing_data[i]), \
+    .ing``i``_sop(ing_sop[i]), \
+    .ing``i``_eop(ing_eop[i]), \
+    .ing``i``_bytes(ing_bytes[i]), \
+    .ing``i``_hv_valid(ing_hv_valid[i]), \
+    .ing``i``_hv_ready(ing_hv_ready[i]), \
+    .ing``i``_hv_data(ing_hv_data[i]), \
+    .ing``i``_hv_strip(ing_hv_strip[i]), \
+    .egr``i``_valid(egr_valid[i]), \
+    .egr``i``_ready(egr_ready[i]), \
+    .egr``i``_data(egr_data[i]), \
+    .egr``i``_sop(egr_sop[i]), \
+    .egr``i``_eop(egr_eop[i]), \
+    .egr``i``_bytes(egr_bytes[i]), \
+    .tm``i``_enq_valid(tm_enq_valid[i]), \
+    .tm``i``_enq_desc(tm_enq_desc[i]), \
+    .tm``i``_enq_credit(tm_enq_credit[i]), \
+    .tm``i``_deq_valid(tm_deq_valid[i]), \
+    .tm``i``_deq_desc(tm_deq_desc[i]), \
+    .tm``i``_deq_credit(tm_deq_credit[i]),
+
+  dpx_top dut (
+    .clk(clk),
+    .axi_clk(axi_clk),
+    .rst_n(rst_n),
+    .axi_rst_n(axi_rst_n),
+    `DPX_GROUP_PORTS(0)
+    `DPX_GROUP_PORTS(1)
+    `DPX_GROUP_PORTS(2)
+    `DPX_GROUP_PORTS(3)
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+`undef DPX_GROUP_PORTS
+
+  // RUN STATE
+  string test = "workload";
+  int errors = 0;
+  int checked_beats = 0;
+  int checked_packets = 0;
+  int checked_descriptors = 0;
+  int min_beats = 200;
+  int cycle_limit = 20000;
+  int progress_cycle = 0;
+  int fail_cycle = -1;
+  bit bench_live = 1'b0;
+  int unsigned next_id = 1;
+
+  // RESET STATE
+  int core_low_samples = 0;
+  int core_reset_cycle = -1000;
+  int core_release_cycle = -1000;
+  int axi_low_samples = 0;
+
+  // SOURCE KNOBS
+  int quota[GROUPS] = '{default: 0};
+  bit source_on[GROUPS] = '{default: 1'b1};
+  int stream_gap_pct = 0;
+  int vector_gap_pct = 0;
+  bit size_by_payload = 1'b0;
+  int size_min = 64;
+  int size_max = 256;
+  int long_pct = 0;
+  int long_min = 1500;
+  int long_max = 1500;
+  int strip_min = 14;
+  int strip_max = 64;
+  int templates_used = 4;
+  int discard_pct = 0;
+  int rewrite_pct = 50;
+  int dest_mode = DEST_RANDOM;
+  int tm_delay_max = 0;
+  int take_delay_max = 0;
+  bit tm_manual = 1'b0;
+
+  // SINK KNOBS
+  int ready_pct[GROUPS] = '{default: 100};
+  bit ready_hold[GROUPS] = '{default: 1'b0};
+  int stall_pct = 0;
+  int stall_min = 1;
+  int stall_max = 1;
+  int stall_left[GROUPS] = '{default: 0};
+
+  // SOURCE STATE
+  Packet stream_q[GROUPS][$];
+  Packet vector_q[GROUPS][$];
+  Packet scripted[GROUPS][$];
+  int beat_index[GROUPS] = '{default: 0};
+  int dest_sequence[GROUPS] = '{default: 0};
+  longint ingress_bytes[GROUPS] = '{default: 0};
+
+  // TM STATE
+  Packet await_enq[GROUPS][$];
+  Packet tm_enq_q[GROUPS][$];
+  Packet tm_pool[GROUPS][$];
+  DequeueEntry tm_out[GROUPS][$];
+  Packet last_enqueued[GROUPS];
+  int enq_received[GROUPS] = '{default: 0};
+  int enq_credits_seen[GROUPS] = '{default: 0};
+  int enq_credit_pending[GROUPS] = '{default: 0};
+  int enq_last_cycle[GROUPS] = '{default: 0};
+  bit extra_enq_credit[GROUPS] = '{default: 1'b0};
+  bit credit_is_extra[GROUPS] = '{default: 1'b0};
+  int deq_credits[GROUPS] = '{default: 0};
+  int deq_credit_total[GROUPS] = '{default: 0};
+  int deq_accepted[GROUPS] = '{default: 0};
+  int deq_credit_cycle[GROUPS] = '{default: 0};
+  bit slot_live[GROUPS][SLOTS];
+  bit pair_live[GROUPS][PAIRS];
+
+  // EGRESS SCOREBOARD
+  Packet exp_q[GROUPS][GROUPS][$];
+  bit egress_in_packet[GROUPS] = '{default: 1'b0};
+  bit egress_lost[GROUPS] = '{default: 1'b0};
+  int egress_beat_count[GROUPS] = '{default: 0};
+  int egress_first_cycle[GROUPS] = '{default: 0};
+  int cand_owner[GROUPS][$];
+  TemplateVersion cand_version[GROUPS][$];
+  int last_serial[GROUPS][TEMPLATES];
+  bit egress_held[GROUPS] = '{default: 1'b0};
+  logic [255:0] held_data[GROUPS];
+  logic [7:0] held_flags[GROUPS];
+  longint egress_bytes[GROUPS] = '{default: 0};
+  int max_latency = 0;
+  bit measure_latency = 1'b0;
+
+  // TEMPLATES
+  TemplateVersion tpl_hist[TEMPLATES][$];
+  int version_serial = 0;
+
+  // EVENTS AND FLAGS
+  int unsigned events[GROUPS][COUNTERS];
+  int unsigned counter_base[GROUPS][COUNTERS];
+  int unsigned event_ring[256][GROUPS][COUNTERS];
+  logic [19:0] flags_expected = '0;
+
+  // AXI MASTER STATE
+  AxiRequest axi_write_q[$];
+  AxiRequest axi_read_q[$];
+  AxiRequest write_issue;
+  AxiRequest read_issue;
+  AxiRequest write_wait[$];
+  AxiRequest read_wait[$];
+  bit aw_done = 1'b0;
+  bit w_done = 1'b0;
+  int write_age = 0;
+  int read_age = 0;
+  int bready_pct = 100;
+  int rready_pct = 100;
+  bit b_held = 1'b0;
+  logic [1:0] held_bresp;
+  bit r_held = 1'b0;
+  logic [33:0] held_rbeat;
+
+  // VECTOR FILE
+  logic [31:0] vector_words[VECTOR_WORDS];
+
+  // REPORTING
+
+  // A miss ends the run 200 cycles later, which leaves room for the misses
+  // that follow from it and keeps a failing run short.
+  function automatic void miss(string text);
+    if (errors >= 12) return;
+    errors++;
+    if (fail_cycle < 0) fail_cycle = cycle + 200;
+    $display("MISS at cycle %0d: %s", cycle, text);
+    if (errors >= 12) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void event_count(int group, int counter);
+    events[group][counter]++;
+  endfunction
+
+  function automatic void flag(int group, int which);
+    flags_expected[group+4*which] = 1'b1;
+  endfunction
+
+  // TEMPLATE MODEL
+
+  function automatic void templates_cleared();
+    TemplateVersion version;
+    for (int t = 0; t < TEMPLATES; t++) begin
+      version = new();
+      version.serial = ++version_serial;
+      version.from_cycle = cycle;
+      tpl_hist[t].delete();
+      tpl_hist[t].push_back(version);
+      foreach (last_serial[g]) last_serial[g][t] = 0;
+    end
+  endfunction
+
+  function automatic TemplateVersion latest(int t);
+    return tpl_hist[t][tpl_hist[t].size()-1];
+  endfunction
+
+  // Word -1 is TEMPLATE_COUNT; -2 marks an address outside the templates.
+  function automatic int template_word(logic [11:0] addr, output int t);
+    int offset;
+    t = 0;
+    if (addr < 12'h200 || addr >= 12'h400 || !in_map(addr)) return -2;
+    t = int'(addr - 12'h200) / 64;
+    offset = int'(addr - 12'h200) % 64;
+    return offset == 0 ? -1 : offset / 4 - 1;
+  endfunction
+
+  function automatic void push_version(int t, int word, logic [31:0] data, logic [3:0] strobe, int from);
+    TemplateVersion version = latest(t).copy();
+    version.write(word, data, strobe);
+    version.serial = ++version_serial;
+    version.from_cycle = from;
+    version.to_cycle = NEVER;
+    latest(t).to_cycle = from + 2;
+    tpl_hist[t].push_back(version);
+  endfunction
+
+  function automatic void template_write_begin(AxiRequest request);
+    int t;
+    int word = template_word(request.addr, t);
+    TemplateVersion version;
+    if (word < -1) return;
+    request.previous = latest(t);
+    version = request.previous.copy();
+    version.write(word, request.data, request.strobe);
+    version.serial = ++version_serial;
+    version.from_cycle = cycle;
+    version.to_cycle = NEVER;
+    tpl_hist[t].push_back(version);
+    request.version = version;
+  endfunction
+
+  // A write taken before a core reset and answered after it has been
+  // carried out again on the cleared template.
+  function automatic void template_write_end(AxiRequest request);
+    int t;
+    int word = template_word(request.addr, t);
+    if (request.version == null) return;
+    if (request.accept_cycle < core_reset_cycle) begin
+      if (request.response_cycle >= core_release_cycle)
+        push_version(t, word, request.data, request.strobe, core_release_cycle);
+    end else begin
+      request.previous.to_cycle = cycle + 2;
+    end
+  endfunction
+
+  function automatic logic [31:0] template_register(int t, int word);
+    return word < 0 ? latest(t).count_word() : latest(t).entry_word(word);
+  endfunction
+
+  // PACKET GENERATION
+
+  function automatic void random_rewrites(Packet packet);
+    TemplateVersion version = latest(packet.template_index);
+    for (int r = 0; r < 4; r++) begin
+      packet.rewrite_valid[r] = $urandom_range(99, 0) < rewrite_pct;
+      if (r > 0 && $urandom_range(99, 0) < 15)
+        packet.rewrite_container[r] = packet.rewrite_container[r-1];
+      else if (version.count > 0 && $urandom_range(99, 0) < 70)
+        packet.rewrite_container[r] = version.entries[$urandom_range(version.count - 1, 0)];
+      else
+        packet.rewrite_container[r] = 5'($urandom);
+      packet.rewrite_value[r] = 16'($urandom);
+    end
+  endfunction
+
+  function automatic int choose_egress(int group);
+    if (dest_mode == DEST_ROTATE) return (group + dest_sequence[group]++) % GROUPS;
+    return $urandom_range(GROUPS - 1, 0);
+  endfunction
+
+  function automatic Packet new_packet(int group, int length, int strip);
+    Packet packet = new(next_id++, group);
+    packet.length = length;
+    packet.strip = strip;
+    packet.vector = random_vector();
+    packet.form_beats();
+    return packet;
+  endfunction
+
+  function automatic void choose_dequeue(Packet packet, int template_index, int egress);
+    packet.template_index = template_index;
+    packet.egress = egress;
+    packet.discard = $urandom_range(99, 0) < discard_pct;
+    packet.tm_delay = $urandom_range(tm_delay_max, 0);
+    random_rewrites(packet);
+  endfunction
+
+  function automatic Packet random_packet(int group);
+    int strip = $urandom_range(strip_max, strip_min);
+    int length;
+    Packet packet;
+    if (long_pct > 0 && $urandom_range(99, 0) < long_pct) length = $urandom_range(long_max, long_min);
+    else length = $urandom_range(size_max, size_min);
+    if (size_by_payload) length = length + strip;
+    if (length <= strip) length = strip + 1;
+    packet = new_packet(group, length, strip);
+    choose_dequeue(packet, $urandom_range(templates_used - 1, 0), choose_egress(group));
+    return packet;
+  endfunction
+
+  // Every workload packet is 97 bytes on both sides: the strip equals the
+  // header that its template builds.
+  function automatic Packet workload_packet(int group);
+    int t = $urandom_range(TEMPLATES - 1, 0);
+    Packet packet = new_packet(group, 97, 2 * latest(t).count);
+    choose_dequeue(packet, t, choose_egress(group));
+    packet.discard = 1'b0;
+    return packet;
+  endfunction
+
+  function automatic Packet make_packet(int group);
+    if (scripted[group].size() > 0) return scripted[group].pop_front();
+    if (test == "workload") return workload_packet(group);
+    return random_packet(group);
+  endfunction
+
+  function automatic Packet malformed_packet(int group, shape_e shape);
+    Packet packet;
+    int beat;
+    case (shape)
+      BAD_STRIP: begin
+        packet = new_packet(group, $urandom_range(260, 140),
+                            $urandom_range(1, 0) ? $urandom_range(13, 0) : $urandom_range(127, 65));
+        packet.expect_length = -1;
+      end
+      NO_PAYLOAD: begin
+        packet = new_packet(group, 40, $urandom_range(64, 40));
+        packet.length = $urandom_range(1, 0) ? packet.strip : $urandom_range(packet.strip, 1);
+        packet.form_beats();
+        packet.expect_length = 0;
+      end
+      BAD_BYTES: begin
+        packet = new_packet(group, $urandom_range(300, 100), $urandom_range(64, 14));
+        beat = $urandom_range(packet.beats() - 1, 0);
+        packet.beat_bytes[beat] = $urandom_range(1, 0) ? 0 : $urandom_range(63, 33);
+        packet.expect_length = -1;
+      end
+      SHORT_BEAT: begin
+        packet = new_packet(group, $urandom_range(300, 100), $urandom_range(64, 14));
+        beat = $urandom_range(packet.beats() - 2, 0);
+        packet.beat_bytes[beat] = $urandom_range(31, 1);
+        packet.expect_length = -1;
+      end
+      INNER_SOP: begin
+        packet = new_packet(group, $urandom_range(300, 100), $urandom_range(64, 14));
+        beat = $urandom_range(packet.beats() - 1, 1);
+        packet.beat_sop[beat] = 1'b1;
+      end
+      OVERSIZE: begin
+        packet = new_packet(group, 0, $urandom_range(64, 14));
+        packet.length = packet.strip + MAX_PAYLOAD + $urandom_range(100, 1);
+        packet.form_beats();
+        packet.expect_length = MAX_PAYLOAD;
+      end
+      STRAY: begin
+        packet = new_packet(group, 32, 14);
+        packet.beat_sop[0] = 1'b0;
+        packet.beat_eop[0] = $urandom_range(1, 0);
+        packet.beat_bytes[0] = $urandom_range(32, 1);
+      end
+      default: packet = random_packet(group);
+    endcase
+    packet.shape = shape;
+    if (shape != WELL_FORMED) begin
+      packet.expect_error = 1'b1;
+      packet.egress = $urandom_range(GROUPS - 1, 0);
+      packet.template_index = 0;
+      random_rewrites(packet);
+    end
+    return packet;
+  endfunction
+
+  // INGRESS SOURCES
+
+  function automatic void packet_ended(int group, Packet packet);
+    progress_cycle = cycle;
+    if (packet.shape == STRAY) begin
+      event_count(group, CNT_DROPPED);
+      flag(group, FLAG_DROPPED);
+      return;
+    end
+    if (packet.shape != WELL_FORMED) begin
+      event_count(group, CNT_MALFORMED);
+      flag(group, FLAG_MALFORMED);
+    end
+    await_enq[group].push_back(packet);
+  endfunction
+
+  task automatic ingress_step(int group);
+    Packet packet;
+    bit beat_taken;
+    int beat;
+
+    // handshakes
+    if (ing_hv_valid[group] && ing_hv_ready[group]) begin
+      packet = vector_q[group].pop_front();
+      packet.vector_taken = 1'b1;
+    end
+    beat_taken = ing_valid[group] && ing_ready[group];
+    if (beat_taken) begin
+      packet = stream_q[group][0];
+      beat = beat_index[group];
+      if (beat == 0 && packet.shape != STRAY && !packet.vector_taken)
+        miss($sformatf("ing%0d took the first beat of %s before its header vector", group, packet.describe()));
+      ingress_bytes[group] += packet.beat_bytes[beat] > BEAT_BYTES ? BEAT_BYTES : packet.beat_bytes[beat];
+      beat_index[group]++;
+      if (beat_index[group] == packet.beats()) begin
+        void'(stream_q[group].pop_front());
+        beat_index[group] = 0;
+        packet_ended(group, packet);
+      end
+    end
+
+    // generation
+    while (stream_q[group].size() < 3 && quota[group] > 0) begin
+      packet = make_packet(group);
+      quota[group]--;
+      stream_q[group].push_back(packet);
+      if (packet.shape != STRAY) vector_q[group].push_back(packet);
+    end
+
+    // stream beat
+    if (!ing_valid[group] || beat_taken) begin
+      if (stream_q[group].size() > 0 && (beat_index[group] > 0 || source_on[group])
+          && $urandom_range(99, 0) >= stream_gap_pct) begin
+        packet = stream_q[group][0];
+        beat = beat_index[group];
+        ing_valid[group] <= 1'b1;
+        ing_data[group] <= packet.beat_data(beat);
+        ing_sop[group] <= packet.beat_sop[beat];
+        ing_eop[group] <= packet.beat_eop[beat];
+        ing_bytes[group] <= 6'(packet.beat_bytes[beat]);
+      end else begin
+        ing_valid[group] <= 1'b0;
+      end
+    end
+
+    // header vector
+    if (!ing_hv_valid[group] || ing_hv_ready[group]) begin
+      if (vector_q[group].size() > 0 && source_on[group] && $urandom_range(99, 0) >= vector_gap_pct) begin
+        ing_hv_valid[group] <= 1'b1;
+        ing_hv_data[group] <= vector_q[group][0].vector;
+        ing_hv_strip[group] <= 7'(vector_q[group][0].strip);
+      end else begin
+        ing_hv_valid[group] <= 1'b0;
+      end
+    end
+  endtask
+
+  // TM MODEL
+
+  function automatic void check_enqueue(int group, Packet packet, logic [63:0] desc);
+    int slot = int'(desc[7:2]);
+    int pair = int'(desc[15:8]);
+    int length = int'(desc[30:17]);
+    string name = $sformatf("tm%0d enqueue descriptor %h for %s", group, desc, packet.describe());
+    if (int'(desc[1:0]) != group) miss({name, ": wrong owner"});
+    if (desc[63:39] != 0) miss({name, ": bits 63:39 not zero"});
+    if (int'(desc[37:31]) != packet.strip) miss({name, ": wrong strip"});
+    if (desc[38] != packet.expect_error)
+      miss($sformatf("%s: error bit %0d, expected %0d", name, desc[38], packet.expect_error));
+    if (packet.expect_length >= 0 && length != packet.expect_length)
+      miss($sformatf("%s: length %0d, expected %0d", name, length, packet.expect_length));
+    if (length > MAX_PAYLOAD) miss({name, ": length above 9216"});
+    if (slot_live[group][slot]) miss($sformatf("%s: slot %0d still holds a packet not yet dequeued", name, slot));
+    if (pair_live[group][pair]) miss($sformatf("%s: pair %0d starts a packet not yet dequeued", name, pair));
+    slot_live[group][slot] = 1'b1;
+    pair_live[group][pair] = 1'b1;
+    packet.slot = slot;
+    packet.pair = pair;
+    packet.bank = int'(desc[16]);
+    packet.stored_length = length;
+    packet.enq_cycle = cycle;
+    checked_descriptors++;
+  endfunction
+
+  function automatic void tm_route(Packet packet);
+    DequeueEntry entry;
+    if (packet.expect_error && !packet.send_despite_error) packet.discard = 1'b1;
+    if (tm_manual) begin
+      tm_pool[packet.group].push_back(packet);
+    end else begin
+      entry = new(packet, DEQ_NORMAL, cycle + packet.tm_delay);
+      tm_out[packet.egress].push_back(entry);
+    end
+  endfunction
+
+  task automatic enqueue_step(int group);
+    Packet packet;
+
+    // descriptor
+    if (tm_enq_valid[group]) begin
+      enq_received[group]++;
+      enq_last_cycle[group] = cycle;
+      progress_cycle = cycle;
+      event_count(group, CNT_ENQUEUED);
+      if (enq_received[group] > TM_ENQ_DEPTH + enq_credits_seen[group])
+        miss($sformatf("tm%0d enqueue descriptor sent without a credit", group));
+      if (await_enq[group].size() == 0) begin
+        miss($sformatf("tm%0d enqueue descriptor %h with no packet ended on ing%0d", group, tm_enq_desc[group], group));
+      end else begin
+        packet = await_enq[group].pop_front();
+        check_enqueue(group, packet, tm_enq_desc[group]);
+        last_enqueued[group] = packet;
+        packet.take_cycle = cycle + $urandom_range(take_delay_max, 0);
+        tm_enq_q[group].push_back(packet);
+      end
+    end
+    if (tm_enq_credit[group] && !credit_is_extra[group]) enq_credits_seen[group]++;
+
+    // queue read-out
+    while (tm_enq_q[group].size() > 0 && tm_enq_q[group][0].take_cycle <= cycle) begin
+      packet = tm_enq_q[group].pop_front();
+      enq_credit_pending[group]++;
+      tm_route(packet);
+    end
+
+    // credit return
+    credit_is_extra[group] = 1'b0;
+    if (extra_enq_credit[group]) begin
+      extra_enq_credit[group] = 1'b0;
+      credit_is_extra[group] = 1'b1;
+      tm_enq_credit[group] <= 1'b1;
+      flag(group, FLAG_ENQ_CREDIT);
+    end else if (enq_credit_pending[group] > 0) begin
+      enq_credit_pending[group]--;
+      tm_enq_credit[group] <= 1'b1;
+    end else begin
+      tm_enq_credit[group] <= 1'b0;
+    end
+  endtask
+
+  function automatic void cross_check_vector(Packet packet);
+    TemplateVersion version = latest(packet.template_index);
+    int total;
+    packet.has_expected = 1'b0;
+    total = packet.egress_length(version);
+    if (total != packet.expected.size()) begin
+      miss($sformatf("%s: bench model gives %0d egress bytes, vector file %0d", packet.describe(), total,
+                     packet.expected.size()));
+    end else begin
+      for (int k = 0; k < total; k++) begin
+        if (packet.egress_byte(version, k) != packet.expected[k]) begin
+          miss($sformatf("%s: bench model and vector file differ at egress byte %0d", packet.describe(), k));
+          break;
+        end
+      end
+    end
+    packet.has_expected = 1'b1;
+  endfunction
+
+  function automatic void dequeue_sent(int link, DequeueEntry entry);
+    Packet packet = entry.packet;
+    packet.deq_cycle = cycle + 1;
+    progress_cycle = cycle;
+    case (entry.kind)
+      DEQ_NO_CREDIT: begin
+        flag(link, FLAG_DEQ_CREDIT);
+      end
+      DEQ_REJECT: begin
+        deq_credits[link]--;
+        deq_accepted[link]++;
+        event_count(link, CNT_REJECTED);
+        flag(link, FLAG_REJECTED);
+      end
+      default: begin
+        deq_credits[link]--;
+        deq_accepted[link]++;
+        slot_live[packet.group][packet.slot] = 1'b0;
+        pair_live[packet.group][packet.pair] = 1'b0;
+        packet.apply_rewrites();
+        if (packet.has_expected && !packet.discard) cross_check_vector(packet);
+        if (packet.discard || packet.egress_length(latest(packet.template_index)) == 0)
+          event_count(link, CNT_DISCARDED);
+        else
+          exp_q[link][packet.group].push_back(packet);
+      end
+    endcase
+  endfunction
+
+  task automatic dequeue_step(int link);
+    DequeueEntry entry;
+    bit send;
+
+    if (tm_deq_credit[link]) begin
+      deq_credits[link]++;
+      deq_credit_total[link]++;
+      deq_credit_cycle[link] = cycle;
+      if (deq_credit_total[link] > BLOCK_DEQ_DEPTH + deq_accepted[link])
+        miss($sformatf("tm%0d dequeue credit beyond the queue depth (%0d credits for %0d descriptors)", link,
+                       deq_credit_total[link], deq_accepted[link]));
+    end
+
+    tm_deq_valid[link] <= 1'b0;
+    if (tm_out[link].size() > 0 && tm_out[link][0].ready_cycle <= cycle) begin
+      entry = tm_out[link][0];
+      send = entry.kind == DEQ_NO_CREDIT ? deq_credits[link] == 0 : deq_credits[link] > 0;
+      if (send) begin
+        void'(tm_out[link].pop_front());
+        tm_deq_valid[link] <= 1'b1;
+        tm_deq_desc[link] <= entry.desc;
+        dequeue_sent(link, entry);
+      end
+    end
+  endtask
+
+  // EGRESS SINKS AND SCOREBOARD
+
+  function automatic bit beat_matches(int link, Packet packet, TemplateVersion version, int beat);
+    int total = packet.egress_length(version);
+    int beats = (total + BEAT_BYTES - 1) / BEAT_BYTES;
+    int expected_bytes;
+    int index;
+    logic [7:0] expected;
+    if (beat >= beats) return 0;
+    if (egr_sop[link] != (beat == 0)) return 0;
+    if (egr_eop[link] != (beat == beats - 1)) return 0;
+    expected_bytes = beat == beats - 1 ? total - BEAT_BYTES * beat : BEAT_BYTES;
+    if (int'(egr_bytes[link]) != expected_bytes) return 0;
+    for (int j = 0; j < BEAT_BYTES; j++) begin
+      index = BEAT_BYTES * beat + j;
+      expected = index < total ? packet.egress_byte(version, index) : 8'h00;
+      if (egr_data[link][8*j+:8] != expected) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic string expected_beat_text(int link, Packet packet, TemplateVersion version, int beat);
+    int total = packet.egress_length(version);
+    int beats = (total + BEAT_BYTES - 1) / BEAT_BYTES;
+    logic [255:0] data = '0;
+    for (int j = 0; j < BEAT_BYTES; j++)
+      if (BEAT_BYTES * beat + j < total) data[8*j+:8] = packet.egress_byte(version, BEAT_BYTES * beat + j);
+    return $sformatf("beat %0d of %0d, sop %0d eop %0d bytes %0d data %h", beat, beats, beat == 0,
+                     beat == beats - 1, beat == beats - 1 ? total - BEAT_BYTES * beat : BEAT_BYTES, data);
+  endfunction
+
+  function automatic void report_unexpected(int link, int beat);
+    Packet packet;
+    string text;
+    text = $sformatf("egr%0d beat not expected: sop %0d eop %0d bytes %0d data %h", link, egr_sop[link],
+                     egr_eop[link], egr_bytes[link], egr_data[link]);
+    for (int o = 0; o < GROUPS; o++) begin
+      if (beat > 0 && o != cand_owner[link][0]) continue;
+      for (int k = 0; k < exp_q[link][o].size(); k++) begin
+        packet = exp_q[link][o][k];
+        if (k > 0 && beat == 0 && beat_matches(link, packet, latest(packet.template_index), 0))
+          text = {text, $sformatf("\n  it starts %s, which is behind %0d earlier packets of owner %0d",
+                                  packet.describe(), k, o)};
+      end
+      if (exp_q[link][o].size() > 0) begin
+        packet = exp_q[link][o][0];
+        text = {text, $sformatf("\n  owner %0d head %s expects %s", o, packet.describe(),
+                                expected_beat_text(link, packet, beat == 0 || cand_version[link].size() == 0 ?
+                                                   latest(packet.template_index) : cand_version[link][0], beat))};
+      end
+    end
+    miss(text);
+  endfunction
+
+  function automatic void add_candidates(int link);
+    Packet packet;
+    TemplateVersion version;
+    int t;
+    cand_owner[link].delete();
+    cand_version[link].delete();
+    for (int o = 0; o < GROUPS; o++) begin
+      if (exp_q[link][o].size() == 0) continue;
+      packet = exp_q[link][o][0];
+      if (packet.has_expected) begin
+        if (beat_matches(link, packet, null, 0)) begin
+          cand_owner[link].push_back(o);
+          cand_version[link].push_back(null);
+        end
+        continue;
+      end
+      t = packet.template_index;
+      for (int v = tpl_hist[t].size() - 1; v >= 0; v--) begin
+        version = tpl_hist[t][v];
+        if (version.to_cycle < packet.deq_cycle) break;
+        if (version.from_cycle > cycle || version.serial < last_serial[link][t]) continue;
+        if (beat_matches(link, packet, version, 0)) begin
+          cand_owner[link].push_back(o);
+          cand_version[link].push_back(version);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void finish_packet(int link);
+    int best = 0;
+    int owner;
+    Packet packet;
+    for (int k = 1; k < cand_owner[link].size(); k++)
+      if (cand_version[link][k] != null && cand_version[link][best] != null
+          && cand_version[link][k].serial < cand_version[link][best].serial)
+        best = k;
+    owner = cand_owner[link][best];
+    packet = exp_q[link][owner].pop_front();
+    if (cand_version[link][best] != null) last_serial[link][packet.template_index] = cand_version[link][best].serial;
+    packet.first_beat_cycle = egress_first_cycle[link];
+    if (measure_latency && packet.first_beat_cycle - packet.deq_cycle > max_latency)
+      max_latency = packet.first_beat_cycle - packet.deq_cycle;
+    checked_packets++;
+  endfunction
+
+  function automatic void egress_beat(int link);
+    progress_cycle = cycle;
+    egress_bytes[link] += egr_bytes[link];
+    if (egr_eop[link]) event_count(link, CNT_EGRESSED);
+    if (egress_lost[link]) begin
+      if (egr_eop[link]) egress_lost[link] = 1'b0;
+      return;
+    end
+    if (!egress_in_packet[link]) begin
+      if (!egr_sop[link]) begin
+        miss($sformatf("egr%0d beat outside a packet without sop", link));
+        egress_lost[link] = !egr_eop[link];
+        return;
+      end
+      add_candidates(link);
+      if (cand_owner[link].size() == 0) begin
+        report_unexpected(link, 0);
+        egress_lost[link] = !egr_eop[link];
+        return;
+      end
+      egress_in_packet[link] = 1'b1;
+      egress_beat_count[link] = 0;
+      egress_first_cycle[link] = cycle;
+    end else begin
+      for (int k = cand_owner[link].size() - 1; k >= 0; k--) begin
+        if (!beat_matches(link, exp_q[link][cand_owner[link][k]][0], cand_version[link][k], egress_beat_count[link])) begin
+          if (cand_owner[link].size() == 1) begin
+            report_unexpected(link, egress_beat_count[link]);
+            egress_in_packet[link] = 1'b0;
+            egress_lost[link] = !egr_eop[link];
+            return;
+          end
+          cand_owner[link].delete(k);
+          cand_version[link].delete(k);
+        end
+      end
+    end
+    checked_beats++;
+    egress_beat_count[link]++;
+    if (egr_eop[link]) begin
+      finish_packet(link);
+      egress_in_packet[link] = 1'b0;
+    end
+  endfunction
+
+  function automatic bit next_ready(int link);
+    if (ready_hold[link]) return 1'b0;
+    if (stall_left[link] > 0) begin
+      stall_left[link]--;
+      return 1'b0;
+    end
+    if (egress_in_packet[link] && stall_pct > 0 && $urandom_range(999, 0) < 10 * stall_pct) begin
+      stall_left[link] = $urandom_range(stall_max, stall_min) - 1;
+      return 1'b0;
+    end
+    return $urandom_range(99, 0) < ready_pct[link];
+  endfunction
+
+  task automatic egress_step(int link);
+    if (egress_held[link] && (!egr_valid[link] || egr_data[link] != held_data[link]
+                              || {egr_sop[link], egr_eop[link], egr_bytes[link]} != held_flags[link]))
+      miss($sformatf("egr%0d changed a beat that was not taken", link));
+    egress_held[link] = egr_valid[link] && !egr_ready[link];
+    held_data[link] = egr_data[link];
+    held_flags[link] = {egr_sop[link], egr_eop[link], egr_bytes[link]};
+    if (egr_valid[link] && egr_ready[link]) egress_beat(link);
+    egr_ready[link] <= next_ready(link);
+  endtask
+
+  // CORE CLOCK PROCESS
+
+  function automatic void flush_core();
+    for (int g = 0; g < GROUPS; g++) begin
+      stream_q[g].delete();
+      vector_q[g].delete();
+      beat_index[g] = 0;
+      await_enq[g].delete();
+      tm_enq_q[g].delete();
+      tm_pool[g].delete();
+      tm_out[g].delete();
+      last_enqueued[g] = null;
+      enq_received[g] = 0;
+      enq_credits_seen[g] = 0;
+      enq_credit_pending[g] = 0;
+      extra_enq_credit[g] = 1'b0;
+      credit_is_extra[g] = 1'b0;
+      deq_credits[g] = 0;
+      deq_credit_total[g] = 0;
+      deq_accepted[g] = 0;
+      egress_in_packet[g] = 1'b0;
+      egress_lost[g] = 1'b0;
+      egress_held[g] = 1'b0;
+      stall_left[g] = 0;
+      for (int o = 0; o < GROUPS; o++) exp_q[g][o].delete();
+      for (int s = 0; s < SLOTS; s++) slot_live[g][s] = 1'b0;
+      for (int p = 0; p < PAIRS; p++) pair_live[g][p] = 1'b0;
+      for (int c = 0; c < COUNTERS; c++) begin
+        events[g][c] = 0;
+        counter_base[g][c] = 0;
+      end
+    end
+    flags_expected = '0;
+    templates_cleared();
+  endfunction
+
+  // Outputs on clk must be low by the last cycle of a minimum-length core
+  // reset; earlier cycles of the reset may still show the old state.
+  function automatic void check_core_quiet();
+    for (int g = 0; g < GROUPS; g++)
+      if (egr_valid[g] || tm_enq_valid[g] || tm_deq_credit[g] || ing_ready[g] || ing_hv_ready[g])
+        miss($sformatf("group %0d output high in core reset (egr_valid %0d enq_valid %0d deq_credit %0d ready %0d hv_ready %0d)",
+                       g, egr_valid[g], tm_enq_valid[g], tm_deq_credit[g], ing_ready[g], ing_hv_ready[g]));
+  endfunction
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+
+    if (!rst_n) begin
+      if (core_low_samples == 0) begin
+        core_reset_cycle = cycle;
+        flush_core();
+      end
+      core_low_samples++;
+      for (int g = 0; g < GROUPS; g++) begin
+        ing_valid[g] <= 1'b0;
+        ing_hv_valid[g] <= 1'b0;
+        tm_enq_credit[g] <= 1'b0;
+        tm_deq_valid[g] <= 1'b0;
+        egr_ready[g] <= 1'b1;
+      end
+      if (core_low_samples >= 8) check_core_quiet();
+    end else begin
+      if (core_low_samples > 0) core_release_cycle = cycle;
+      core_low_samples = 0;
+      for (int g = 0; g < GROUPS; g++) begin
+        egress_step(g);
+        enqueue_step(g);
+        dequeue_step(g);
+        ingress_step(g);
+      end
+    end
+
+    event_ring[cycle%256] = events;
+    if (fail_cycle >= 0 && cycle >= fail_cycle) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (bench_live && cycle > cycle_limit) begin
+      miss($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (bench_live && cycle - progress_cycle > 4000) begin
+      miss("watchdog: no transfer for 4000 cycles");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // AXI4-LITE MASTER
+
+  function automatic void drop_axi();
+    if (write_issue != null) write_issue.dropped = 1'b1;
+    if (read_issue != null) read_issue.dropped = 1'b1;
+    foreach (write_wait[k]) write_wait[k].dropped = 1'b1;
+    foreach (read_wait[k]) read_wait[k].dropped = 1'b1;
+    foreach (axi_write_q[k]) axi_write_q[k].dropped = 1'b1;
+    foreach (axi_read_q[k]) axi_read_q[k].dropped = 1'b1;
+    write_issue = null;
+    read_issue = null;
+    write_wait.delete();
+    read_wait.delete();
+    axi_write_q.delete();
+    axi_read_q.delete();
+    b_held = 1'b0;
+    r_held = 1'b0;
+  endfunction
+
+  task automatic axi_write_channel();
+    AxiRequest request;
+    bit aw_shake = s_axi_awvalid && s_axi_awready;
+    bit w_shake = s_axi_wvalid && s_axi_wready;
+
+    // response
+    if (b_held && (!s_axi_bvalid || s_axi_bresp != held_bresp)) miss("write response changed before it was taken");
+    b_held = s_axi_bvalid && !s_axi_bready;
+    held_bresp = s_axi_bresp;
+    if (s_axi_bvalid && write_wait.size() == 0) begin
+      miss("write response with no write outstanding");
+    end else if (s_axi_bvalid) begin
+      if (write_wait[0].response_cycle < 0) write_wait[0].response_cycle = cycle;
+      if (s_axi_bready) begin
+        request = write_wait.pop_front();
+        request.resp = s_axi_bresp;
+        request.complete_cycle = cycle;
+        request.done = 1'b1;
+        template_write_end(request);
+        progress_cycle = cycle;
+      end
+    end
+
+    // address and data
+    if (aw_shake != w_shake) miss("awready and wready did not rise together");
+    if (write_issue != null) begin
+      if (aw_shake) aw_done = 1'b1;
+      if (w_shake) w_done = 1'b1;
+      if (aw_done && w_done) begin
+        if (write_wait.size() > 0) miss("slave took a second write before answering the first");
+        write_issue.accept_cycle = cycle;
+        template_write_begin(write_issue);
+        write_wait.push_back(write_issue);
+        write_issue = null;
+      end
+    end
+
+    // issue
+    if (write_issue == null && axi_write_q.size() > 0 && (write_wait.size() == 0 || axi_write_q[0].pipelined)) begin
+      write_issue = axi_write_q.pop_front();
+      write_issue.issue_cycle = cycle;
+      aw_done = 1'b0;
+      w_done = 1'b0;
+      write_age = 0;
+      s_axi_awaddr <= write_issue.addr;
+      s_axi_wdata <= write_issue.data;
+      s_axi_wstrb <= write_issue.strobe;
+    end
+    if (write_issue != null) begin
+      s_axi_awvalid <= !aw_done && write_age >= write_issue.aw_delay;
+      s_axi_wvalid <= !w_done && write_age >= write_issue.w_delay;
+      write_age++;
+    end else begin
+      s_axi_awvalid <= 1'b0;
+      s_axi_wvalid <= 1'b0;
+    end
+    s_axi_bready <= $urandom_range(99, 0) < bready_pct;
+  endtask
+
+  task automatic axi_read_channel();
+    AxiRequest request;
+
+    // response
+    if (r_held && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} != held_rbeat))
+      miss("read response changed before it was taken");
+    r_held = s_axi_rvalid && !s_axi_rready;
+    held_rbeat = {s_axi_rresp, s_axi_rdata};
+    if (s_axi_rvalid && read_wait.size() == 0) begin
+      miss("read response with no read outstanding");
+    end else if (s_axi_rvalid) begin
+      if (read_wait[0].response_cycle < 0) read_wait[0].response_cycle = cycle;
+      if (s_axi_rready) begin
+        request = read_wait.pop_front();
+        request.resp = s_axi_rresp;
+        request.rdata = s_axi_rdata;
+        request.complete_cycle = cycle;
+        request.done = 1'b1;
+        progress_cycle = cycle;
+      end
+    end
+
+    // address
+    if (read_issue != null && s_axi_arvalid && s_axi_arready) begin
+      if (read_wait.size() > 0) miss("slave took a second read before answering the first");
+      read_issue.accept_cycle = cycle;
+      read_wait.push_back(read_issue);
+      read_issue = null;
+    end
+
+    // issue
+    if (read_issue == null && axi_read_q.size() > 0 && (read_wait.size() == 0 || axi_read_q[0].pipelined)) begin
+      read_issue = axi_read_q.pop_front();
+      read_issue.issue_cycle = cycle;
+      read_age = 0;
+      s_axi_araddr <= read_issue.addr;
+    end
+    if (read_issue != null) begin
+      s_axi_arvalid <= read_age >= read_issue.aw_delay;
+      read_age++;
+    end else begin
+      s_axi_arvalid <= 1'b0;
+    end
+    s_axi_rready <= $urandom_range(99, 0) < rready_pct;
+  endtask
+
+  always @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      if (axi_low_samples == 0) drop_axi();
+      axi_low_samples++;
+      s_axi_awvalid <= 1'b0;
+      s_axi_wvalid <= 1'b0;
+      s_axi_arvalid <= 1'b0;
+      s_axi_bready <= 1'b0;
+      s_axi_rready <= 1'b0;
+      if (axi_low_samples >= 4 && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+        miss("AXI slave output high in register reset");
+    end else begin
+      axi_low_samples = 0;
+      if (core_low_samples >= 8 && (s_axi_awready || s_axi_wready || s_axi_arready))
+        miss("AXI slave ready high in core reset");
+      axi_write_channel();
+      axi_read_channel();
+    end
+  end
+
+  // SEQUENCER TASKS
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic axi_wait(AxiRequest request, int limit = 3000);
+    int start = cycle;
+    while (!request.done && !request.dropped) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        miss($sformatf("AXI access to %h not answered in %0d cycles", request.addr, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic AxiRequest post_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe);
+    AxiRequest request = new(1'b1, addr, data, strobe);
+    axi_write_q.push_back(request);
+    return request;
+  endfunction
+
+  function automatic AxiRequest post_read(logic [11:0] addr);
+    AxiRequest request = new(1'b0, addr, '0, '0);
+    axi_read_q.push_back(request);
+    return request;
+  endfunction
+
+  function automatic void check_response(AxiRequest request);
+    logic [1:0] expected = in_map(request.addr) ? 2'b00 : 2'b10;
+    if (request.dropped) begin
+      miss($sformatf("AXI access to %h dropped", request.addr));
+    end else if (request.resp != expected) begin
+      miss($sformatf("AXI %s of %h answered %0d, expected %0d", request.write ? "write" : "read", request.addr,
+                     request.resp, expected));
+    end else if (!request.write && expected != 0 && request.rdata != 0) begin
+      miss($sformatf("AXI read of %h outside the map returned %h, expected 0", request.addr, request.rdata));
+    end
+  endfunction
+
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe = 4'hf);
+    AxiRequest request = post_write(addr, data, strobe);
+    axi_wait(request);
+    check_response(request);
+  endtask
+
+  task automatic axi_read(logic [11:0] addr, output logic [31:0] data);
+    AxiRequest request = post_read(addr);
+    axi_wait(request);
+    check_response(request);
+    data = request.rdata;
+  endtask
+
+  task automatic expect_read(logic [11:0] addr, logic [31:0] expected, string name);
+    logic [31:0] data;
+    axi_read(addr, data);
+    if (data !== expected) miss($sformatf("%s at %h reads %h, expected %h", name, addr, data, expected));
+  endtask
+
+  function automatic AxiRequest write_request(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe);
+    AxiRequest request = new(1'b1, addr, data, strobe);
+    return request;
+  endfunction
+
+  // Accesses posted together run back to back on their channel.
+  task automatic write_all(AxiRequest requests[$]);
+    foreach (requests[k]) axi_write_q.push_back(requests[k]);
+    foreach (requests[k]) begin
+      axi_wait(requests[k]);
+      check_response(requests[k]);
+    end
+  endtask
+
+  task automatic expect_all(logic [11:0] addrs[$], logic [31:0] values[$], string names[$]);
+    AxiRequest requests[$];
+    foreach (addrs[k]) requests.push_back(post_read(addrs[k]));
+    foreach (requests[k]) begin
+      axi_wait(requests[k]);
+      check_response(requests[k]);
+      if (requests[k].done && requests[k].rdata !== values[k])
+        miss($sformatf("%s at %h reads %h, expected %h", names[k], addrs[k], requests[k].rdata, values[k]));
+    end
+  endtask
+
+  task automatic program_template(int t, int count, bit all_words = 1'b0);
+    AxiRequest requests[$];
+    requests.push_back(write_request(count_addr(t), 32'(count), 4'hf));
+    for (int w = 0; w < ENTRY_WORDS; w++) begin
+      if (!all_words && 4 * w >= count) break;
+      requests.push_back(write_request(entry_addr(t, w), $urandom, 4'hf));
+    end
+    write_all(requests);
+  endtask
+
+  task automatic check_templates();
+    logic [11:0] addrs[$];
+    logic [31:0] values[$];
+    string names[$];
+    for (int t = 0; t < TEMPLATES; t++) begin
+      for (int w = -1; w < ENTRY_WORDS; w++) begin
+        addrs.push_back(w < 0 ? count_addr(t) : entry_addr(t, w));
+        values.push_back(template_register(t, w));
+        names.push_back($sformatf("template %0d word %0d", t, w));
+      end
+    end
+    expect_all(addrs, values, names);
+  endtask
+
+  task automatic check_counters();
+    logic [11:0] addrs[$];
+    logic [31:0] values[$];
+    string names[$];
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int c = 0; c < COUNTERS; c++) begin
+        addrs.push_back(counter_addr(g, c));
+        values.push_back(events[g][c] - counter_base[g][c]);
+        names.push_back($sformatf("counter %0d of group %0d", c, g));
+      end
+    end
+    addrs.push_back(ADDR_ERROR_STATUS);
+    values.push_back(32'(flags_expected));
+    names.push_back("ERROR_STATUS");
+    expect_all(addrs, values, names);
+  endtask
+
+  task automatic clear_counters();
+    axi_write(ADDR_CONTROL, 32'h1);
+    counter_base = events;
+  endtask
+
+  function automatic bit drained();
+    for (int g = 0; g < GROUPS; g++) begin
+      if (quota[g] > 0 || stream_q[g].size() > 0 || vector_q[g].size() > 0 || await_enq[g].size() > 0
+          || tm_enq_q[g].size() > 0 || tm_pool[g].size() > 0 || tm_out[g].size() > 0 || egress_in_packet[g])
+        return 0;
+      for (int o = 0; o < GROUPS; o++)
+        if (exp_q[g][o].size() > 0) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic drain(int limit = 8000);
+    int start = cycle;
+    string text;
+    while (!drained()) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        text = "traffic did not drain:";
+        for (int g = 0; g < GROUPS; g++) begin
+          text = {text, $sformatf("\n  group %0d: quota %0d stream %0d vectors %0d awaiting enqueue %0d tm %0d/%0d/%0d credits %0d expected",
+                                  g, quota[g], stream_q[g].size(), vector_q[g].size(), await_enq[g].size(),
+                                  tm_enq_q[g].size(), tm_pool[g].size(), tm_out[g].size(), deq_credits[g])};
+          for (int o = 0; o < GROUPS; o++) text = {text, $sformatf(" %0d", exp_q[g][o].size())};
+        end
+        miss(text);
+        return;
+      end
+    end
+    wait_cycles(40);
+  endtask
+
+  task automatic wait_quiet(int group, int limit = 3000);
+    int start = cycle;
+    while (beat_index[group] != 0 || await_enq[group].size() > 0 || tm_enq_q[group].size() > 0
+           || enq_credit_pending[group] > 0 || cycle - enq_last_cycle[group] < 24) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        miss($sformatf("group %0d did not go quiet", group));
+        return;
+      end
+    end
+  endtask
+
+  task automatic start_sources(int packets);
+    for (int g = 0; g < GROUPS; g++) begin
+      quota[g] = packets;
+      source_on[g] = 1'b1;
+    end
+  endtask
+
+  task automatic stop_sources();
+    for (int g = 0; g < GROUPS; g++) begin
+      quota[g] = 0;
+      source_on[g] = 1'b1;
+    end
+  endtask
+
+  task automatic final_checks(bit templates = 1'b1);
+    for (int g = 0; g < GROUPS; g++) begin
+      if (deq_credits[g] != BLOCK_DEQ_DEPTH)
+        miss($sformatf("tm%0d holds %0d dequeue credits once idle, expected %0d", g, deq_credits[g], BLOCK_DEQ_DEPTH));
+      if (enq_credits_seen[g] != enq_received[g])
+        miss($sformatf("tm%0d returned %0d enqueue credits for %0d descriptors", g, enq_credits_seen[g], enq_received[g]));
+    end
+    check_counters();
+    if (templates) check_templates();
+  endtask
+
+  task automatic inject_extra_credit(int group);
+    wait_quiet(group);
+    extra_enq_credit[group] = 1'b1;
+    wait_cycles(4);
+  endtask
+
+  // The descriptor names a slot that holds nothing, which only holds while
+  // the owner sends no packet until the rejection has been counted.
+  task automatic inject_reject(int link, Packet packet);
+    DequeueEntry entry = new(packet, DEQ_REJECT, cycle);
+    int start = cycle;
+    logic [31:0] count;
+    tm_out[link].push_back(entry);
+    do begin
+      wait_cycles(8);
+      axi_read(counter_addr(link, CNT_REJECTED), count);
+      if (cycle - start > 2000) begin
+        miss($sformatf("tm%0d rejection of %s not counted", link, packet.describe()));
+        break;
+      end
+    end while (count != events[link][CNT_REJECTED] - counter_base[link][CNT_REJECTED]);
+  endtask
+
+  function automatic Packet free_slot_packet(int owner);
+    Packet packet = new(next_id++, owner);
+    int slot;
+    do slot = $urandom_range(SLOTS - 1, 0); while (slot_live[owner][slot]);
+    packet.slot = slot;
+    packet.pair = $urandom_range(PAIRS - 1, 0);
+    packet.stored_length = $urandom_range(500, 1);
+    packet.template_index = 0;
+    return packet;
+  endfunction
+
+  // Egress is held until the block has used every dequeue credit and
+  // returned none for a while, so a further descriptor has no credit.
+  task automatic inject_without_credit(int link);
+    DequeueEntry entry;
+    Packet packet;
+    int owner = (link + 1) % GROUPS;
+    int start = cycle;
+    ready_hold[link] = 1'b1;
+    for (int k = 0; k < 14; k++) begin
+      packet = new_packet(owner, 300, 20);
+      choose_dequeue(packet, 0, link);
+      packet.discard = 1'b0;
+      scripted[owner].push_back(packet);
+      quota[owner]++;
+    end
+    while (!(deq_credits[link] == 0 && tm_out[link].size() > 0 && cycle - deq_credit_cycle[link] > 30)) begin
+      @(posedge clk);
+      if (cycle - start > 4000) begin
+        miss($sformatf("tm%0d never ran out of dequeue credits", link));
+        ready_hold[link] = 1'b0;
+        return;
+      end
+    end
+    entry = new(tm_out[link][0].packet, DEQ_NO_CREDIT, cycle);
+    tm_out[link].push_front(entry);
+    while (tm_out[link].size() > 0 && tm_out[link][0] == entry) @(posedge clk);
+    wait_cycles(20);
+    ready_hold[link] = 1'b0;
+  endtask
+
+  // RUNS
+
+  task automatic test_workload();
+    int counts[TEMPLATES] = '{7, 10, 14, 18, 22, 26, 30, 32};
+    longint bytes_in[GROUPS];
+    longint bytes_out[GROUPS];
+    int window = 2000;
+    int start;
+    real rate;
+    real lowest = 1.0e9;
+    for (int t = 0; t < TEMPLATES; t++) program_template(t, counts[t]);
+    dest_mode = DEST_ROTATE;
+    rewrite_pct = 60;
+    min_beats = 6000;
+    start_sources(1000000);
+    wait_cycles(600);
+    start = cycle;
+    bytes_in = ingress_bytes;
+    bytes_out = egress_bytes;
+    $display("FIGURE window_start_ns %0.1f", $realtime);
+    wait_cycles(window);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    for (int g = 0; g < GROUPS; g++) begin
+      rate = 8.0 * real'(ingress_bytes[g] - bytes_in[g]) / real'(cycle - start);
+      $display("ing%0d carried %0.1f bits per cycle", g, rate);
+      if (rate < lowest) lowest = rate;
+      rate = 8.0 * real'(egress_bytes[g] - bytes_out[g]) / real'(cycle - start);
+      $display("egr%0d carried %0.1f bits per cycle", g, rate);
+      if (rate < lowest) lowest = rate;
+    end
+    $display("FIGURE line_bits_per_cycle %0.1f", lowest);
+    if (lowest < 188.0) miss($sformatf("lowest line rate %0.1f bits per cycle, below 188", lowest));
+    stop_sources();
+    drain();
+    final_checks(1'b0);
+  endtask
+
+  task automatic test_idle();
+    int counts[6] = '{0, 1, 7, 16, 32, 9};
+    int payloads[8] = '{1, 31, 32, 33, 64, 65, 200, 1500};
+    int strips[4] = '{14, 15, 33, 64};
+    Packet packet;
+    DequeueEntry entry;
+    int owner;
+    int egress;
+    int latency;
+    int start;
+    for (int t = 0; t < 6; t++) program_template(t, counts[t]);
+    tm_manual = 1'b1;
+    measure_latency = 1'b1;
+    min_beats = 50;
+    for (int k = 0; k < 16; k++) begin
+      owner = k % GROUPS;
+      egress = (k / GROUPS + k) % GROUPS;
+      packet = new_packet(owner, 0, strips[k%4]);
+      packet.length = packet.strip + payloads[k%8];
+      packet.form_beats();
+      choose_dequeue(packet, k % 6, egress);
+      packet.discard = 1'b0;
+      scripted[owner].push_back(packet);
+      quota[owner] = 1;
+      start = cycle;
+      while (tm_pool[owner].size() == 0 && cycle - start < 2000) @(posedge clk);
+      if (tm_pool[owner].size() == 0) begin
+        miss($sformatf("%s never enqueued", packet.describe()));
+        break;
+      end
+      wait_cycles(16);
+      entry = new(tm_pool[owner].pop_front(), DEQ_NORMAL, cycle);
+      tm_out[egress].push_back(entry);
+      start = cycle;
+      while (!drained() && cycle - start < 2000) @(posedge clk);
+      if (!drained()) miss($sformatf("%s did not leave egress", packet.describe()));
+      latency = packet.first_beat_cycle - packet.deq_cycle;
+      $display("owner %0d to egress %0d, %0d header and %0d payload bytes: first beat after %0d cycles", owner, egress,
+               2 * counts[k%6], payloads[k%8], latency);
+    end
+    tm_manual = 1'b0;
+    $display("FIGURE idle_deq_latency_cycles %0d", max_latency);
+    if (max_latency > 14) miss($sformatf("idle dequeue latency %0d cycles, above 14", max_latency));
+    final_checks();
+  endtask
+
+  task automatic test_long();
+    int sizes[6] = '{1500, 9000, 1500, 97, 1500, 640};
+    Packet packet;
+    program_template(0, 7);
+    program_template(1, 16);
+    program_template(2, 32);
+    program_template(3, 0);
+    templates_used = 4;
+    ready_pct = '{97, 60, 97, 97};
+    stall_pct = 2;
+    stall_min = 5;
+    stall_max = 40;
+    min_beats = 1500;
+
+    // Two 9000-byte packets from slice 0 to a slow egress: the second one
+    // waits for pairs that the first one releases.
+    for (int k = 0; k < 2; k++) begin
+      packet = new_packet(0, 9000, 14);
+      choose_dequeue(packet, 0, 1);
+      scripted[0].push_back(packet);
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int k = 0; k < 6; k++) begin
+        packet = new_packet(g, sizes[k], $urandom_range(64, 14));
+        choose_dequeue(packet, $urandom_range(3, 0), $urandom_range(GROUPS - 1, 0));
+        scripted[g].push_back(packet);
+      end
+      if (g == 0 || g == 2) begin
+        packet = new_packet(g, 0, $urandom_range(64, 14));
+        packet.length = g == 0 ? packet.strip + MAX_PAYLOAD : 9100;
+        packet.form_beats();
+        choose_dequeue(packet, $urandom_range(3, 0), (g + 1) % GROUPS);
+        scripted[g].push_back(packet);
+      end
+      quota[g] = scripted[g].size();
+    end
+    drain(16000);
+    final_checks();
+  endtask
+
+  task automatic test_onecell();
+    int counts[6] = '{0, 1, 7, 16, 32, 3};
+    for (int t = 0; t < 6; t++) program_template(t, counts[t]);
+    templates_used = 6;
+    size_by_payload = 1'b1;
+    size_min = 1;
+    size_max = 32;
+    long_pct = 30;
+    long_min = 33;
+    long_max = 64;
+    take_delay_max = 40;
+    vector_gap_pct = 20;
+    min_beats = 1000;
+    start_sources(220);
+    drain();
+    final_checks();
+  endtask
+
+  task automatic random_template_write();
+    int t = $urandom_range(TEMPLATES - 1, 0);
+    int word = $urandom_range(ENTRY_WORDS, 0) - 1;
+    logic [3:0] strobe = $urandom_range(9, 0) == 0 ? 4'($urandom) : 4'hf;
+    logic [31:0] data = word < 0 ? 32'($urandom_range(40, 0)) | ($urandom & 32'hffff_ffc0) : $urandom;
+    AxiRequest request = post_write(word < 0 ? count_addr(t) : entry_addr(t, word), data, strobe);
+    request.aw_delay = $urandom_range(2, 0);
+    request.w_delay = $urandom_range(2, 0);
+    axi_wait(request);
+    check_response(request);
+  endtask
+
+  task automatic test_templates();
+    int start;
+    for (int t = 0; t < TEMPLATES; t++) program_template(t, $urandom_range(32, 0), 1'b1);
+    templates_used = TEMPLATES;
+    size_min = 20;
+    size_max = 400;
+    rewrite_pct = 70;
+    ready_pct = '{default: 90};
+    min_beats = 2000;
+    start_sources(1000000);
+    start = cycle;
+    while (cycle - start < 2000) begin
+      random_template_write();
+      wait_cycles($urandom_range(8, 0));
+    end
+    stop_sources();
+    drain();
+    final_checks();
+  endtask
+
+  task automatic test_discard();
+    program_template(0, 7);
+    program_template(1, 12);
+    program_template(2, 0);
+    program_template(3, 32);
+    templates_used = 4;
+    size_min = 40;
+    size_max = 500;
+    long_pct = 5;
+    long_min = 1500;
+    long_max = 3000;
+    discard_pct = 50;
+    tm_delay_max = 20;
+    take_delay_max = 3;
+    stream_gap_pct = 10;
+    ready_pct = '{default: 85};
+    stall_pct = 1;
+    stall_min = 5;
+    stall_max = 30;
+    min_beats = 1500;
+    start_sources(130);
+    drain(12000);
+    final_checks();
+  endtask
+
+  task automatic test_malformed();
+    shape_e shapes[18] = '{WELL_FORMED, BAD_STRIP, WELL_FORMED, NO_PAYLOAD, WELL_FORMED, BAD_BYTES, SHORT_BEAT,
+                           WELL_FORMED, INNER_SOP, STRAY, WELL_FORMED, BAD_STRIP, NO_PAYLOAD, BAD_BYTES, STRAY,
+                           SHORT_BEAT, INNER_SOP, WELL_FORMED};
+    Packet packet;
+    program_template(0, 7);
+    program_template(1, 0);
+    program_template(2, 20);
+    templates_used = 3;
+    size_min = 60;
+    size_max = 300;
+    vector_gap_pct = 30;
+    stream_gap_pct = 10;
+    min_beats = 150;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int k = 0; k < 18; k++) scripted[g].push_back(malformed_packet(g, shapes[(k+5*g)%18]));
+      packet = malformed_packet(g, NO_PAYLOAD);
+      packet.send_despite_error = 1'b1;
+      packet.template_index = 2;
+      random_rewrites(packet);
+      scripted[g].push_back(packet);
+      packet = malformed_packet(g, NO_PAYLOAD);
+      packet.send_despite_error = 1'b1;
+      packet.template_index = 1;
+      scripted[g].push_back(packet);
+      scripted[g].push_back(malformed_packet(g, WELL_FORMED));
+      if (g == 1) scripted[g].push_back(malformed_packet(g, OVERSIZE));
+      scripted[g].push_back(malformed_packet(g, WELL_FORMED));
+      quota[g] = scripted[g].size();
+    end
+    drain(12000);
+    check_counters();
+
+    // link faults
+    for (int g = 0; g < GROUPS; g++) inject_extra_credit(g);
+    for (int g = 0; g < GROUPS; g++) inject_reject(g, free_slot_packet((g + 2) % GROUPS));
+    inject_without_credit(2);
+    drain();
+    final_checks();
+  endtask
+
+  task automatic check_all_registers();
+    expect_read(ADDR_ID, ID_VALUE, "ID");
+    expect_read(ADDR_CONTROL, 32'h0, "CONTROL");
+    check_counters();
+    check_templates();
+  endtask
+
+  // The core cycle that serves a read is not seen at the pins, so the count
+  // is bounded by the events 16 cycles around the access. After a clear the
+  // events up to the clear are taken off in the same way.
+  task automatic check_counter_bounds(int group, int counter, int clear_first, int clear_last);
+    AxiRequest request = post_read(counter_addr(group, counter));
+    longint low;
+    longint high;
+    axi_wait(request);
+    check_response(request);
+    while (cycle < request.response_cycle + 17) @(posedge clk);
+    low = event_ring[(request.accept_cycle-16)%256][group][counter];
+    high = event_ring[(request.response_cycle+16)%256][group][counter];
+    if (clear_first >= 0) begin
+      low = low - event_ring[clear_last%256][group][counter];
+      high = high - event_ring[clear_first%256][group][counter];
+    end else begin
+      low = low - counter_base[group][counter];
+      high = high - counter_base[group][counter];
+    end
+    if (low < 0) low = 0;
+    if (request.rdata < low || request.rdata > high)
+      miss($sformatf("counter %0d of group %0d read %0d while counting, expected %0d to %0d", counter, group,
+                     request.rdata, low, high));
+  endtask
+
+  task automatic test_registers();
+    logic [11:0] holes[12] = '{12'h00C, 12'h010, 12'h0FC, 12'h118, 12'h11C, 12'h178, 12'h1F0, 12'h224, 12'h23C,
+                               12'h3E4, 12'h400, 12'hFFC};
+    AxiRequest first;
+    AxiRequest second;
+    AxiRequest clear;
+    AxiRequest requests[$];
+    logic [11:0] addrs[$];
+    logic [31:0] values[$];
+    string names[$];
+    logic [31:0] mask;
+    Packet packet;
+    int start;
+    min_beats = 300;
+
+    // reset values
+    check_all_registers();
+
+    // templates with byte strobes
+    for (int t = 0; t < TEMPLATES; t++) begin
+      requests.push_back(write_request(count_addr(t), $urandom, 4'($urandom)));
+      requests.push_back(write_request(count_addr(t), $urandom_range(63, 0) | ($urandom & 32'hffff_ff00), 4'($urandom)));
+      for (int w = 0; w < ENTRY_WORDS; w++) requests.push_back(write_request(entry_addr(t, w), $urandom, 4'($urandom)));
+    end
+    write_all(requests);
+    check_templates();
+
+    // outside the map and read-only
+    requests.delete();
+    foreach (holes[k]) begin
+      requests.push_back(write_request(holes[k], $urandom, 4'hf));
+      addrs.push_back(holes[k]);
+      values.push_back(32'h0);
+      names.push_back("address outside the map");
+    end
+    write_all(requests);
+    expect_all(addrs, values, names);
+    first = post_write(ADDR_ID, $urandom, 4'hf);
+    axi_wait(first);
+    expect_read(ADDR_ID, ID_VALUE, "ID after a write");
+
+    // handshake orders and back-pressure
+    first = post_write(entry_addr(5, 1), $urandom, 4'hf);
+    first.aw_delay = 3;
+    second = post_write(entry_addr(5, 2), $urandom, 4'hf);
+    second.w_delay = 4;
+    second.pipelined = 1'b1;
+    axi_wait(first);
+    axi_wait(second);
+    check_response(first);
+    check_response(second);
+    bready_pct = 40;
+    rready_pct = 40;
+    for (int k = 0; k < 6; k++) begin
+      first = post_write(entry_addr(6, k), $urandom, 4'hf);
+      second = post_read(entry_addr(6, k));
+      second.pipelined = 1'b1;
+      axi_wait(first);
+      axi_wait(second);
+      check_response(first);
+      check_response(second);
+    end
+    first = post_read(ADDR_ID);
+    second = post_read(ADDR_CONTROL);
+    second.pipelined = 1'b1;
+    axi_wait(first);
+    axi_wait(second);
+    if (first.rdata != ID_VALUE || second.rdata != 0) miss("back-to-back reads returned wrong data");
+    bready_pct = 100;
+    rready_pct = 100;
+
+    // counters while counting
+    size_min = 60;
+    size_max = 300;
+    discard_pct = 20;
+    templates_used = TEMPLATES;
+    start_sources(1000000);
+    wait_cycles(200);
+    for (int k = 0; k < 12; k++) check_counter_bounds(k % GROUPS, k % 2 == 0 ? CNT_ENQUEUED : CNT_EGRESSED, -1, -1);
+    clear = post_write(ADDR_CONTROL, 32'h1, 4'hf);
+    axi_wait(clear);
+    check_response(clear);
+    for (int k = 0; k < 4; k++)
+      check_counter_bounds(k, k % 2 == 0 ? CNT_ENQUEUED : CNT_EGRESSED, clear.accept_cycle - 16, clear.complete_cycle + 16);
+    expect_read(ADDR_CONTROL, 32'h0, "CONTROL after clear");
+    stop_sources();
+    drain();
+    clear_counters();
+    check_counters();
+
+    // a packet held inside egress is not yet counted
+    packet = new_packet(0, 1500, 20);
+    choose_dequeue(packet, 0, 1);
+    packet.discard = 1'b0;
+    scripted[0].push_back(packet);
+    quota[0] = 1;
+    start = cycle;
+    while (!egress_in_packet[1] && cycle - start < 1000) @(posedge clk);
+    ready_hold[1] = 1'b1;
+    wait_cycles(30);
+    check_counters();
+    ready_hold[1] = 1'b0;
+    drain();
+
+    // sticky flags
+    for (int g = 0; g < GROUPS; g++) begin
+      scripted[g].push_back(malformed_packet(g, STRAY));
+      scripted[g].push_back(malformed_packet(g, BAD_STRIP));
+      scripted[g].push_back(malformed_packet(g, WELL_FORMED));
+      quota[g] = 3;
+    end
+    drain();
+    for (int g = 0; g < GROUPS; g++) inject_extra_credit(g);
+    for (int g = 0; g < GROUPS; g++) inject_reject(g, free_slot_packet(g));
+    check_counters();
+    mask = $urandom;
+    axi_write(ADDR_ERROR_STATUS, mask);
+    flags_expected &= ~mask[19:0];
+    expect_read(ADDR_ERROR_STATUS, 32'(flags_expected), "ERROR_STATUS after a partial clear");
+    axi_write(ADDR_ERROR_STATUS, 32'hffff_ffff);
+    flags_expected = '0;
+    expect_read(ADDR_ERROR_STATUS, 32'h0, "ERROR_STATUS after clearing");
+    start_sources(40);
+    drain();
+    final_checks();
+  endtask
+
+  task automatic wait_request(AxiRequest request, int limit);
+    int start = cycle;
+    while (!request.done && !request.dropped && cycle - start < limit) @(posedge clk);
+  endtask
+
+  // One reset at a chosen cycle of a register write and a read to the core,
+  // with a register access posted for the first cycle after the reset.
+  task automatic reset_step(int kind, int offset, bit stale);
+    int word = offset % ENTRY_WORDS;
+    logic [31:0] value = $urandom & 32'h1f1f_1f1f;
+    logic [31:0] old_value = latest(7).entry_word(word);
+    logic [31:0] readback;
+    logic [31:0] value6 = $urandom & 32'h1f1f_1f1f;
+    AxiRequest write_request;
+    AxiRequest read_request;
+    AxiRequest first_request;
+    Packet stale_packet = null;
+    int stale_owner = 0;
+    int stale_link = 0;
+    int reset_cycle;
+    int release_cycle;
+    string name = $sformatf("%s reset at cycle %0d of the access", kind == RESET_CORE ? "core" :
+                            kind == RESET_AXI ? "register" : "core and register", offset);
+
+    if (stale) begin
+      stale_owner = $urandom_range(GROUPS - 1, 0);
+      stale_link = $urandom_range(GROUPS - 1, 0);
+      stale_packet = last_enqueued[stale_owner];
+      source_on[stale_owner] = 1'b0;
+    end
+
+    write_request = post_write(entry_addr(7, word), value, 4'hf);
+    read_request = post_read(ADDR_ID);
+    while (write_request.issue_cycle < 0 && !write_request.dropped) @(posedge clk);
+    while (cycle < write_request.issue_cycle + offset) @(posedge clk);
+    @(negedge clk);
+    if (kind != RESET_AXI) rst_n = 1'b0;
+    if (kind != RESET_CORE) axi_rst_n = 1'b0;
+    reset_cycle = cycle;
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    if (offset % 2 == 0) first_request = post_read(ADDR_ID);
+    else first_request = post_write(entry_addr(6, 0), value6, 4'hf);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    release_cycle = cycle;
+
+    wait_request(write_request, 400);
+    wait_request(read_request, 400);
+    wait_request(first_request, 400);
+    if (kind == RESET_CORE && (!write_request.done || !read_request.done))
+      miss({name, ": register access in flight not completed after the core reset"});
+    if (read_request.done && read_request.rdata != ID_VALUE)
+      miss($sformatf("%s: ID read in flight returned %h", name, read_request.rdata));
+    if (!first_request.done) miss({name, ": access in the first cycle after the reset not answered"});
+    else check_response(first_request);
+    if (!first_request.write && first_request.done && first_request.rdata != ID_VALUE)
+      miss($sformatf("%s: ID read after the reset returned %h", name, first_request.rdata));
+
+    // template outcome
+    axi_read(entry_addr(7, word), readback);
+    case (kind)
+      RESET_CORE: begin
+        if (write_request.response_cycle >= 0 && write_request.response_cycle < reset_cycle) begin
+          if (readback != 0) miss($sformatf("%s: write answered before the reset not cleared (%h)", name, readback));
+        end else if (write_request.response_cycle > release_cycle) begin
+          if (readback != value) miss($sformatf("%s: write completed after the reset reads %h, expected %h", name,
+                                                readback, value));
+        end else if (readback != 0 && readback != value) begin
+          miss($sformatf("%s: template entry reads %h, expected 0 or %h", name, readback, value));
+        end
+      end
+      RESET_AXI: begin
+        if (write_request.done && readback != value)
+          miss($sformatf("%s: answered write reads %h, expected %h", name, readback, value));
+        if (!write_request.done && readback != value && readback != old_value)
+          miss($sformatf("%s: dropped write left %h, expected %h or %h", name, readback, old_value, value));
+      end
+      default: begin
+        if (readback != 0) miss($sformatf("%s: template entry reads %h after both resets, expected 0", name, readback));
+      end
+    endcase
+    push_version(7, word, readback, 4'hf, cycle);
+    if (first_request.write && first_request.done)
+      expect_read(entry_addr(6, 0), value6, {name, ": write in the first cycle after the reset"});
+
+    // traffic after a core reset
+    if (kind != RESET_AXI) program_template(0, 4);
+    if (stale) begin
+      wait_cycles(12);
+      if (stale_packet == null) miss({name, ": no packet enqueued before the reset to replay"});
+      else inject_reject(stale_link, stale_packet);
+      source_on[stale_owner] = 1'b1;
+    end
+  endtask
+
+  task automatic test_resets();
+    AxiRequest request;
+    int duration;
+    program_template(0, 7);
+    program_template(1, 20);
+    templates_used = 2;
+    size_min = 60;
+    size_max = 400;
+    tm_delay_max = 4;
+    ready_pct = '{default: 90};
+    min_beats = 800;
+    start_sources(1000000);
+    wait_cycles(150);
+
+    request = post_write(entry_addr(7, 0), 32'h0, 4'hf);
+    axi_wait(request);
+    duration = request.response_cycle - request.issue_cycle;
+    request = post_read(ADDR_ID);
+    axi_wait(request);
+    if (request.response_cycle - request.issue_cycle > duration) duration = request.response_cycle - request.issue_cycle;
+    $display("a register access takes %0d core cycles from its address to its response", duration);
+    if (duration > 40) begin
+      miss($sformatf("register access takes %0d cycles", duration));
+      duration = 40;
+    end
+
+    for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
+      for (int offset = 0; offset <= duration + 1; offset++) begin
+        reset_step(kind, offset, kind == RESET_CORE && offset == 3);
+        wait_cycles($urandom_range(20, 8));
+      end
+    end
+    stop_sources();
+    drain();
+    final_checks();
+  endtask
+
+  // Vector records in 32-bit words: 1 template, 2 packet, 3 register check,
+  // 4 drain, 0 end. The layout is written by model/dpx_model.py.
+  task automatic test_vectors();
+    string path = "tests/cases/egress_vectors.memh";
+    int file;
+    int position = 0;
+    int op;
+    int t;
+    int words;
+    Packet packet;
+    logic [31:0] word;
+    int records = 0;
+    if ($value$plusargs("cases=%s", path)) $display("vector file %s", path);
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      miss($sformatf("cannot open vector file %s", path));
+      return;
+    end
+    $fclose(file);
+    foreach (vector_words[k]) vector_words[k] = 32'hdead_beef;
+    $readmemh(path, vector_words);
+    min_beats = 200;
+
+    forever begin
+      if (position >= VECTOR_WORDS - 64) begin
+        miss("vector file has no end record");
+        return;
+      end
+      op = int'(vector_words[position++]);
+      case (op)
+        0: break;
+        1: begin
+          t = int'(vector_words[position++]);
+          axi_write(count_addr(t), vector_words[position++]);
+          for (int w = 0; w < ENTRY_WORDS; w++) axi_write(entry_addr(t, w), vector_words[position++]);
+        end
+        2: begin
+          packet = new(next_id++, int'(vector_words[position]));
+          packet.egress = int'(vector_words[position+1]);
+          packet.strip = int'(vector_words[position+2]);
+          packet.length = int'(vector_words[position+3]);
+          packet.template_index = int'(vector_words[position+4]);
+          packet.discard = vector_words[position+5][0];
+          packet.shape = shape_e'(vector_words[position+6]);
+          packet.send_despite_error = 1'b1;
+          position += 7;
+          for (int r = 0; r < 4; r++) begin
+            word = vector_words[position++];
+            packet.rewrite_valid[r] = word[31];
+            packet.rewrite_container[r] = word[20:16];
+            packet.rewrite_value[r] = word[15:0];
+          end
+          for (int w = 0; w < 16; w++) packet.vector[32*w+:32] = vector_words[position++];
+          words = (packet.length + 3) / 4;
+          for (int k = 0; k < packet.length; k++) packet.data.push_back(vector_words[position+k/4][8*(k%4)+:8]);
+          position += words;
+          packet.form_beats();
+          packet.expect_length = int'(vector_words[position]);
+          packet.expect_error = vector_words[position+1][0];
+          packet.has_expected = 1'b1;
+          words = int'(vector_words[position+2]);
+          packet.expected_beats = int'(vector_words[position+3]);
+          position += 4;
+          for (int k = 0; k < words; k++) packet.expected.push_back(vector_words[position+k/4][8*(k%4)+:8]);
+          position += (words + 3) / 4;
+          if (packet.expected_beats != (words + BEAT_BYTES - 1) / BEAT_BYTES)
+            miss($sformatf("vector file: %s has %0d bytes in %0d beats", packet.describe(), words, packet.expected_beats));
+          if (packet.group >= GROUPS || packet.egress >= GROUPS || packet.template_index >= TEMPLATES) begin
+            miss("vector file: packet record out of range");
+            return;
+          end
+          scripted[packet.group].push_back(packet);
+          quota[packet.group]++;
+          records++;
+        end
+        3: begin
+          expect_read(12'(vector_words[position]), vector_words[position+1], "register from the vector file");
+          position += 2;
+        end
+        4: drain(12000);
+        default: begin
+          miss($sformatf("vector file: unknown record %h at word %0d", op, position - 1));
+          return;
+        end
+      endcase
+    end
+    $display("%0d packets from %s", records, path);
+    if (records == 0) miss("vector file holds no packet");
+    final_checks();
+  endtask
+
+  // CLOCKS, RESET AND RUN SELECTION
+
+  real period_ns = 0.941;
+
+  initial begin
+    int period_ps;
+    int high_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    forever begin
+      #((period_ps - high_ps) * 1ps);
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(high_ps * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    int seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("run %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
+    templates_cleared();
+
+    case (test)
+      "workload": cycle_limit = 10000;
+      "long", "resets", "registers", "vectors": cycle_limit = 24000;
+      default: cycle_limit = 16000;
+    endcase
+
+    // minimum-length resets of both domains from power-up
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    bench_live = 1'b1;
+    progress_cycle = cycle;
+
+    case (test)
+      "workload": test_workload();
+      "idle": test_idle();
+      "long": test_long();
+      "onecell": test_onecell();
+      "templates": test_templates();
+      "resets": test_resets();
+      "discard": test_discard();
+      "malformed": test_malformed();
+      "registers": test_registers();
+      "vectors": test_vectors();
+      default: miss($sformatf("unknown run %s", test));
+    endcase
+
+    if (checked_beats < min_beats)
+      miss($sformatf("only %0d egress beats checked, at least %0d needed", checked_beats, min_beats));
+    $display("checked %0d egress beats, %0d packets and %0d enqueue descriptors in %0d cycles", checked_beats,
+             checked_packets, checked_descriptors, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
