@@ -314,8 +314,11 @@ egress packet has ``2n + length`` bytes for a template of ``n`` containers.
 A packet of zero bytes is handled as a discard.
 
 The block keeps an allocated bit for every header slot of every owner. It is
-set when the slot's enqueue descriptor leaves and cleared when the packet's
-first beat is granted or the packet is discarded. Only this bit is checked:
+set when the slot's enqueue descriptor leaves and cleared when a dequeue
+descriptor naming the slot is taken into a dequeue queue, so the descriptor
+claims the slot there. Where descriptors on two links name one slot in the
+same cycle, the lowest-numbered link takes it and the others are rejected.
+Only this bit is checked:
 a descriptor whose pair, bank or length differ from the enqueued ones is
 outside this contract. A dequeue descriptor whose slot is free is rejected: it is counted in ``REJECTED`` and flagged in
 ``ERROR_STATUS``, takes no tag and has no other effect. A descriptor repeated

@@ -1,0 +1,392 @@
+// Buffer manager of one slice: pair allocation, link RAM, chain walk and free list.
+module dpx_buffer_manager
+  import dpx_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // COMMAND BUS FROM THE ROUTER
+  input  logic         bus_valid,
+  input  logic [1:0]   bus_kind,
+  input  logic [1:0]   bus_dest,
+  input  logic         bus_lane,
+  input  logic [4:0]   bus_tag,
+  input  logic [4:0]   bus_beats,
+  input  logic [5:0]   bus_slot,
+  input  logic [7:0]   bus_pair,
+  input  logic         bus_bank,
+  input  logic [13:0]  bus_length,
+  input  logic [2:0]   bus_template,
+  input  logic [87:0]  bus_rewrite,
+  input  logic [8:0]   bus_total,
+  input  logic [5:0]   bus_last_bytes,
+  input  logic [5:0]   bus_tpl_count,
+  input  logic [159:0] bus_tpl_list,
+
+  // COMMAND TO THE SLICE
+  output logic         cmd_valid,
+  output logic [1:0]   cmd_kind,
+  output logic [1:0]   cmd_dest,
+  output logic         cmd_lane,
+  output logic [4:0]   cmd_tag,
+  output logic [4:0]   cmd_beats,
+  output logic [5:0]   cmd_slot,
+  output logic [7:0]   cmd_pair,
+  output logic         cmd_bank,
+  output logic [13:0]  cmd_length,
+  output logic [2:0]   cmd_template,
+  output logic [87:0]  cmd_rewrite,
+  output logic [8:0]   cmd_total,
+  output logic [5:0]   cmd_last_bytes,
+  output logic [5:0]   cmd_tpl_count,
+  output logic [159:0] cmd_tpl_list,
+
+  // ALLOCATION
+  output logic         buf_alloc_valid,
+  output logic [7:0]   buf_alloc_pair,
+  input  logic         buf_alloc_credit,
+
+  // LINKS
+  input  logic         buf_link_valid,
+  input  logic [7:0]   buf_link_pair,
+  input  logic [7:0]   buf_link_next,
+  input  logic         buf_link_bank,
+  output logic         link_received,    // toggles once per link taken
+  output logic         link_written,     // toggles once per link written
+
+  // RELEASES
+  input  logic         buf_rel_valid,
+  input  logic [7:0]   buf_rel_pair,
+
+  // POINTERS
+  output logic         buf_ptr_valid,
+  output logic [7:0]   buf_ptr_pair,
+  output logic         buf_ptr_bank,
+  input  logic         buf_ptr_credit
+);
+
+  localparam logic [1:0] WALK_IDLE = 2'd0;
+  localparam logic [1:0] WALK_SEND = 2'd1;     // pointers for the packet being sent
+  localparam logic [1:0] WALK_DISCARD = 2'd2;  // release of a discarded chain
+
+  localparam int ALLOC_BITS = $clog2(ALLOC_QUEUE_DEPTH + 1);
+  localparam int POINTER_BITS = $clog2(POINTER_QUEUE_DEPTH + 1);
+  localparam int FREE_WORDS = PAIRS / 4;       // the free list never holds more
+  localparam int FREE_INDEX = $clog2(FREE_WORDS);
+
+  // BAND REGISTER
+  // The command stops here for one cycle on its way to the slice, and the
+  // walk starts from this register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid <= 1'b0;
+    end else begin
+      cmd_valid <= bus_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cmd_kind <= bus_kind;
+    cmd_dest <= bus_dest;
+    cmd_lane <= bus_lane;
+    cmd_tag <= bus_tag;
+    cmd_beats <= bus_beats;
+    cmd_slot <= bus_slot;
+    cmd_pair <= bus_pair;
+    cmd_bank <= bus_bank;
+    cmd_length <= bus_length;
+    cmd_template <= bus_template;
+    cmd_rewrite <= bus_rewrite;
+    cmd_total <= bus_total;
+    cmd_last_bytes <= bus_last_bytes;
+    cmd_tpl_count <= bus_tpl_count;
+    cmd_tpl_list <= bus_tpl_list;
+  end
+
+  // WALK ENGINE
+  // A walk reads one link, waits a cycle for the data and reads the next, so
+  // it never reads in two cycles running and a waiting link write always
+  // gets the cycle after a read.
+  logic [1:0]              walk_mode;
+  logic [7:0]              walk_pair;        // pair whose link is read next
+  logic [7:0]              walk_left;        // link reads still to do
+  logic                    walk_data;        // link RAM output holds a walk read
+  logic [POINTER_BITS-1:0] pointer_credits;
+  logic                    start;
+  logic                    discard;
+  logic [7:0]              chain_reads;      // pairs - 1 of the command's packet
+  logic                    first_read;
+  logic                    next_read;
+  logic                    walk_read;
+  logic                    send_read;
+  logic                    walk_busy;
+  logic [7:0]              walk_address;
+  logic                    walk_release;
+  logic [7:0]              walk_release_pair;
+  logic [31:0]             link_word;
+
+  assign start = cmd_valid && cmd_kind == CMD_START;
+  assign discard = cmd_valid && cmd_kind == CMD_DISCARD;
+  assign chain_reads = cmd_length == 14'd0 ? 8'd0 : 8'((cmd_length - 14'd1) >> 6);
+
+  assign first_read = (discard || (start && pointer_credits != '0)) && chain_reads != 8'd0;
+  assign next_read = !walk_data && walk_left != 8'd0
+                     && (walk_mode == WALK_DISCARD || (walk_mode == WALK_SEND && pointer_credits != '0));
+  assign walk_read = first_read || next_read;
+  assign send_read = (start && first_read) || (walk_mode == WALK_SEND && next_read);
+  assign walk_busy = walk_data || walk_left != 8'd0 || walk_mode == WALK_DISCARD;
+  assign walk_address = (start || discard) ? cmd_pair : walk_pair;
+
+  // A discarded pair is released as its link is read, and the chain's last
+  // pair two cycles after the read that found it.
+  assign walk_release = discard || (walk_mode == WALK_DISCARD && !walk_data);
+  assign walk_release_pair = discard ? cmd_pair : walk_pair;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_mode <= WALK_IDLE;
+      walk_left <= '0;
+      walk_data <= 1'b0;
+    end else begin
+      walk_data <= walk_read;
+      if (start || discard) begin
+        walk_left <= chain_reads - 8'(first_read);
+        if (chain_reads == 8'd0) begin
+          walk_mode <= WALK_IDLE;
+        end else begin
+          walk_mode <= discard ? WALK_DISCARD : WALK_SEND;
+        end
+      end else if (next_read) begin
+        walk_left <= walk_left - 8'd1;
+      end else if (walk_mode != WALK_IDLE && !walk_data && walk_left == 8'd0) begin
+        walk_mode <= WALK_IDLE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start || discard) begin
+      walk_pair <= cmd_pair;
+    end else if (walk_data) begin
+      walk_pair <= link_word[7:0];
+    end
+  end
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer_credits <= POINTER_BITS'(POINTER_QUEUE_DEPTH);
+      buf_ptr_valid <= 1'b0;
+    end else begin
+      pointer_credits <= pointer_credits - POINTER_BITS'(send_read) + POINTER_BITS'(buf_ptr_credit);
+      buf_ptr_valid <= walk_data && walk_mode == WALK_SEND;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_data) begin
+      buf_ptr_pair <= link_word[7:0];
+      buf_ptr_bank <= link_word[8];
+    end
+  end
+
+  // LINK WRITES
+  // One waiting link is enough: links arrive at most every other cycle and
+  // the walk leaves at least every other cycle free.
+  logic       link_held;
+  logic [7:0] link_pair;
+  logic [7:0] link_next;
+  logic       link_bank;
+  logic       link_write;
+
+  assign link_write = link_held && !walk_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_held <= 1'b0;
+      link_received <= 1'b0;
+      link_written <= 1'b0;
+    end else begin
+      link_held <= buf_link_valid || (link_held && !link_write);
+      link_received <= link_received ^ buf_link_valid;
+      link_written <= link_written ^ link_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buf_link_valid) begin
+      link_pair <= buf_link_pair;
+      link_next <= buf_link_next;
+      link_bank <= buf_link_bank;
+    end
+  end
+
+  dpx_sram_256x32 u_link_ram (
+    .rd_out  (link_word),
+    .addr_in (walk_read ? walk_address : link_pair),
+    .we_in   (!walk_read),
+    .wd_in   ({23'd0, link_bank, link_next}),
+    .clk     (clk),
+    .ce_in   (walk_read || link_write)
+  );
+
+  // RELEASES AND PACKING
+  // Up to two pairs come back a cycle, one from the walk and one from the
+  // slice. Four make a free-list word; the rest wait in the packing register.
+  logic [2:0][7:0]  pack_pair;
+  logic [1:0]       pack_count;
+  logic             word_held;
+  logic [31:0]      word;
+  logic             take_pack;
+  logic [2:0][7:0]  kept;
+  logic [1:0]       kept_count;
+  logic [7:0]       first_in;
+  logic [1:0]       in_count;
+  logic [4:0][7:0]  list;
+  logic [2:0]       list_count;
+
+  always_comb begin
+    kept[0] = take_pack ? pack_pair[1] : pack_pair[0];
+    kept[1] = take_pack ? pack_pair[2] : pack_pair[1];
+    kept[2] = pack_pair[2];
+    kept_count = pack_count - 2'(take_pack);
+    first_in = walk_release ? walk_release_pair : buf_rel_pair;
+    in_count = 2'(walk_release) + 2'(buf_rel_valid);
+    for (int k = 0; k < 5; k++) begin
+      list[k] = 3'(k) == 3'(kept_count) ? first_in : buf_rel_pair;
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (2'(k) < kept_count) begin
+        list[k] = kept[k];
+      end
+    end
+    list_count = 3'(kept_count) + 3'(in_count);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pack_count <= '0;
+      word_held <= 1'b0;
+    end else begin
+      word_held <= list_count >= 3'd4;
+      pack_count <= list_count >= 3'd4 ? 2'(list_count - 3'd4) : 2'(list_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (list_count >= 3'd4) begin
+      word <= {list[3], list[2], list[1], list[0]};
+      pack_pair[0] <= list[4];
+    end else begin
+      pack_pair <= list[2:0];
+    end
+  end
+
+  // FREE LIST
+  // A word waiting to be written always goes first, and it never waits more
+  // than its first cycle, so a word can be formed every other cycle.
+  logic [FREE_INDEX-1:0] free_write_index;
+  logic [FREE_INDEX-1:0] free_read_index;
+  logic [FREE_INDEX:0]   free_words;
+  logic                  free_data;          // free-list output holds a word just read
+  logic                  free_read;
+  logic [31:0]           free_word;
+  logic [31:0]           out_word;
+  logic [2:0]            out_left;
+  logic                  take_out;
+  logic [8:0]            fresh;              // next never-used pair, 256 when all are used
+  logic                  take_fresh;
+  logic [ALLOC_BITS-1:0] alloc_credits;
+  logic                  alloc;
+
+  assign take_fresh = alloc_credits != '0 && !fresh[8];
+  assign take_out = alloc_credits != '0 && fresh[8] && out_left != 3'd0;
+  assign take_pack = alloc_credits != '0 && fresh[8] && out_left == 3'd0 && free_words == '0
+                     && !word_held && !free_data && pack_count != 2'd0;
+  assign alloc = take_fresh || take_out || take_pack;
+
+  assign free_read = !word_held && free_words != '0 && !free_data
+                     && (out_left == 3'd0 || (out_left == 3'd1 && take_out));
+
+  dpx_sram_256x32 u_free_list (
+    .rd_out  (free_word),
+    .addr_in (8'(word_held ? free_write_index : free_read_index)),
+    .we_in   (word_held),
+    .wd_in   (word),
+    .clk     (clk),
+    .ce_in   (word_held || free_read)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_write_index <= '0;
+      free_read_index <= '0;
+      free_words <= '0;
+      free_data <= 1'b0;
+      out_left <= '0;
+      fresh <= '0;
+      alloc_credits <= ALLOC_BITS'(ALLOC_QUEUE_DEPTH);
+      buf_alloc_valid <= 1'b0;
+    end else begin
+      free_data <= free_read;
+      if (word_held) begin
+        free_write_index <= free_write_index + 1'b1;
+        free_words <= free_words + 1'b1;
+      end else if (free_read) begin
+        free_read_index <= free_read_index + 1'b1;
+        free_words <= free_words - 1'b1;
+      end
+      if (free_data) begin
+        out_left <= 3'd4;
+      end else if (take_out) begin
+        out_left <= out_left - 3'd1;
+      end
+      if (take_fresh) begin
+        fresh <= fresh + 9'd1;
+      end
+      alloc_credits <= alloc_credits - ALLOC_BITS'(alloc) + ALLOC_BITS'(buf_alloc_credit);
+      buf_alloc_valid <= alloc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (free_data) begin
+      out_word <= free_word;
+    end else if (take_out) begin
+      out_word <= {8'd0, out_word[31:8]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_fresh) begin
+      buf_alloc_pair <= fresh[7:0];
+    end else if (take_out) begin
+      buf_alloc_pair <= out_word[7:0];
+    end else if (take_pack) begin
+      buf_alloc_pair <= pack_pair[0];
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(buf_link_valid && link_held && !link_write))
+        else $error("link FIFO overflow");
+      assert (!((start || discard) && walk_busy))
+        else $error("walk command while the walk is busy");
+      assert (!(start && chain_reads != 8'd0 && pointer_credits == '0))
+        else $error("start without a pointer credit");
+      assert (!(list_count >= 3'd4 && word_held))
+        else $error("free-list word formed while the last one waits");
+      assert (free_words <= (FREE_INDEX+1)'(FREE_WORDS))
+        else $error("free list over its pair count");
+      assert (!(free_data && out_left != 3'd0))
+        else $error("free-list word read while the last one is unused");
+      assert (alloc_credits + ALLOC_BITS'(buf_alloc_credit) <= ALLOC_BITS'(ALLOC_QUEUE_DEPTH) + ALLOC_BITS'(alloc))
+        else $error("allocation credit beyond the queue depth");
+      assert (pointer_credits <= POINTER_BITS'(POINTER_QUEUE_DEPTH))
+        else $error("pointer credit beyond the queue depth");
+    end
+  end
+
+endmodule

@@ -1,0 +1,216 @@
+// Core-domain registers: identity, control, error flags, counters and templates.
+module dpx_config
+  import dpx_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         req,
+  input  logic         req_write,
+  input  logic [11:0]  req_addr,
+  input  logic [31:0]  req_wdata,
+  input  logic [3:0]   req_wstrb,
+  output logic         ack,
+  output logic [31:0]  ack_rdata,
+  output logic         ack_error,
+
+  output logic         tpl_req,
+  output logic [2:0]   tpl_template,
+  output logic [5:0]   tpl_count,
+  output logic [159:0] tpl_list,
+  input  logic         tpl_ack,
+
+  input  logic [3:0]   evt_enqueued,
+  input  logic [3:0]   evt_egressed,
+  input  logic [3:0]   evt_malformed,
+  input  logic [3:0]   evt_rejected,
+  input  logic [3:0]   evt_discarded,
+  input  logic [3:0]   evt_dropped,
+  input  logic [3:0]   evt_enq_credit,   // enqueue credit beyond the TM's depth
+  input  logic [3:0]   evt_deq_credit    // dequeue descriptor without a credit
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4450_5831;
+  localparam int COUNTERS = 6;
+
+  logic [COUNTERS*SLICES-1:0]             event_seen;     // counter c, group g at c x SLICES + g
+  logic [SLICES-1:0]                      enq_credit_seen;
+  logic [SLICES-1:0]                      deq_credit_seen;
+  logic [COUNTERS*SLICES-1:0][31:0]       counter;
+  logic [19:0]                            error_status;
+  logic [19:0]                            error_set;
+  logic [19:0]                            error_clear;
+  logic [TEMPLATES-1:0][5:0]              template_count;
+  logic [TEMPLATES-1:0][159:0]            template_list;
+  logic                                   tpl_ack_seen;
+  logic                                   waiting;        // template command not yet acknowledged
+
+  logic        aligned;
+  logic        hit_id;
+  logic        hit_control;
+  logic        hit_error;
+  logic        hit_counter;
+  logic        hit_count;
+  logic        hit_entry;
+  logic        mapped;
+  logic [1:0]  group;
+  logic [2:0]  counter_index;
+  logic [2:0]  template_index;
+  logic [3:0]  word;
+  logic [2:0]  entry_word;
+  logic [5:0]  count_value;
+  logic [31:0] read_value;
+  logic [159:0] read_list;
+  logic        serve;
+  logic        write;
+  logic        clear;
+
+  // EVENT INPUTS
+  // Every event and flag is registered where it enters, because the sources
+  // stand at the far ends of the strip.
+  always_ff @(posedge clk) begin
+    event_seen <= {evt_dropped, evt_discarded, evt_rejected, evt_malformed, evt_egressed, evt_enqueued};
+    enq_credit_seen <= evt_enq_credit;
+    deq_credit_seen <= evt_deq_credit;
+    tpl_ack_seen <= tpl_ack;
+  end
+
+  // ADDRESS DECODE
+  assign aligned = req_addr[1:0] == 2'd0;
+  assign hit_id = req_addr[11:2] == 10'h000;
+  assign hit_control = req_addr[11:2] == 10'h001;
+  assign hit_error = req_addr[11:2] == 10'h002;
+  assign hit_counter = req_addr[11:7] == 5'b00010 && req_addr[4:2] <= 3'd5;
+  assign hit_count = req_addr[11:9] == 3'b001 && req_addr[5:2] == 4'd0;
+  assign hit_entry = req_addr[11:9] == 3'b001 && req_addr[5:2] != 4'd0 && req_addr[5:2] <= 4'd8;
+  assign mapped = aligned && (hit_id || hit_control || hit_error || hit_counter || hit_count || hit_entry);
+
+  assign group = req_addr[6:5];
+  assign counter_index = req_addr[4:2];
+  assign template_index = req_addr[8:6];
+  assign word = req_addr[5:2];
+  assign entry_word = 3'(word - 4'd1);
+
+  // READ DATA
+  assign read_list = template_list[template_index];
+
+  always_comb begin
+    read_value = '0;
+    if (hit_id) begin
+      read_value = ID_VALUE;
+    end else if (hit_error) begin
+      read_value = {12'd0, error_status};
+    end else if (hit_counter) begin
+      read_value = counter[{counter_index, group}];
+    end else if (hit_count) begin
+      read_value = {26'd0, template_count[template_index]};
+    end else if (hit_entry) begin
+      for (int b = 0; b < 4; b++) begin
+        read_value[8*b +: 5] = read_list[5*(4*entry_word + 3'(b)) +: 5];
+      end
+    end
+  end
+
+  // ACCESS
+  // A template write is acknowledged only after the router has sent it as a
+  // command, and it waits until the router has dropped the acknowledge of the
+  // previous one.
+  assign serve = req && !ack && !waiting && !(req_write && mapped && (hit_count || hit_entry) && tpl_ack_seen);
+  assign write = serve && req_write && mapped;
+  assign clear = write && hit_control && req_wstrb[0] && req_wdata[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack <= 1'b0;
+      waiting <= 1'b0;
+      tpl_req <= 1'b0;
+      tpl_template <= '0;
+    end else if (serve) begin
+      if (write && (hit_count || hit_entry)) begin
+        waiting <= 1'b1;
+        tpl_req <= 1'b1;
+        tpl_template <= template_index;
+      end else begin
+        ack <= 1'b1;
+      end
+    end else if (waiting) begin
+      if (tpl_ack_seen) begin
+        waiting <= 1'b0;
+        tpl_req <= 1'b0;
+        ack <= 1'b1;
+      end
+    end else if (!req) begin
+      ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (serve) begin
+      ack_rdata <= (!req_write && mapped) ? read_value : 32'd0;
+      ack_error <= !mapped;
+    end
+  end
+
+  // COUNTERS
+  // A clear in the same cycle as an event leaves the counter at 0.
+  for (genvar n = 0; n < COUNTERS * SLICES; n++) begin : g_counter
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        counter[n] <= '0;
+      end else if (event_seen[n]) begin
+        counter[n] <= counter[n] + 32'd1;
+      end
+    end
+  end
+
+  // ERROR STATUS
+  // A flag raised in the cycle of a write-one-to-clear stays set.
+  assign error_set = {event_seen[5*SLICES +: SLICES], deq_credit_seen, enq_credit_seen,
+                      event_seen[3*SLICES +: SLICES], event_seen[2*SLICES +: SLICES]};
+
+  always_comb begin
+    error_clear = '0;
+    if (write && hit_error) begin
+      for (int b = 0; b < 20; b++) begin
+        error_clear[b] = req_wdata[b] && req_wstrb[b / 8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_status <= '0;
+    end else begin
+      error_status <= (error_status & ~error_clear) | error_set;
+    end
+  end
+
+  // TEMPLATES
+  assign count_value = req_wdata[5:0] > 6'd32 ? 6'd32 : req_wdata[5:0];
+
+  for (genvar t = 0; t < TEMPLATES; t++) begin : g_template
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        template_count[t] <= '0;
+        template_list[t] <= '0;
+      end else if (write && template_index == 3'(t)) begin
+        if (hit_count && req_wstrb[0]) begin
+          template_count[t] <= count_value;
+        end
+        if (hit_entry) begin
+          for (int b = 0; b < 4; b++) begin
+            if (req_wstrb[b]) begin
+              template_list[t][5*(4*entry_word + 3'(b)) +: 5] <= req_wdata[8*b +: 5];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // The router and the slices read the template while tpl_req is high, and
+  // no register access can change it before the acknowledge.
+  assign tpl_count = template_count[tpl_template];
+  assign tpl_list = template_list[tpl_template];
+
+endmodule
