@@ -116,12 +116,9 @@ module dpx_cell_writer (
 
   assign next_select = {head_select[DEPTH-2:0], head_select[DEPTH-1]};
 
-  always_comb begin
-    head_data = '0;
-    for (int e = 0; e < DEPTH; e++) begin
-      head_data = head_data | (queue_data[e] & {256{head_select[e]}});
-    end
-  end
+  assign head_data = (queue_data[0] & {256{head_select[0]}})
+                   | (queue_data[1] & {256{head_select[1]}})
+                   | (queue_data[2] & {256{head_select[2]}});
 
   assign head_valid = order_valid[0];
   assign head_marker = order[0].marker;
@@ -145,102 +142,73 @@ module dpx_cell_writer (
   // The last cell of a packet waits until the skid is empty, so that packets
   // finish in order with every cell written. The next cell's link must not
   // follow the previous link in the next cycle.
-  typedef struct packed {
-    logic skid_write;
-    logic head_write;
-    logic head_to_skid;
-    logic head_retire;
-    logic next_write;
-  } decision_t;
-
-  function automatic decision_t decide(input logic read_side);
-    decision_t d;
-    logic second_blocked;
-    second_blocked = read_side != pair_bank;
-    d.skid_write = skid_valid && read_side != skid_bank;
-    d.head_write = head_valid && !head_marker && !d.skid_write
-                 && !(head_last && skid_valid)
-                 && (head_pair_first || !second_blocked);
-    d.head_to_skid = head_valid && !head_marker && !head_pair_first && second_blocked
-                   && (!skid_valid || d.skid_write);
-    d.head_retire = d.head_write || d.head_to_skid || (head_valid && head_marker && !skid_valid);
-    d.next_write = d.head_to_skid && !skid_valid && next_valid && !next_marker && next_pair_first && !next_last
-                 && (next_packet_first || !buf_link_valid);
-    return d;
-  endfunction
-
-  function automatic logic [255:0] write_word(input logic from_skid, input logic from_head, input logic from_next);
-    logic [255:0] word;
-    word = skid_data & {256{from_skid}};
-    for (int e = 0; e < DEPTH; e++) begin
-      word = word | (queue_data[e] & {256{(from_head && head_select[e]) || (from_next && next_select[e])}});
-    end
-    return word;
-  endfunction
-
-  function automatic logic [7:0] write_pair(input logic from_skid, input logic from_head, input logic from_next);
-    return (skid_pair & {8{from_skid}}) | (head_pair & {8{from_head}}) | (next_pair & {8{from_next}});
-  endfunction
-
-  // LATE SELECT
+  //
   // The read request arrives late in the cycle. Every decision and both
   // candidate write words are therefore prepared from registers for a read of
   // bank 0 and for a read of bank 1, and the request only picks one of them.
   // Without a read the writer acts as if the bank that its preferred cell
   // does not need were being read. Every write then goes to the other bank.
-  decision_t read_zero;
-  decision_t read_one;
-  decision_t decision;
-  logic      standin_side;
-  logic      side;
+  logic [1:0]         case_skid_write;
+  logic [1:0]         case_head_write;
+  logic [1:0]         case_head_to_skid;
+  logic [1:0]         case_head_retire;
+  logic [1:0]         case_next_write;
+  logic [1:0][255:0]  case_word;
+  logic [1:0][7:0]    case_pair;
+  logic               standin_side;
+  logic               side;
 
-  always_comb begin
-    if (skid_valid) begin
-      standin_side = !skid_bank;
-    end else if (head_valid && !head_marker && !head_pair_first) begin
-      standin_side = pair_bank;
-    end else begin
-      standin_side = 1'b1;
-    end
+  for (genvar c = 0; c < 2; c++) begin : g_case
+    logic second_blocked;
+
+    assign second_blocked = 1'(c) != pair_bank;
+    assign case_skid_write[c] = skid_valid && 1'(c) != skid_bank;
+    assign case_head_write[c] = head_valid && !head_marker && !case_skid_write[c]
+                              && !(head_last && skid_valid)
+                              && (head_pair_first || !second_blocked);
+    assign case_head_to_skid[c] = head_valid && !head_marker && !head_pair_first && second_blocked
+                                && (!skid_valid || case_skid_write[c]);
+    assign case_head_retire[c] = case_head_write[c] || case_head_to_skid[c] || (head_valid && head_marker && !skid_valid);
+    assign case_next_write[c] = case_head_to_skid[c] && !skid_valid && next_valid && !next_marker && next_pair_first
+                              && !next_last && (next_packet_first || !buf_link_valid);
+
+    logic [DEPTH-1:0] entry_select;
+
+    assign entry_select = (head_select & {DEPTH{case_head_write[c]}}) | (next_select & {DEPTH{case_next_write[c]}});
+    assign case_word[c] = (skid_data & {256{case_skid_write[c]}})
+                        | (queue_data[0] & {256{entry_select[0]}})
+                        | (queue_data[1] & {256{entry_select[1]}})
+                        | (queue_data[2] & {256{entry_select[2]}});
+    assign case_pair[c] = (skid_pair & {8{case_skid_write[c]}})
+                        | (head_pair & {8{case_head_write[c]}})
+                        | (next_pair & {8{case_next_write[c]}});
   end
 
-  assign read_zero = decide(1'b0);
-  assign read_one = decide(1'b1);
+  assign standin_side = skid_valid ? !skid_bank : ((head_valid && !head_marker && !head_pair_first) ? pair_bank : 1'b1);
   assign side = read_valid ? read_bank : standin_side;
-  assign decision = side ? read_one : read_zero;
 
-  assign skid_write = decision.skid_write;
-  assign head_write = decision.head_write;
-  assign head_to_skid = decision.head_to_skid;
-  assign head_retire = decision.head_retire;
-  assign next_write = decision.next_write;
+  assign skid_write = case_skid_write[side];
+  assign head_write = case_head_write[side];
+  assign head_to_skid = case_head_to_skid[side];
+  assign head_retire = case_head_retire[side];
+  assign next_write = case_next_write[side];
   assign second_bank = !pair_bank;
 
   // WRITE PORT
   assign payload_wr_valid = skid_write || head_write || next_write;
   assign payload_wr_bank = !side;
-  assign payload_wr_data = side ? write_word(read_one.skid_write, read_one.head_write, read_one.next_write)
-                                : write_word(read_zero.skid_write, read_zero.head_write, read_zero.next_write);
-  assign payload_wr_pair = side ? write_pair(read_one.skid_write, read_one.head_write, read_one.next_write)
-                                : write_pair(read_zero.skid_write, read_zero.head_write, read_zero.next_write);
+  assign payload_wr_data = case_word[side];
+  assign payload_wr_pair = case_pair[side];
 
   // QUEUE UPDATE
   // A new cell is copied into every free place after the shift, and only the
   // first of them is marked valid.
-  assign cell_control = '{marker: cell_marker, pair: cell_pair, pair_first: cell_pair_first,
-                          packet_first: cell_packet_first, last: cell_last};
+  assign cell_control = {cell_marker, cell_pair, cell_pair_first, cell_packet_first, cell_last};
 
-  always_comb begin
-    kept = order;
-    kept_valid = order_valid;
-    if (next_write) begin
-      kept = {cell_control, cell_control, order[2]};
-      kept_valid = {2'b00, order_valid[2]};
-    end else if (head_retire) begin
-      kept = {cell_control, order[2], order[1]};
-      kept_valid = {1'b0, order_valid[2], order_valid[1]};
-    end
-  end
+  assign kept = next_write ? {cell_control, cell_control, order[2]}
+              : (head_retire ? {cell_control, order[2], order[1]} : order);
+  assign kept_valid = next_write ? {2'b00, order_valid[2]}
+                    : (head_retire ? {1'b0, order_valid[2], order_valid[1]} : order_valid);
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin

@@ -16,13 +16,10 @@ module dpx_slot_pool
 );
 
   logic [SLOTS-1:0] allocated;
-  logic [SLOTS-1:0] offered;
   logic [SLOTS-1:0] taken;
   logic [SLOTS-1:0] released;
-  logic             keep_valid;
-  logic [5:0]       keep_slot;
-  logic             move_valid;
-  logic [5:0]       move_slot;
+  logic             free_valid;
+  logic [5:0]       free_slot;
 
   // The search for a free slot is done in groups of eight to keep it shallow.
   function automatic logic [6:0] first_free(input logic [SLOTS-1:0] busy);
@@ -51,8 +48,8 @@ module dpx_slot_pool
 
   // ALLOCATED BITS
   always_comb begin
-    offered = '0;
-    offered[alloc_slot] = 1'b1;
+    taken = '0;
+    taken[alloc_slot] = alloc_take;
     released = '0;
     if (release_a_valid) begin
       released[release_a_slot] = 1'b1;
@@ -61,8 +58,6 @@ module dpx_slot_pool
       released[release_b_slot] = 1'b1;
     end
   end
-
-  assign taken = offered & {SLOTS{alloc_take}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,22 +68,22 @@ module dpx_slot_pool
   end
 
   // NEXT FREE SLOT
-  // Both possible offers are searched from the registered bits, one with the
-  // offered slot taken and one without, and the take only picks between them.
-  // A released slot is offered from the cycle after its bit has cleared.
-  assign {keep_valid, keep_slot} = first_free(allocated);
-  assign {move_valid, move_slot} = first_free(allocated | offered);
+  // The search runs on the registered bits, which do not yet hold a take of
+  // the same cycle, so no slot is offered in the cycle after a take. The
+  // splitter takes at most every other cycle, so this costs nothing. A
+  // released slot is offered from the cycle after its bit has cleared.
+  assign {free_valid, free_slot} = first_free(allocated);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_valid <= 1'b0;
     end else begin
-      alloc_valid <= alloc_take ? move_valid : keep_valid;
+      alloc_valid <= free_valid && !alloc_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    alloc_slot <= alloc_take ? move_slot : keep_slot;
+    alloc_slot <= free_slot;
   end
 
   // CHECKS

@@ -141,11 +141,9 @@ module dpx_splitter
   logic [31:0]        mask;
   logic signed [15:0] payload_now;
   logic signed [15:0] payload_sum;
-  logic               over_sum;
+  logic               over_before;
   logic               error_sum;
   logic               beat_bad;
-  logic               no_payload;
-  logic [13:0]        length;
 
   assign start = beat_sop && !in_packet;
   assign drop = !beat_sop && !in_packet;
@@ -179,14 +177,14 @@ module dpx_splitter
   end
 
   // LENGTH AND ERRORS
+  // The sum is carried without saturation. The overflow flag is set from the
+  // registered sum a beat later, which is long before the sum could wrap, and
+  // the last beat's own sum is judged in the length stage below.
   assign payload_now = start ? 16'sd0 - signed'({9'd0, next_strip}) : payload;
   assign payload_sum = payload_now + signed'({10'd0, bytes_used});
-  assign over_sum = (over && !start) || payload_sum > signed'(16'(MAX_PAYLOAD));
+  assign over_before = !start && (over || payload > signed'(16'(MAX_PAYLOAD)));
   assign beat_bad = beat_eop ? (beat_bytes == 6'd0 || beat_bytes > 6'd32) : beat_bytes != 6'd32;
   assign error_sum = (start ? next_strip_bad : error) || beat_bad || (beat_sop && in_packet);
-  assign no_payload = !over_sum && payload_sum <= 16'sd0;
-
-  assign length = over_sum ? 14'(MAX_PAYLOAD) : (no_payload ? 14'd0 : payload_sum[13:0]);
 
   // BEAT HANDSHAKE
   // A beat outside a packet is dropped. Every other beat needs a free pair in
@@ -241,10 +239,8 @@ module dpx_splitter
       cells <= cells_now + {8'd0, merge};
       current_pair <= merge_pair;
       error <= error_sum;
-      over <= over_sum;
-      if (!over_sum) begin
-        payload <= payload_sum;
-      end
+      over <= over_before;
+      payload <= payload_sum;
     end
   end
 
@@ -401,7 +397,8 @@ module dpx_splitter
   );
 
   // DESCRIPTOR QUEUE
-  // A descriptor is queued with the packet's last beat and completed with its
+  // A descriptor is queued with the packet's last beat, given its length and
+  // error flag by the length stage in the next cycle, and completed with its
   // first bank once the writer has written the packet's last cell. Its credit
   // was reserved with the last beat, so it leaves as soon as it is complete.
   logic [ENQ_QUEUE_DEPTH-1:0][5:0]  desc_slot;
@@ -416,16 +413,49 @@ module dpx_splitter
   logic        desc_push;
   logic        desc_send;
 
+  // LENGTH STAGE
+  logic               length_pending;
+  logic [1:0]         length_index;
+  logic signed [15:0] length_sum;
+  logic               length_over_before;
+  logic               length_error;
+  logic               length_over;
+  logic               length_empty;
+  logic [13:0]        length_value;
+
   assign desc_push = load && beat_eop;
   assign desc_send = desc_read != desc_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      length_pending <= 1'b0;
+    end else begin
+      length_pending <= desc_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_push) begin
+      length_index <= desc_write[1:0];
+      length_sum <= payload_sum;
+      length_over_before <= over_before;
+      length_error <= error_sum;
+    end
+  end
+
+  assign length_over = length_over_before || length_sum > signed'(16'(MAX_PAYLOAD));
+  assign length_empty = !length_over && length_sum <= 16'sd0;
+  assign length_value = length_over ? 14'(MAX_PAYLOAD) : (length_empty ? 14'd0 : length_sum[13:0]);
 
   always_ff @(posedge clk) begin
     if (desc_push) begin
       desc_slot[desc_write[1:0]] <= start ? next_slot : packet_slot;
       desc_pair[desc_write[1:0]] <= start ? alloc_head : packet_pair;
       desc_strip[desc_write[1:0]] <= strip_now;
-      desc_length[desc_write[1:0]] <= length;
-      desc_error[desc_write[1:0]] <= error_sum || no_payload || over_sum;
+    end
+    if (length_pending) begin
+      desc_length[length_index] <= length_value;
+      desc_error[length_index] <= length_error || length_empty || length_over;
     end
     if (done_valid) begin
       desc_bank[desc_done[1:0]] <= done_bank;
@@ -475,6 +505,8 @@ module dpx_splitter
         else $error("enqueue credit beyond the queue depth");
       assert (!(done_valid && desc_done == desc_write))
         else $error("packet finished before its descriptor was queued");
+      assert (!(desc_send && length_pending && length_index == desc_read[1:0]))
+        else $error("descriptor sent before its length was set");
     end
   end
 
