@@ -422,7 +422,8 @@ module dpx_deparser
   logic [4:0]   s3_tag;
   logic [1:0]   s3_dest;
   logic         s3_lane;
-  logic [3:0]   s3_shift;
+  logic [3:0]   s3_fine_pick;
+  logic [3:0]   s3_coarse_pick;
   logic [15:0]  s3_header_lanes;
   logic [31:0]  s3_keep_bytes;
 
@@ -473,7 +474,8 @@ module dpx_deparser
     s3_tag <= s2_tag;
     s3_dest <= s2_dest;
     s3_lane <= s2_lane;
-    s3_shift <= s2_shift;
+    s3_fine_pick <= 4'd1 << s2_shift[1:0];
+    s3_coarse_pick <= 4'd1 << s2_shift[3:2];
     s3_header_lanes <= header_lanes;
     s3_keep_bytes <= keep_bytes;
   end
@@ -484,7 +486,8 @@ module dpx_deparser
   dpx_merge_rotator u_merge_rotator (
     .cell_new      (window_new),
     .cell_previous (window_previous),
-    .shift         (s3_shift),
+    .fine_pick     (s3_fine_pick),
+    .coarse_pick   (s3_coarse_pick),
     .header_beat   (s3_header_beat),
     .header_lanes  (s3_header_lanes),
     .keep_bytes    (s3_keep_bytes),

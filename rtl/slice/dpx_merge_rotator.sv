@@ -2,7 +2,8 @@
 module dpx_merge_rotator (
   input  logic [255:0]  cell_new,
   input  logic [255:16] cell_previous,
-  input  logic [3:0]    shift,
+  input  logic [3:0]    fine_pick,
+  input  logic [3:0]    coarse_pick,
   input  logic [255:0]  header_beat,
   input  logic [15:0]   header_lanes,
   input  logic [31:0]   keep_bytes,
@@ -10,8 +11,6 @@ module dpx_merge_rotator (
 );
 
   logic [495:0] window;
-  logic [3:0]   fine_pick;
-  logic [3:0]   coarse_pick;
   logic [447:0] fine;
   logic [255:0] payload;
 
@@ -19,10 +18,10 @@ module dpx_merge_rotator (
   // Lane q of the result is lane q + 16 - shift of the window {new, previous},
   // so the tail of the previous cell fills the lanes below the shift. The
   // shift never exceeds 15 lanes, so lane 0 of the previous cell is never used.
-  // Two one-hot 4:1 stages move by 0 to 3 lanes, then by 0, 4, 8 or 12 lanes.
+  // Two one-hot 4:1 stages move by 0 to 3 lanes (fine_pick, shift bits 1:0),
+  // then by 0, 4, 8 or 12 lanes (coarse_pick, shift bits 3:2). The picks come
+  // decoded from flops because each drives several hundred gates.
   assign window = {cell_new, cell_previous};
-  assign fine_pick = 4'd1 << shift[1:0];
-  assign coarse_pick = 4'd1 << shift[3:2];
 
   assign fine = (window[495:48] & {448{fine_pick[0]}})
               | (window[479:32] & {448{fine_pick[1]}})

@@ -87,6 +87,8 @@ module dpx_read_tracker
   for (genvar e = 0; e < TRACKER_ENTRIES; e++) begin : g_entry
     logic                  hit0;
     logic                  hit1;
+    logic                  from_lane0;
+    logic                  from_lane1;
     logic                  entry_clk;
     logic [ENTRY_BITS-1:0] entry_q;
     logic                  filled_q;
@@ -94,6 +96,11 @@ module dpx_read_tracker
     assign hit0 = write0 && lane0_tag == 5'(e);
     assign hit1 = write1 && lane1_tag == 5'(e);
     assign write_hit[e] = hit0 || hit1;
+
+    // The lane select ignores the bypass and the drain, which only gate the
+    // clock, so the wide data select stays off the drain_ready path.
+    assign from_lane0 = lane0_valid && lane0_tag == 5'(e);
+    assign from_lane1 = lane1_valid && lane1_tag == 5'(e);
     assign read_hit[e] = pop && head == 5'(e);
 
     dpx_clock_gate u_entry_gate (
@@ -104,7 +111,7 @@ module dpx_read_tracker
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= (lane0_entry & {ENTRY_BITS{hit0}}) | (lane1_entry & {ENTRY_BITS{hit1}});
+      entry_q <= (lane0_entry & {ENTRY_BITS{from_lane0}}) | (lane1_entry & {ENTRY_BITS{from_lane1}});
     end
 
     always_ff @(posedge clk) begin
