@@ -259,12 +259,12 @@ packet's first egress beat sampled at edge 11:
    * - 3
      - command at the owner slice's pin register
    * - 4
-     - SRAM addresses latched for the slot, and for the first cell if beat
-       0 needs one
+     - header SRAM address latched for the slot
    * - 5
-     - read data, rewrites applied
+     - header read data, rewrites applied; payload SRAM address latched for
+       the first cell if beat 0 needs one
    * - 6
-     - container crossbar output
+     - container crossbar output; the payload cell enters the rotator window
    * - 7
      - rotator output, which is the slice's ``ret_*`` output register
        (``g + 6``)
@@ -276,9 +276,13 @@ packet's first egress beat sampled at edge 11:
      - egress output register through the tracker bypass, ``egr<i>_valid``
        high
 
-That is 11 cycles of the 14 allowed. The SRAM address and enable paths at
-edge 4 come from the pin register or deparser flops through a short mux
-only. Every command and every lane takes the same number of cycles whatever
+That is 11 cycles of the 14 allowed. The header address at edge 4 comes
+from the pin register through a short mux only. The payload read request is
+driven straight from deparser flops and latched one edge later, because the
+splitter steers its cell writes by that request in the same cycle. With the
+request computed from the command pin, that path ran from the pin register
+through the template count and the bank choice to the write data at both
+ends of the slice, and missed by over a nanosecond. Every command and every lane takes the same number of cycles whatever
 the distance, so the router books owner lanes and egress inputs in one
 timeline. The longest single-cycle wire is the command from the router to
 slice 0's band section, about 740 um on M6. The three spare cycles are the
