@@ -62,12 +62,12 @@ module dpx_buffer_manager
   output logic         buf_ptr_valid,
   output logic [7:0]   buf_ptr_pair,
   output logic         buf_ptr_bank,
-  input  logic         buf_ptr_credit
-);
+  input  logic         buf_ptr_credit,
 
-  localparam logic [1:0] WALK_IDLE = 2'd0;
-  localparam logic [1:0] WALK_SEND = 2'd1;     // pointers for the packet being sent
-  localparam logic [1:0] WALK_DISCARD = 2'd2;  // release of a discarded chain
+  // WALK CREDITS TO THE ROUTER
+  output logic         walk_done,        // a packet walk has ended
+  output logic         discard_done      // a discard walk has released its last pair
+);
 
   localparam int ALLOC_BITS = $clog2(ALLOC_QUEUE_DEPTH + 1);
   localparam int POINTER_BITS = $clog2(POINTER_QUEUE_DEPTH + 1);
@@ -103,72 +103,85 @@ module dpx_buffer_manager
     cmd_tpl_list <= bus_tpl_list;
   end
 
-  // WALK ENGINE
-  // A walk reads one link, waits a cycle for the data and reads the next, so
-  // it never reads in two cycles running and a waiting link write always
-  // gets the cycle after a read.
-  logic [1:0]              walk_mode;
-  logic [7:0]              walk_pair;        // pair whose link is read next
-  logic [7:0]              walk_left;        // link reads still to do
-  logic                    walk_data;        // link RAM output holds a walk read
-  logic [POINTER_BITS-1:0] pointer_credits;
+  // WALKS
+  // The packet walk reads one link, waits a cycle for the data and reads the
+  // next, so it never reads in two cycles running, and a waiting link write
+  // always gets the cycle after one of its reads. Discard walks run beside it
+  // and take the link RAM only in cycles that neither of the two wants, so
+  // they never delay a packet's pointers.
   logic                    start;
   logic                    discard;
   logic [7:0]              chain_reads;      // pairs - 1 of the command's packet
-  logic                    first_read;
-  logic                    next_read;
-  logic                    walk_read;
-  logic                    send_read;
-  logic                    walk_busy;
-  logic [7:0]              walk_address;
-  logic                    walk_release;
-  logic [7:0]              walk_release_pair;
   logic [31:0]             link_word;
+  logic                    link_held;
+  logic                    link_write;
 
   assign start = cmd_valid && cmd_kind == CMD_START;
   assign discard = cmd_valid && cmd_kind == CMD_DISCARD;
   assign chain_reads = cmd_length == 14'd0 ? 8'd0 : 8'((cmd_length - 14'd1) >> 6);
 
-  assign first_read = (discard || (start && pointer_credits != '0)) && chain_reads != 8'd0;
-  assign next_read = !walk_data && walk_left != 8'd0
-                     && (walk_mode == WALK_DISCARD || (walk_mode == WALK_SEND && pointer_credits != '0));
-  assign walk_read = first_read || next_read;
-  assign send_read = (start && first_read) || (walk_mode == WALK_SEND && next_read);
-  assign walk_busy = walk_data || walk_left != 8'd0 || walk_mode == WALK_DISCARD;
-  assign walk_address = (start || discard) ? cmd_pair : walk_pair;
+  // PACKET WALK
+  // A start with a chain is walked at once if no walk runs, so its first
+  // link is read in the cycle the command is in the band register. Otherwise
+  // it waits in the next register for the running walk to end.
+  logic                    start_walk;
+  logic                    run_valid;
+  logic [7:0]              run_pair;         // pair whose link is read next
+  logic [7:0]              run_left;         // link reads still to do
+  logic                    run_data;         // the link RAM output holds a packet-walk read
+  logic                    next_valid;
+  logic [7:0]              next_pair;
+  logic [7:0]              next_left;
+  logic [7:0]              head_pair;
+  logic [7:0]              head_left;
+  logic                    packet_read;
+  logic                    finishing;
+  logic [POINTER_BITS-1:0] pointer_credits;
 
-  // A discarded pair is released as its link is read, and the chain's last
-  // pair two cycles after the read that found it.
-  assign walk_release = discard || (walk_mode == WALK_DISCARD && !walk_data);
-  assign walk_release_pair = discard ? cmd_pair : walk_pair;
+  assign start_walk = start && chain_reads != 8'd0;
+  assign head_pair = run_valid ? run_pair : cmd_pair;
+  assign head_left = run_valid ? run_left : chain_reads;
+  assign packet_read = (run_valid || start_walk) && head_left != 8'd0 && !run_data && pointer_credits != '0;
+  assign finishing = run_valid && run_data && run_left == 8'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      walk_mode <= WALK_IDLE;
-      walk_left <= '0;
-      walk_data <= 1'b0;
+      run_valid <= 1'b0;
+      run_data <= 1'b0;
+      next_valid <= 1'b0;
+      walk_done <= 1'b0;
     end else begin
-      walk_data <= walk_read;
-      if (start || discard) begin
-        walk_left <= chain_reads - 8'(first_read);
-        if (chain_reads == 8'd0) begin
-          walk_mode <= WALK_IDLE;
-        end else begin
-          walk_mode <= discard ? WALK_DISCARD : WALK_SEND;
-        end
-      end else if (next_read) begin
-        walk_left <= walk_left - 8'd1;
-      end else if (walk_mode != WALK_IDLE && !walk_data && walk_left == 8'd0) begin
-        walk_mode <= WALK_IDLE;
+      run_data <= packet_read;
+      walk_done <= finishing;
+      if (!run_valid) begin
+        run_valid <= start_walk;
+      end else if (finishing) begin
+        run_valid <= next_valid || start_walk;
+        next_valid <= next_valid && start_walk;
+      end else if (start_walk) begin
+        next_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start || discard) begin
-      walk_pair <= cmd_pair;
-    end else if (walk_data) begin
-      walk_pair <= link_word[7:0];
+    if (!run_valid) begin
+      run_pair <= cmd_pair;
+      run_left <= chain_reads - 8'(packet_read);
+    end else if (finishing) begin
+      run_pair <= next_valid ? next_pair : cmd_pair;
+      run_left <= next_valid ? next_left : chain_reads;
+    end else begin
+      if (run_data) begin
+        run_pair <= link_word[7:0];
+      end
+      if (packet_read) begin
+        run_left <= run_left - 8'd1;
+      end
+    end
+    if (start_walk) begin
+      next_pair <= cmd_pair;
+      next_left <= chain_reads;
     end
   end
 
@@ -178,28 +191,82 @@ module dpx_buffer_manager
       pointer_credits <= POINTER_BITS'(POINTER_QUEUE_DEPTH);
       buf_ptr_valid <= 1'b0;
     end else begin
-      pointer_credits <= pointer_credits - POINTER_BITS'(send_read) + POINTER_BITS'(buf_ptr_credit);
-      buf_ptr_valid <= walk_data && walk_mode == WALK_SEND;
+      pointer_credits <= pointer_credits - POINTER_BITS'(packet_read) + POINTER_BITS'(buf_ptr_credit);
+      buf_ptr_valid <= run_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (walk_data) begin
+    if (run_data) begin
       buf_ptr_pair <= link_word[7:0];
       buf_ptr_bank <= link_word[8];
     end
   end
 
+  // DISCARD WALK
+  // A pair of a discarded chain is released only once its link has been
+  // read, and the chain's last pair in the cycle after that read returns.
+  logic                    drop_valid;
+  logic [7:0]              drop_pair;
+  logic [7:0]              drop_left;
+  logic                    drop_data;        // the link RAM output holds a discard-walk read
+  logic                    drop_next_valid;
+  logic [7:0]              drop_next_pair;
+  logic [7:0]              drop_next_left;
+  logic                    discard_read;
+  logic                    drop_finishing;
+  logic                    drop_release;
+  logic [7:0]              drop_release_pair;
+
+  assign discard_read = drop_valid && drop_left != 8'd0 && !drop_data && !packet_read && !link_held;
+  assign drop_finishing = drop_valid && !drop_data && drop_left == 8'd0;
+  assign drop_release = drop_data || drop_finishing;
+  assign drop_release_pair = drop_pair;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_valid <= 1'b0;
+      drop_data <= 1'b0;
+      drop_next_valid <= 1'b0;
+      discard_done <= 1'b0;
+    end else begin
+      drop_data <= discard_read;
+      discard_done <= drop_finishing;
+      if (!drop_valid || drop_finishing) begin
+        drop_valid <= drop_next_valid || discard;
+        drop_next_valid <= drop_next_valid && discard;
+      end else if (discard) begin
+        drop_next_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!drop_valid || drop_finishing) begin
+      drop_pair <= drop_next_valid ? drop_next_pair : cmd_pair;
+      drop_left <= drop_next_valid ? drop_next_left : chain_reads;
+    end else begin
+      if (drop_data) begin
+        drop_pair <= link_word[7:0];
+      end
+      if (discard_read) begin
+        drop_left <= drop_left - 8'd1;
+      end
+    end
+    if (discard) begin
+      drop_next_pair <= cmd_pair;
+      drop_next_left <= chain_reads;
+    end
+  end
+
   // LINK WRITES
   // One waiting link is enough: links arrive at most every other cycle and
-  // the walk leaves at least every other cycle free.
-  logic       link_held;
+  // only the packet walk goes ahead of them.
   logic [7:0] link_pair;
   logic [7:0] link_next;
   logic       link_bank;
-  logic       link_write;
 
-  assign link_write = link_held && !walk_read;
+  assign link_write = link_held && !packet_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -223,15 +290,15 @@ module dpx_buffer_manager
 
   dpx_sram_256x32 u_link_ram (
     .rd_out  (link_word),
-    .addr_in (walk_read ? walk_address : link_pair),
-    .we_in   (!walk_read),
+    .addr_in (packet_read ? head_pair : (link_write ? link_pair : drop_pair)),
+    .we_in   (link_write),
     .wd_in   ({23'd0, link_bank, link_next}),
     .clk     (clk),
-    .ce_in   (walk_read || link_write)
+    .ce_in   (packet_read || link_write || discard_read)
   );
 
   // RELEASES AND PACKING
-  // Up to two pairs come back a cycle, one from the walk and one from the
+  // Up to two pairs come back a cycle, one from a discard walk and one from the
   // slice. Four make a free-list word; the rest wait in the packing register.
   logic [2:0][7:0]  pack_pair;
   logic [1:0]       pack_count;
@@ -250,8 +317,8 @@ module dpx_buffer_manager
     kept[1] = take_pack ? pack_pair[2] : pack_pair[1];
     kept[2] = pack_pair[2];
     kept_count = pack_count - 2'(take_pack);
-    first_in = walk_release ? walk_release_pair : buf_rel_pair;
-    in_count = 2'(walk_release) + 2'(buf_rel_valid);
+    first_in = drop_release ? drop_release_pair : buf_rel_pair;
+    in_count = 2'(drop_release) + 2'(buf_rel_valid);
     for (int k = 0; k < 5; k++) begin
       list[k] = 3'(k) == 3'(kept_count) ? first_in : buf_rel_pair;
     end
@@ -372,9 +439,11 @@ module dpx_buffer_manager
     if (rst_n) begin
       assert (!(buf_link_valid && link_held && !link_write))
         else $error("link FIFO overflow");
-      assert (!((start || discard) && walk_busy))
-        else $error("walk command while the walk is busy");
-      assert (!(start && chain_reads != 8'd0 && pointer_credits == '0))
+      assert (!(start_walk && run_valid && next_valid && !finishing))
+        else $error("packet walk queue overflow");
+      assert (!(discard && drop_valid && drop_next_valid && !drop_finishing))
+        else $error("discard walk queue overflow");
+      assert (!(start_walk && !run_valid && pointer_credits == '0))
         else $error("start without a pointer credit");
       assert (!(list_count >= 3'd4 && word_held))
         else $error("free-list word formed while the last one waits");

@@ -61,6 +61,7 @@ module dpx_config
   logic [5:0]  count_value;
   logic [31:0] read_value;
   logic [159:0] read_list;
+  logic [2:0]   list_select;
   logic        serve;
   logic        write;
   logic        clear;
@@ -92,7 +93,10 @@ module dpx_config
   assign entry_word = 3'(word - 4'd1);
 
   // READ DATA
-  assign read_list = template_list[template_index];
+  // One template select serves both the register read and the router: while
+  // a template command waits, no access is served and it holds the template.
+  assign list_select = waiting ? tpl_template : template_index;
+  assign read_list = template_list[list_select];
 
   always_comb begin
     read_value = '0;
@@ -211,6 +215,6 @@ module dpx_config
   // The router and the slices read the template while tpl_req is high, and
   // no register access can change it before the acknowledge.
   assign tpl_count = template_count[tpl_template];
-  assign tpl_list = template_list[tpl_template];
+  assign tpl_list = read_list;
 
 endmodule

@@ -8,17 +8,21 @@ module dpx_router
   // DEQUEUE WINDOWS, BY EGRESS
   input  logic [SLICES-1:0][4:0]        window_valid,     // four live of five positions
   input  logic [SLICES-1:0][4:0]        window_alloc,
+  input  logic [SLICES-1:0][4:0]        window_fresh,
   input  logic [SLICES-1:0][4:0][127:0] window_desc,
   input  logic [SLICES-1:0][3:0]        arrival_owner,    // one-hot
   input  logic [SLICES-1:0][63:0]       arrival_slot,     // one-hot
+  input  logic [SLICES-1:0]             arrival_valid,
   output logic [SLICES-1:0]             arrival_alloc,
   output logic [SLICES-1:0][4:0]        remove,
 
   // ALLOCATED BITS, BY OWNER
   input  logic [SLICES-1:0]             enq_sent,
   input  logic [SLICES-1:0][5:0]        enq_sent_slot,
-  output logic [SLICES-1:0]             clear_valid,
-  output logic [SLICES-1:0][5:0]        clear_slot,
+
+  // WALK CREDITS, BY OWNER
+  input  logic [SLICES-1:0]             walk_done,        // a packet walk has ended
+  input  logic [SLICES-1:0]             discard_done,     // a discard walk has released its last pair
 
   // TAG CREDITS, BY EGRESS
   input  logic [SLICES-1:0]             crd,
@@ -54,7 +58,8 @@ module dpx_router
   localparam int TAG_INDEX = $clog2(TRACKER_ENTRIES);
   localparam int CREDIT_BITS = $clog2(TRACKER_ENTRIES + 1);
   localparam int BUSY_BITS = $clog2(TRACKER_ENTRIES);
-  localparam int WALK_BITS = 9;   // 2 x 256 pairs - 1 cycles at most
+  localparam int WALK_QUEUE_DEPTH = 2;      // packet walks a buffer manager holds, running and next
+  localparam int DISCARD_QUEUE_DEPTH = 2;   // discard walks a buffer manager holds
 
   // ALLOCATED BITS AND TEMPLATE COUNTS
   logic [SLICES*SLOTS-1:0]       allocated;      // owner o, slot s at o x SLOTS + s
@@ -78,8 +83,10 @@ module dpx_router
   // OWNER STATE
   logic [SLICES-1:0][BUSY_BITS-1:0]  lane_busy;
   logic [SLICES-1:0]                 lane_idle;
-  logic [SLICES-1:0][WALK_BITS-1:0]  walk_busy;      // discard walk still running
-  logic [SLICES-1:0]                 walk_idle;
+  logic [SLICES-1:0][1:0]            walk_credits;
+  logic [SLICES-1:0]                 walk_ready;     // walk_credits != 0
+  logic [SLICES-1:0][1:0]            discard_credits;
+  logic [SLICES-1:0]                 discard_ready;  // discard_credits != 0
   logic [SLICES-1:0][1:0]            rotate;         // round-robin start
   logic [SLICES-1:0]                 held;
   logic [SLICES-1:0]                 owner_free;
@@ -91,13 +98,20 @@ module dpx_router
   logic [SLICES-1:0][CREDIT_BITS-1:0] resume_chunk;
   logic [SLICES-1:0]                  resume_last;
   logic [SLICES-1:0][CREDIT_BITS-1:0] resume_rest;     // free tags after the resume chunk
+  logic [SLICES-1:0][BUSY_BITS-1:0]   resume_hold;
+  logic [SLICES-1:0][8:0]             resume_left;
+  logic [SLICES-1:0][BUSY_BITS-1:0]   hold_value;      // busy count of the chunk granted
+  logic [SLICES-1:0]                  hold_single;
   logic [SLICES-1:0][127:0]           pick_desc;
-  logic [SLICES-1:0][5:0]             pick_slot;
   logic [SLICES-1:0][8:0]             pick_beats;
   logic [SLICES-1:0][5:0]             pick_tail;
   logic [SLICES-1:0][CREDIT_BITS-1:0] pick_chunk;
   logic [SLICES-1:0][CREDIT_BITS-1:0] pick_rest;       // free tags after the start chunk
-  logic [SLICES-1:0][WALK_BITS-1:0]   pick_walk;       // discard walk cycles, less one
+  logic [SLICES-1:0][BUSY_BITS-1:0]   pick_hold;       // lane and input busy count for the chunk
+  logic [SLICES-1:0]                  pick_single;
+  logic [SLICES-1:0][TAG_INDEX-1:0]   pick_tag;        // next tag after the start chunk
+  logic [SLICES-1:0][8:0]             pick_left;       // beats after the start chunk
+  logic [SLICES-1:0]                  pick_walked;     // the packet has a next pair to walk to
   logic [SLICES-1:0]                  pick_last;
   logic [SLICES-1:0][1:0]             pick_owner;
   logic [SLICES-1:0]                  pick_reject;
@@ -146,7 +160,7 @@ module dpx_router
     end
 
     assign held[o] = holds != '0;
-    assign owner_free[o] = !held[o] && lane_idle[o] && walk_idle[o];
+    assign owner_free[o] = !held[o] && lane_idle[o];
   end
 
   // EGRESS CHOICE
@@ -158,55 +172,102 @@ module dpx_router
     logic [WINDOW-1:0][5:0]             tail;
     logic [WINDOW-1:0][CREDIT_BITS-1:0] size;
     logic [WINDOW-1:0][CREDIT_BITS-1:0] rest;
-    logic [WINDOW-1:0][WALK_BITS-1:0]   walk;
+    logic [WINDOW-1:0][BUSY_BITS-1:0]   hold;
+    logic [WINDOW-1:0]                  single;    // a chunk of one beat
+    logic [WINDOW-1:0][8:0]             left;
+    logic [WINDOW-1:0][TAG_INDEX-1:0]   tag_after;
+    logic [TAG_INDEX-1:0]               tag_free;  // next tag after a chunk of all free tags
+    logic [WINDOW-1:0]                  walked;
     logic [WINDOW-1:0]                  last;
-    logic [WINDOW-1:0]                  reject;
-    logic [WINDOW-1:0]                  discard;
-    logic [WINDOW-1:0]                  start;
-    logic [WINDOW-1:0]                  act;
+    logic [1:0][WINDOW-1:0]             reject;    // by the arrival's allocated bit, then position
+    logic [1:0][WINDOW-1:0]             discard;
+    logic [1:0][WINDOW-1:0]             start;
+    logic [1:0][WINDOW-1:0]             act;
+    logic [1:0][WINDOW-1:0]             choice;
+    logic [1:0][SLICES-1:0]             asks;
+    logic [WINDOW-1:0]                  chosen_reject;
+    logic [WINDOW-1:0]                  chosen_discard;
+    logic [WINDOW-1:0]                  chosen_start;
 
     assign input_free = input_idle[e] != 2'b00;
     assign input_choice[e] = !input_idle[e][0];
 
-    // ARRIVAL LOOKUP
-    // A descriptor's allocated bit is read in its first cycle in the queue.
-    // The TM link keeps it from then on and drops it on every later clear.
     always_comb begin
+      logic [TAG_INDEX+1:0] sum;
+      sum = (TAG_INDEX+2)'(next_tag[e]) + (TAG_INDEX+2)'(free_tags[e]);
+      tag_free = sum >= (TAG_INDEX+2)'(TRACKER_ENTRIES) ? TAG_INDEX'(sum - (TAG_INDEX+2)'(TRACKER_ENTRIES)) : TAG_INDEX'(sum);
+    end
+
+    // CLAIM
+    // A descriptor claims its slot's allocated bit in its first cycle in the
+    // queue, and the bit is cleared at the next edge whatever it was. Of two
+    // arrivals for one slot in a cycle, the lower link takes it.
+    always_comb begin
+      logic taken;
       arrival_alloc[e] = 1'b0;
+      taken = 1'b0;
       for (int o = 0; o < SLICES; o++) begin
         arrival_alloc[e] = arrival_alloc[e] || (arrival_owner[e][o] && (allocated[o*SLOTS +: SLOTS] & arrival_slot[e]) != '0);
       end
+      for (int lower = 0; lower < e; lower++) begin
+        if (arrival_valid[lower] && (arrival_owner[lower] & arrival_owner[e]) != '0 && (arrival_slot[lower] & arrival_slot[e]) != '0) begin
+          taken = 1'b1;
+        end
+      end
+      arrival_alloc[e] = arrival_alloc[e] && !taken;
     end
 
     // CANDIDATES
-    // A free slot is rejected with no other condition. A discard needs only
-    // its owner, and a start also needs a tag, a free input and no packet in
-    // progress on this egress.
+    // An entry without a claim is rejected with no other condition. A
+    // discard needs a discard credit of its owner. A start needs its owner
+    // free, a walk credit if it has a pair to walk to, a tag, a free input
+    // and no packet in progress on this egress.
     for (genvar j = 0; j < WINDOW; j++) begin : g_candidate
       logic [13:0]       length;
       logic [2:0]        template;
       logic [5:0]        containers;
-      logic [14:0]       span;
-      logic [9:0]        count;
+      logic [6:0]        head_sum;     // header bytes and the payload bytes past its whole beats
+      logic [1:0]        carry;        // beats that head_sum adds, 0 to 3
+      logic [8:0]        count;
+      logic [9:0]        spare;        // free tags less the payload's whole beats
+      logic [9:0]        whole_less;   // whole beats less one
+      logic [TAG_INDEX+1:0] tag_base;
+      logic [TAG_INDEX+1:0] tag_sum;
       logic [8:0]        pairs;
       logic              drop;
-      logic              usable;
+      logic              ready;        // in the window, oldest of its owner, no template command
       logic [WINDOW-1:0] older;
 
       assign length = window_desc[e][j][DESC_LENGTH +: 14];
       assign template = window_desc[e][j][DEQ_TEMPLATE +: 3];
       assign containers = count_copy[template];
-      assign span = 15'({containers, 1'b0}) + 15'(length);
-      assign count = 10'((span + 15'd31) >> 5);
+      // The beat count is length[13:5] plus a carry of 0 to 3 from a 7-bit
+      // sum, so the slow template lookup only meets small adders.
+      assign head_sum = {containers, 1'b0} + 7'(length[4:0]);
+      assign carry = head_sum[6:5] + 2'(head_sum[4:0] != 5'd0);
+      assign count = 9'(length[13:5]) + 9'(carry);
+      assign spare = 10'(free_tags[e]) - 10'(length[13:5]);
+      assign whole_less = 10'(length[13:5]) - 10'd1;
       assign pairs = 9'(length[13:6]) + 9'(length[5:0] != 6'd0);
       assign owner[j] = window_desc[e][j][DESC_OWNER +: 2];
       assign owner_hot[j] = SLICES'(1) << owner[j];
-      assign beats[j] = count[8:0];
-      assign tail[j] = span[4:0] == 5'd0 ? 6'd32 : {1'b0, span[4:0]};
-      assign last[j] = count <= 10'(free_tags[e]);
+      assign beats[j] = count;
+      assign tail[j] = head_sum[4:0] == 5'd0 ? 6'd32 : {1'b0, head_sum[4:0]};
+      assign last[j] = !spare[9] && spare >= 10'(carry);
       assign size[j] = last[j] ? CREDIT_BITS'(count) : free_tags[e];
-      assign rest[j] = last[j] ? CREDIT_BITS'(10'(free_tags[e]) - count) : '0;
-      assign walk[j] = pairs == 9'd0 ? WALK_BITS'(1) : WALK_BITS'({pairs, 1'b0} - 10'd1);
+      assign rest[j] = last[j] ? CREDIT_BITS'(spare - 10'(carry)) : '0;
+      assign hold[j] = last[j] ? BUSY_BITS'(whole_less + 10'(carry)) : BUSY_BITS'(free_tags[e] - 1'b1);
+      assign single[j] = last[j] ? (whole_less + 10'(carry)) == 10'd0 : free_tags[e] == CREDIT_BITS'(1);
+
+      // The tag sum is formed from the whole beats ahead of the carry, and
+      // length[4:0] is enough because a last chunk is at most TRACKER_ENTRIES.
+      assign tag_base = (TAG_INDEX+2)'(next_tag[e]) + (TAG_INDEX+2)'(length[13:5] & 9'h1f);
+      assign tag_sum = tag_base + (TAG_INDEX+2)'(carry);
+      assign tag_after[j] = !last[j] ? tag_free
+                            : tag_sum >= (TAG_INDEX+2)'(TRACKER_ENTRIES) ? TAG_INDEX'(tag_sum - (TAG_INDEX+2)'(TRACKER_ENTRIES))
+                            : TAG_INDEX'(tag_sum);
+      assign left[j] = last[j] ? 9'd0 : 9'(10'(carry) - spare);
+      assign walked[j] = pairs > 9'd1;
       assign drop = window_desc[e][j][DEQ_DISCARD] || (containers == 6'd0 && length == 14'd0);
 
       for (genvar i = 0; i < WINDOW; i++) begin : g_older
@@ -217,22 +278,48 @@ module dpx_router
         end
       end
 
-      assign usable = window_valid[e][j] && window_alloc[e][j] && owner_free[owner[j]] && older == '0 && quiet;
-      assign reject[j] = window_valid[e][j] && !window_alloc[e][j];
-      assign discard[j] = usable && drop;
-      assign start[j] = usable && !drop && tags_free[e] && input_free && !progress[e];
-      assign act[j] = reject[j] || discard[j] || start[j];
+      assign ready = window_valid[e][j] && older == '0 && quiet;
+
+      for (genvar c = 0; c < 2; c++) begin : g_case
+        logic allocated_here;
+
+        assign allocated_here = window_alloc[e][j] || (c == 1 && window_fresh[e][j]);
+        assign reject[c][j] = window_valid[e][j] && !allocated_here;
+        assign discard[c][j] = ready && allocated_here && drop && discard_ready[owner[j]];
+        assign start[c][j] = ready && allocated_here && !drop && owner_free[owner[j]] && (walk_ready[owner[j]] || !walked[j])
+                             && tags_free[e] && input_free && !progress[e];
+        assign act[c][j] = reject[c][j] || discard[c][j] || start[c][j];
+      end
     end
 
     // OLDEST ACTION IN THE WINDOW
-    always_comb begin
-      logic taken;
-      taken = 1'b0;
-      for (int j = 0; j < WINDOW; j++) begin
-        pick[e][j] = act[j] && !taken;
-        taken = taken || act[j];
+    // The choice is made for both values of the arrival's allocated bit, which
+    // comes from the slowest lookup, and that bit selects one at the end.
+    for (genvar c = 0; c < 2; c++) begin : g_choice
+      always_comb begin
+        logic taken;
+        taken = 1'b0;
+        for (int j = 0; j < WINDOW; j++) begin
+          choice[c][j] = act[c][j] && !taken;
+          taken = taken || act[c][j];
+        end
+      end
+
+      for (genvar o = 0; o < SLICES; o++) begin : g_ask
+        logic [WINDOW-1:0] of_owner;
+
+        for (genvar j = 0; j < WINDOW; j++) begin : g_position
+          assign of_owner[j] = owner_hot[j][o];
+        end
+
+        assign asks[c][o] = (choice[c] & (start[c] | discard[c]) & of_owner) != '0;
       end
     end
+
+    assign pick[e] = arrival_alloc[e] ? choice[1] : choice[0];
+    assign chosen_reject = arrival_alloc[e] ? reject[1] : reject[0];
+    assign chosen_discard = arrival_alloc[e] ? discard[1] : discard[0];
+    assign chosen_start = arrival_alloc[e] ? start[1] : start[0];
 
     always_comb begin
       pick_desc[e] = '0;
@@ -240,7 +327,11 @@ module dpx_router
       pick_tail[e] = '0;
       pick_chunk[e] = '0;
       pick_rest[e] = '0;
-      pick_walk[e] = '0;
+      pick_hold[e] = '0;
+      pick_single[e] = 1'b0;
+      pick_tag[e] = '0;
+      pick_left[e] = '0;
+      pick_walked[e] = 1'b0;
       pick_last[e] = 1'b0;
       pick_owner[e] = '0;
       pick_reject[e] = 1'b0;
@@ -253,38 +344,34 @@ module dpx_router
           pick_tail[e] = pick_tail[e] | tail[j];
           pick_chunk[e] = pick_chunk[e] | size[j];
           pick_rest[e] = pick_rest[e] | rest[j];
-          pick_walk[e] = pick_walk[e] | walk[j];
+          pick_hold[e] = pick_hold[e] | hold[j];
+          pick_single[e] = pick_single[e] | single[j];
+          pick_tag[e] = pick_tag[e] | tag_after[j];
+          pick_left[e] = pick_left[e] | left[j];
+          pick_walked[e] = pick_walked[e] | walked[j];
           pick_last[e] = pick_last[e] | last[j];
           pick_owner[e] = pick_owner[e] | owner[j];
-          pick_reject[e] = pick_reject[e] | reject[j];
-          pick_discard[e] = pick_discard[e] | discard[j];
-          pick_start[e] = pick_start[e] | start[j];
+          pick_reject[e] = pick_reject[e] | chosen_reject[j];
+          pick_discard[e] = pick_discard[e] | chosen_discard[j];
+          pick_start[e] = pick_start[e] | chosen_start[j];
         end
       end
     end
-
-    assign pick_slot[e] = pick_desc[e][DESC_SLOT +: 6];
 
     // RESUME
     // The next chunk of the packet in progress goes ahead of the window.
     assign resume_last[e] = remaining[e] <= 9'(free_tags[e]);
     assign resume_chunk[e] = resume_last[e] ? CREDIT_BITS'(remaining[e]) : free_tags[e];
     assign resume_rest[e] = resume_last[e] ? CREDIT_BITS'(9'(free_tags[e]) - remaining[e]) : '0;
+    assign resume_hold[e] = BUSY_BITS'(resume_chunk[e] - 1'b1);
+    assign resume_left[e] = resume_last[e] ? 9'd0 : remaining[e] - 9'(free_tags[e]);
     assign use_resume[e] = progress[e] && lane_idle[progress_owner[e]] && tags_free[e] && input_free && quiet;
 
     // REQUEST
     // The egress asks the owner of its chosen entry, or the owner of its
     // packet in progress.
-    always_comb begin
-      for (int o = 0; o < SLICES; o++) begin
-        request[o][e] = 1'b0;
-        for (int j = 0; j < WINDOW; j++) begin
-          request[o][e] = request[o][e] || (pick[e][j] && (start[j] || discard[j]) && owner_hot[j][o]);
-        end
-        if (use_resume[e]) begin
-          request[o][e] = progress_owner[e] == 2'(o);
-        end
-      end
+    for (genvar o = 0; o < SLICES; o++) begin : g_request
+      assign request[o][e] = use_resume[e] ? progress_owner[e] == 2'(o) : (arrival_alloc[e] ? asks[1][o] : asks[0][o]);
     end
 
     // OUTCOME
@@ -295,6 +382,8 @@ module dpx_router
     assign go_reject[e] = !use_resume[e] && pick_reject[e];
     assign go_chunk[e] = go_resume[e] || go_start[e];
     assign chunk[e] = use_resume[e] ? resume_chunk[e] : pick_chunk[e];
+    assign hold_value[e] = use_resume[e] ? resume_hold[e] : pick_hold[e];
+    assign hold_single[e] = use_resume[e] ? resume_chunk[e] == CREDIT_BITS'(1) : pick_single[e];
     assign remove[e] = (go_start[e] || go_discard[e] || go_reject[e]) ? pick[e] : '0;
 
     // EGRESS STATE
@@ -302,10 +391,16 @@ module dpx_router
     always_ff @(posedge clk) begin
       logic [CREDIT_BITS-1:0] free_granted;
       logic [CREDIT_BITS-1:0] free_idle;
-      logic [TAG_INDEX:0]     tag_sum;
+      logic [TAG_INDEX+1:0]   resume_sum;
+      logic [TAG_INDEX-1:0]   resume_tag;
       free_granted = (use_resume[e] ? resume_rest[e] : pick_rest[e]) + CREDIT_BITS'(crd[e]);
       free_idle = free_tags[e] + CREDIT_BITS'(crd[e]);
-      tag_sum = (TAG_INDEX+1)'(next_tag[e]) + (TAG_INDEX+1)'(chunk[e]);
+      resume_sum = (TAG_INDEX+2)'(next_tag[e]) + (TAG_INDEX+2)'(resume_chunk[e]);
+      if (resume_sum >= (TAG_INDEX+2)'(TRACKER_ENTRIES)) begin
+        resume_tag = TAG_INDEX'(resume_sum - (TAG_INDEX+2)'(TRACKER_ENTRIES));
+      end else begin
+        resume_tag = TAG_INDEX'(resume_sum);
+      end
       if (!rst_n) begin
         free_tags[e] <= CREDIT_BITS'(TRACKER_ENTRIES);
         tags_free[e] <= 1'b1;
@@ -318,17 +413,15 @@ module dpx_router
       end else begin
         free_tags[e] <= go_chunk[e] ? free_granted : free_idle;
         tags_free[e] <= go_chunk[e] ? free_granted != '0 : free_idle != '0;
-        if (go_chunk[e]) begin
-          if (tag_sum >= (TAG_INDEX+1)'(TRACKER_ENTRIES)) begin
-            next_tag[e] <= TAG_INDEX'(tag_sum - (TAG_INDEX+1)'(TRACKER_ENTRIES));
-          end else begin
-            next_tag[e] <= TAG_INDEX'(tag_sum);
-          end
+        if (go_resume[e]) begin
+          next_tag[e] <= resume_tag;
+        end else if (go_start[e]) begin
+          next_tag[e] <= pick_tag[e];
         end
         for (int k = 0; k < 2; k++) begin
           if (go_chunk[e] && input_choice[e] == 1'(k)) begin
-            input_busy[e][k] <= BUSY_BITS'(chunk[e] - 1'b1);
-            input_idle[e][k] <= chunk[e] == CREDIT_BITS'(1);
+            input_busy[e][k] <= hold_value[e];
+            input_idle[e][k] <= hold_single[e];
           end else if (!input_idle[e][k]) begin
             input_busy[e][k] <= input_busy[e][k] - 1'b1;
             input_idle[e][k] <= input_busy[e][k] == BUSY_BITS'(1);
@@ -337,10 +430,10 @@ module dpx_router
         if (go_start[e]) begin
           progress[e] <= !pick_last[e];
           progress_owner[e] <= pick_owner[e];
-          remaining[e] <= pick_beats[e] - 9'(pick_chunk[e]);
+          remaining[e] <= pick_left[e];
         end else if (go_resume[e]) begin
           progress[e] <= !resume_last[e];
-          remaining[e] <= remaining[e] - 9'(resume_chunk[e]);
+          remaining[e] <= resume_left[e];
         end
       end
     end
@@ -363,14 +456,16 @@ module dpx_router
 
   // OWNERS
   for (genvar o = 0; o < SLICES; o++) begin : g_owner
-    logic                 first;
     logic                 lane_set;
-    logic                 walk_set;
+    logic                 lane_single;
+    logic                 walk_taken;
+    logic                 discard_taken;
     logic [BUSY_BITS-1:0] lane_value;
-    logic [WALK_BITS-1:0] walk_value;
-    logic [5:0]           slot;
+    logic [1:0]           walk_next;
+    logic [1:0]           discard_next;
     logic [SLOTS-1:0]     set_mask;
     logic [SLOTS-1:0]     clear_mask;
+    logic [SLICES-1:0]    arrival_here;   // an arrival on each link names this owner
 
     // ARBITRATION
     // One command a cycle on each owner bus, round robin over the egresses.
@@ -394,33 +489,46 @@ module dpx_router
 
     // GRANTED EGRESS
     always_comb begin
-      first = 1'b0;
       lane_set = 1'b0;
-      walk_set = 1'b0;
+      lane_single = 1'b0;
+      walk_taken = 1'b0;
+      discard_taken = 1'b0;
       lane_value = '0;
-      walk_value = '0;
-      slot = '0;
-      set_mask = '0;
-      clear_mask = '0;
       for (int e = 0; e < SLICES; e++) begin
-        if (grant[o][e]) begin
-          slot = slot | pick_slot[e];
-          if (!use_resume[e]) begin
-            first = 1'b1;
-            clear_mask[pick_slot[e]] = 1'b1;
-          end
-        end
         if (grant[o][e] && go_chunk[e]) begin
           lane_set = 1'b1;
-          lane_value = lane_value | BUSY_BITS'(chunk[e] - 1'b1);
+          lane_single = lane_single | hold_single[e];
+          lane_value = lane_value | hold_value[e];
+        end
+        if (grant[o][e] && go_start[e] && pick_walked[e]) begin
+          walk_taken = 1'b1;
         end
         if (grant[o][e] && go_discard[e]) begin
-          walk_set = 1'b1;
-          walk_value = walk_value | pick_walk[e];
+          discard_taken = 1'b1;
         end
       end
+      walk_next = walk_credits[o] - 2'(walk_taken) + 2'(walk_done[o]);
+      discard_next = discard_credits[o] - 2'(discard_taken) + 2'(discard_done[o]);
+    end
+
+    for (genvar e = 0; e < SLICES; e++) begin : g_arrival
+      assign arrival_here[e] = arrival_valid[e] && arrival_owner[e][o];
+    end
+
+    // ALLOCATED BITS
+    // Every arrival clears the bit it names, which is its claim when the bit
+    // was set. A set from the enqueue side goes first, since a descriptor
+    // that arrives with it found the bit clear.
+    always_comb begin
+      set_mask = '0;
+      clear_mask = '0;
       if (enq_sent[o]) begin
         set_mask[enq_sent_slot[o]] = 1'b1;
+      end
+      for (int e = 0; e < SLICES; e++) begin
+        if (arrival_here[e]) begin
+          clear_mask = clear_mask | arrival_slot[e];
+        end
       end
     end
 
@@ -469,39 +577,33 @@ module dpx_router
       cmd_rewrite[o] <= desc[DEQ_REWRITE +: 88];
       cmd_total[o] <= total;
       cmd_last_bytes[o] <= tail;
-      clear_slot[o] <= slot;
     end
 
     // OWNER STATE
-    // A discard walk takes two cycles a pair, so the owner's next walk
-    // command waits 2 x pairs cycles.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         cmd_valid[o] <= 1'b0;
-        clear_valid[o] <= 1'b0;
         allocated[o*SLOTS +: SLOTS] <= '0;
         lane_busy[o] <= '0;
         lane_idle[o] <= 1'b1;
-        walk_busy[o] <= '0;
-        walk_idle[o] <= 1'b1;
+        walk_credits[o] <= 2'(WALK_QUEUE_DEPTH);
+        walk_ready[o] <= 1'b1;
+        discard_credits[o] <= 2'(DISCARD_QUEUE_DEPTH);
+        discard_ready[o] <= 1'b1;
         rotate[o] <= '0;
       end else begin
         cmd_valid[o] <= template_issue || grant[o] != '0;
-        clear_valid[o] <= first;
         allocated[o*SLOTS +: SLOTS] <= (allocated[o*SLOTS +: SLOTS] & ~clear_mask) | set_mask;
+        walk_credits[o] <= walk_next;
+        walk_ready[o] <= walk_next != 2'd0;
+        discard_credits[o] <= discard_next;
+        discard_ready[o] <= discard_next != 2'd0;
         if (lane_set) begin
           lane_busy[o] <= lane_value;
-          lane_idle[o] <= lane_value == '0;
+          lane_idle[o] <= lane_single;
         end else if (!lane_idle[o]) begin
           lane_busy[o] <= lane_busy[o] - 1'b1;
           lane_idle[o] <= lane_busy[o] == BUSY_BITS'(1);
-        end
-        if (walk_set) begin
-          walk_busy[o] <= walk_value;
-          walk_idle[o] <= 1'b0;
-        end else if (!walk_idle[o]) begin
-          walk_busy[o] <= walk_busy[o] - 1'b1;
-          walk_idle[o] <= walk_busy[o] == WALK_BITS'(1);
         end
         for (int e = 0; e < SLICES; e++) begin
           if (grant[o][e]) begin
@@ -518,10 +620,13 @@ module dpx_router
           else $error("two commands on one owner bus");
         assert (!(lane_set && !lane_idle[o]))
           else $error("owner lane booked twice");
-        assert ((set_mask & clear_mask) == '0)
-          else $error("allocated bit set and cleared in one cycle");
-        assert (lane_idle[o] == (lane_busy[o] == '0) && walk_idle[o] == (walk_busy[o] == '0))
+        assert ((set_mask & allocated[o*SLOTS +: SLOTS]) == '0)
+          else $error("allocated bit set twice");
+        assert (lane_idle[o] == (lane_busy[o] == '0))
           else $error("owner idle flag differs from its counter");
+        assert (walk_credits[o] + 2'(walk_done[o]) <= 2'(WALK_QUEUE_DEPTH)
+                && discard_credits[o] + 2'(discard_done[o]) <= 2'(DISCARD_QUEUE_DEPTH))
+          else $error("walk credit beyond the buffer manager's queue");
       end
     end
   end

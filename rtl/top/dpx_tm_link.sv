@@ -30,14 +30,14 @@ module dpx_tm_link
 
   // DEQUEUE, ROUTER SIDE
   output logic [4:0]        window_valid,     // four of the first five positions
-  output logic [4:0]        window_alloc,
+  output logic [4:0]        window_alloc,     // claim of each entry but the arrival
+  output logic [4:0]        window_fresh,     // the entry written last edge, which takes arrival_alloc
   output logic [4:0][127:0] window_desc,
-  output logic [3:0]        arrival_owner,    // one-hot, of the descriptor written last edge
-  output logic [63:0]       arrival_slot,     // one-hot
-  input  logic              arrival_alloc,    // its allocated bit
+  output logic              arrival_valid,    // a descriptor was taken at the last edge
+  output logic [3:0]        arrival_owner,    // its owner, one-hot
+  output logic [63:0]       arrival_slot,     // its slot, one-hot
+  input  logic              arrival_alloc,    // it claimed its slot's allocated bit
   input  logic [4:0]        remove,           // one-hot window position leaving the queue
-  input  logic [3:0]        clear_valid,      // allocated bits cleared at the last edge, by owner
-  input  logic [3:0][5:0]   clear_slot,
 
   // EVENTS
   output logic              evt_malformed,
@@ -164,8 +164,10 @@ module dpx_tm_link
   localparam int SPAN = 5;
 
   logic [TM_DEQ_DEPTH-1:0][DEQ_BITS-1:0] deq_entry;
-  logic [TM_DEQ_DEPTH-1:0]               deq_flag;      // allocated bit as last seen
+  logic [TM_DEQ_DEPTH-1:0]               deq_flag;      // the entry claimed its slot
   logic [TM_DEQ_DEPTH-1:0]               deq_alloc;
+  logic [TM_DEQ_DEPTH-1:0]               deq_stored;    // claim of an entry older than the arrival
+  logic [TM_DEQ_DEPTH-1:0]               deq_arrival;   // the arrival's position
   logic [TM_DEQ_DEPTH-1:0]               deq_shift;
   logic [DEQ_BITS-1:0]                   deq_pin;
   logic [3:0]                            deq_count;
@@ -182,6 +184,7 @@ module dpx_tm_link
   assign deq_pin = {tm_deq_desc[127:40], tm_deq_desc[34:0]};
   assign deq_arrive = tm_deq_valid && deq_held != 4'd0;
   assign pending_valid = pending != 4'd0;
+  assign arrival_valid = deq_fresh;
   assign deq_position = deq_count - 4'(pending_valid);
 
   always_comb begin
@@ -203,21 +206,17 @@ module dpx_tm_link
     end
   end
 
-  // The allocated bit of a stored entry is masked by the clears of the last
-  // edge, which the router's table already holds, and is updated at the next.
+  // An entry's claim on its slot is decided by the router in the entry's
+  // first cycle and kept from then on.
   for (genvar k = 0; k < TM_DEQ_DEPTH; k++) begin : g_entry
-    logic [1:0]          owner;
-    logic [5:0]          slot;
     logic                fresh;
-    logic                cleared;
     logic [DEQ_BITS-1:0] above_entry;
     logic                above_alloc;
 
-    assign owner = deq_entry[k][DESC_OWNER +: 2];
-    assign slot = deq_entry[k][DESC_SLOT +: 6];
     assign fresh = deq_fresh && deq_fresh_position == 4'(k);
-    assign cleared = clear_valid[owner] && clear_slot[owner] == slot;
-    assign deq_alloc[k] = (fresh ? arrival_alloc : deq_flag[k]) && !cleared;
+    assign deq_stored[k] = !fresh && deq_flag[k];
+    assign deq_arrival[k] = fresh;
+    assign deq_alloc[k] = deq_stored[k] || (deq_arrival[k] && arrival_alloc);
 
     // The last entry shifts in nothing, since it is empty after any shift.
     if (k < TM_DEQ_DEPTH - 1) begin : g_above
@@ -269,7 +268,8 @@ module dpx_tm_link
     end else begin : g_standin
       assign window_valid[j] = deq_count > 4'(j) && pending_valid;
     end
-    assign window_alloc[j] = deq_alloc[j];
+    assign window_alloc[j] = deq_stored[j];
+    assign window_fresh[j] = deq_arrival[j];
     assign window_desc[j] = {deq_entry[j][DEQ_BITS-1:35], 5'd0, deq_entry[j][34:0]};
   end
 

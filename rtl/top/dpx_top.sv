@@ -212,15 +212,17 @@ module dpx_top
   logic [SLICES-1:0][87:0]        bus_rewrite;
   logic [SLICES-1:0][8:0]         bus_total;
   logic [SLICES-1:0][5:0]         bus_last_bytes;
-  logic [SLICES-1:0][3:0]         window_valid;
-  logic [SLICES-1:0][3:0]         window_alloc;
-  logic [SLICES-1:0][3:0][127:0]  window_desc;
-  logic [SLICES-1:0][1:0]         arrival_owner;
-  logic [SLICES-1:0][5:0]         arrival_slot;
+  logic [SLICES-1:0][4:0]         window_valid;
+  logic [SLICES-1:0][4:0]         window_alloc;
+  logic [SLICES-1:0][4:0]         window_fresh;
+  logic [SLICES-1:0][4:0][127:0]  window_desc;
+  logic [SLICES-1:0]              arrival_valid;
+  logic [SLICES-1:0][3:0]         arrival_owner;
+  logic [SLICES-1:0][63:0]        arrival_slot;
   logic [SLICES-1:0]              arrival_alloc;
-  logic [SLICES-1:0][3:0]         remove;
-  logic [SLICES-1:0]              clear_valid;
-  logic [SLICES-1:0][5:0]         clear_slot;
+  logic [SLICES-1:0][4:0]         remove;
+  logic [SLICES-1:0]              walk_done;
+  logic [SLICES-1:0]              discard_done;
   logic [SLICES-1:0]              enq_sent;
   logic [SLICES-1:0][5:0]         enq_sent_slot;
   logic [SLICES-1:0]              crd_band;
@@ -656,7 +658,9 @@ module dpx_top
     .buf_ptr_valid    (buf_ptr_valid[0]),
     .buf_ptr_pair     (buf_ptr_pair[0]),
     .buf_ptr_bank     (buf_ptr_bank[0]),
-    .buf_ptr_credit   (buf_ptr_credit[0])
+    .buf_ptr_credit   (buf_ptr_credit[0]),
+    .walk_done        (walk_done[0]),
+    .discard_done     (discard_done[0])
   );
 
   dpx_buffer_manager u_buffer1 (
@@ -708,7 +712,9 @@ module dpx_top
     .buf_ptr_valid    (buf_ptr_valid[1]),
     .buf_ptr_pair     (buf_ptr_pair[1]),
     .buf_ptr_bank     (buf_ptr_bank[1]),
-    .buf_ptr_credit   (buf_ptr_credit[1])
+    .buf_ptr_credit   (buf_ptr_credit[1]),
+    .walk_done        (walk_done[1]),
+    .discard_done     (discard_done[1])
   );
 
   dpx_buffer_manager u_buffer2 (
@@ -760,7 +766,9 @@ module dpx_top
     .buf_ptr_valid    (buf_ptr_valid[2]),
     .buf_ptr_pair     (buf_ptr_pair[2]),
     .buf_ptr_bank     (buf_ptr_bank[2]),
-    .buf_ptr_credit   (buf_ptr_credit[2])
+    .buf_ptr_credit   (buf_ptr_credit[2]),
+    .walk_done        (walk_done[2]),
+    .discard_done     (discard_done[2])
   );
 
   dpx_buffer_manager u_buffer3 (
@@ -812,7 +820,9 @@ module dpx_top
     .buf_ptr_valid    (buf_ptr_valid[3]),
     .buf_ptr_pair     (buf_ptr_pair[3]),
     .buf_ptr_bank     (buf_ptr_bank[3]),
-    .buf_ptr_credit   (buf_ptr_credit[3])
+    .buf_ptr_credit   (buf_ptr_credit[3]),
+    .walk_done        (walk_done[3]),
+    .discard_done     (discard_done[3])
   );
 
   // TM LINKS
@@ -838,13 +848,13 @@ module dpx_top
     .tm_deq_credit  (tm0_deq_credit),
     .window_valid   (window_valid[0]),
     .window_alloc   (window_alloc[0]),
+    .window_fresh   (window_fresh[0]),
     .window_desc    (window_desc[0]),
+    .arrival_valid  (arrival_valid[0]),
     .arrival_owner  (arrival_owner[0]),
     .arrival_slot   (arrival_slot[0]),
     .arrival_alloc  (arrival_alloc[0]),
     .remove         (remove[0]),
-    .clear_valid    (clear_valid),
-    .clear_slot     (clear_slot),
     .evt_malformed  (evt_malformed[0]),
     .evt_enq_credit (evt_enq_credit[0]),
     .evt_deq_credit (evt_deq_credit[0])
@@ -872,13 +882,13 @@ module dpx_top
     .tm_deq_credit  (tm1_deq_credit),
     .window_valid   (window_valid[1]),
     .window_alloc   (window_alloc[1]),
+    .window_fresh   (window_fresh[1]),
     .window_desc    (window_desc[1]),
+    .arrival_valid  (arrival_valid[1]),
     .arrival_owner  (arrival_owner[1]),
     .arrival_slot   (arrival_slot[1]),
     .arrival_alloc  (arrival_alloc[1]),
     .remove         (remove[1]),
-    .clear_valid    (clear_valid),
-    .clear_slot     (clear_slot),
     .evt_malformed  (evt_malformed[1]),
     .evt_enq_credit (evt_enq_credit[1]),
     .evt_deq_credit (evt_deq_credit[1])
@@ -906,13 +916,13 @@ module dpx_top
     .tm_deq_credit  (tm2_deq_credit),
     .window_valid   (window_valid[2]),
     .window_alloc   (window_alloc[2]),
+    .window_fresh   (window_fresh[2]),
     .window_desc    (window_desc[2]),
+    .arrival_valid  (arrival_valid[2]),
     .arrival_owner  (arrival_owner[2]),
     .arrival_slot   (arrival_slot[2]),
     .arrival_alloc  (arrival_alloc[2]),
     .remove         (remove[2]),
-    .clear_valid    (clear_valid),
-    .clear_slot     (clear_slot),
     .evt_malformed  (evt_malformed[2]),
     .evt_enq_credit (evt_enq_credit[2]),
     .evt_deq_credit (evt_deq_credit[2])
@@ -940,13 +950,13 @@ module dpx_top
     .tm_deq_credit  (tm3_deq_credit),
     .window_valid   (window_valid[3]),
     .window_alloc   (window_alloc[3]),
+    .window_fresh   (window_fresh[3]),
     .window_desc    (window_desc[3]),
+    .arrival_valid  (arrival_valid[3]),
     .arrival_owner  (arrival_owner[3]),
     .arrival_slot   (arrival_slot[3]),
     .arrival_alloc  (arrival_alloc[3]),
     .remove         (remove[3]),
-    .clear_valid    (clear_valid),
-    .clear_slot     (clear_slot),
     .evt_malformed  (evt_malformed[3]),
     .evt_enq_credit (evt_enq_credit[3]),
     .evt_deq_credit (evt_deq_credit[3])
@@ -961,15 +971,17 @@ module dpx_top
     .rst_n          (core_rst_n),
     .window_valid   (window_valid),
     .window_alloc   (window_alloc),
+    .window_fresh   (window_fresh),
     .window_desc    (window_desc),
+    .arrival_valid  (arrival_valid),
     .arrival_owner  (arrival_owner),
     .arrival_slot   (arrival_slot),
     .arrival_alloc  (arrival_alloc),
     .remove         (remove),
     .enq_sent       (enq_sent),
     .enq_sent_slot  (enq_sent_slot),
-    .clear_valid    (clear_valid),
-    .clear_slot     (clear_slot),
+    .walk_done      (walk_done),
+    .discard_done   (discard_done),
     .crd            (crd_band),
     .tpl_req        (tpl_req),
     .tpl_template   (tpl_template),
