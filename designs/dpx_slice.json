@@ -64,7 +64,9 @@
       "+test=discard",
       "+test=malformed",
       "+test=registers",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=stale",
+      "+test=chunks"
     ],
     "instance": "dut.u_slice0"
   },

@@ -76,7 +76,9 @@
       "+test=discard",
       "+test=malformed",
       "+test=registers",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=stale",
+      "+test=chunks"
     ]
   },
   "spec": "doc/plan.rst",

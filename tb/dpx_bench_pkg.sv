@@ -185,6 +185,11 @@ package dpx_bench_pkg;
     int expected_beats;
     int first_beat_cycle;
 
+    // egress as seen
+    int last_beat_cycle;
+    bit paused;                   // egr_valid fell inside the packet
+    int used_count;               // template count that the packet matched
+
     function new(int unsigned packet_id, int packet_group);
       id = packet_id;
       group = packet_group;
@@ -215,6 +220,9 @@ package dpx_bench_pkg;
       has_expected = 0;
       expected_beats = 0;
       first_beat_cycle = 0;
+      last_beat_cycle = 0;
+      paused = 0;
+      used_count = -1;
     endfunction
 
     function logic [7:0] ingress_byte(int index);
@@ -307,12 +315,14 @@ package dpx_bench_pkg;
     deq_kind_e kind;
     logic [127:0] desc;
     int ready_cycle;
+    int sent_cycle;
 
     function new(Packet entry_packet, deq_kind_e entry_kind, int entry_ready);
       packet = entry_packet;
       kind = entry_kind;
       desc = entry_packet.dequeue_descriptor();
       ready_cycle = entry_ready;
+      sent_cycle = -1;
     endfunction
   endclass
 

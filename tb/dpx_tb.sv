@@ -166,6 +166,8 @@ module dpx_tb;
   int tm_delay_max = 0;
   int take_delay_max = 0;
   bit tm_manual = 1'b0;
+  bit tm_park[GROUPS] = '{default: 1'b0};
+  bit enq_hold[GROUPS] = '{default: 1'b0};  // the TM takes nothing out of its enqueue queue
 
   // SINK KNOBS
   int ready_pct[GROUPS] = '{default: 100};
@@ -174,6 +176,10 @@ module dpx_tb;
   int stall_min = 1;
   int stall_max = 1;
   int stall_left[GROUPS] = '{default: 0};
+  bit ready_plan[GROUPS][$];                 // ready for the coming cycles, ahead of the random choice
+  Packet stall_target[GROUPS];
+  int stall_beats[GROUPS][$];                // beat counts of stall_target at which ready falls
+  int stall_cycles = 20;
 
   // SOURCE STATE
   Packet stream_q[GROUPS][$];
@@ -182,6 +188,7 @@ module dpx_tb;
   int beat_index[GROUPS] = '{default: 0};
   int dest_sequence[GROUPS] = '{default: 0};
   longint ingress_bytes[GROUPS] = '{default: 0};
+  int ingress_last_cycle[GROUPS] = '{default: 0};
 
   // TM STATE
   Packet await_enq[GROUPS][$];
@@ -199,8 +206,10 @@ module dpx_tb;
   int deq_credit_total[GROUPS] = '{default: 0};
   int deq_accepted[GROUPS] = '{default: 0};
   int deq_credit_cycle[GROUPS] = '{default: 0};
+  int deq_credit_first[GROUPS] = '{default: 0};
   bit slot_live[GROUPS][SLOTS];
   bit pair_live[GROUPS][PAIRS];
+  Packet enqueued_log[$];
 
   // EGRESS SCOREBOARD
   Packet exp_q[GROUPS][GROUPS][$];
@@ -208,6 +217,8 @@ module dpx_tb;
   bit egress_lost[GROUPS] = '{default: 1'b0};
   int egress_beat_count[GROUPS] = '{default: 0};
   int egress_first_cycle[GROUPS] = '{default: 0};
+  bit egress_paused[GROUPS] = '{default: 1'b0};
+  int completed[GROUPS][GROUPS] = '{default: '{default: 0}};
   int cand_owner[GROUPS][$];
   TemplateVersion cand_version[GROUPS][$];
   int last_serial[GROUPS][TEMPLATES];
@@ -499,6 +510,7 @@ module dpx_tb;
       if (beat == 0 && packet.shape != STRAY && !packet.vector_taken)
         miss($sformatf("ing%0d took the first beat of %s before its header vector", group, packet.describe()));
       ingress_bytes[group] += packet.beat_bytes[beat] > BEAT_BYTES ? BEAT_BYTES : packet.beat_bytes[beat];
+      ingress_last_cycle[group] = cycle;
       beat_index[group]++;
       if (beat_index[group] == packet.beats()) begin
         void'(stream_q[group].pop_front());
@@ -573,7 +585,7 @@ module dpx_tb;
   function automatic void tm_route(Packet packet);
     DequeueEntry entry;
     if (packet.expect_error && !packet.send_despite_error) packet.discard = 1'b1;
-    if (tm_manual) begin
+    if (tm_manual || tm_park[packet.group]) begin
       tm_pool[packet.group].push_back(packet);
     end else begin
       entry = new(packet, DEQ_NORMAL, cycle + packet.tm_delay);
@@ -598,6 +610,7 @@ module dpx_tb;
         packet = await_enq[group].pop_front();
         check_enqueue(group, packet, tm_enq_desc[group]);
         last_enqueued[group] = packet;
+        enqueued_log.push_back(packet);
         packet.take_cycle = cycle + $urandom_range(take_delay_max, 0);
         tm_enq_q[group].push_back(packet);
       end
@@ -605,7 +618,7 @@ module dpx_tb;
     if (tm_enq_credit[group] && !credit_is_extra[group]) enq_credits_seen[group]++;
 
     // queue read-out
-    while (tm_enq_q[group].size() > 0 && tm_enq_q[group][0].take_cycle <= cycle) begin
+    while (!enq_hold[group] && tm_enq_q[group].size() > 0 && tm_enq_q[group][0].take_cycle <= cycle) begin
       packet = tm_enq_q[group].pop_front();
       enq_credit_pending[group]++;
       tm_route(packet);
@@ -682,6 +695,7 @@ module dpx_tb;
       deq_credits[link]++;
       deq_credit_total[link]++;
       deq_credit_cycle[link] = cycle;
+      if (deq_credit_total[link] == 1) deq_credit_first[link] = cycle;
       if (deq_credit_total[link] > BLOCK_DEQ_DEPTH + deq_accepted[link])
         miss($sformatf("tm%0d dequeue credit beyond the queue depth (%0d credits for %0d descriptors)", link,
                        deq_credit_total[link], deq_accepted[link]));
@@ -693,6 +707,7 @@ module dpx_tb;
       send = entry.kind == DEQ_NO_CREDIT ? deq_credits[link] == 0 : deq_credits[link] > 0;
       if (send) begin
         void'(tm_out[link].pop_front());
+        entry.sent_cycle = cycle;
         tm_deq_valid[link] <= 1'b1;
         tm_deq_desc[link] <= entry.desc;
         dequeue_sent(link, entry);
@@ -795,6 +810,10 @@ module dpx_tb;
     packet = exp_q[link][owner].pop_front();
     if (cand_version[link][best] != null) last_serial[link][packet.template_index] = cand_version[link][best].serial;
     packet.first_beat_cycle = egress_first_cycle[link];
+    packet.last_beat_cycle = cycle;
+    packet.paused = egress_paused[link];
+    if (cand_version[link][best] != null) packet.used_count = cand_version[link][best].count;
+    completed[link][owner]++;
     if (measure_latency && packet.first_beat_cycle - packet.deq_cycle > max_latency)
       max_latency = packet.first_beat_cycle - packet.deq_cycle;
     checked_packets++;
@@ -823,6 +842,7 @@ module dpx_tb;
       egress_in_packet[link] = 1'b1;
       egress_beat_count[link] = 0;
       egress_first_cycle[link] = cycle;
+      egress_paused[link] = 1'b0;
     end else begin
       for (int k = cand_owner[link].size() - 1; k >= 0; k--) begin
         if (!beat_matches(link, exp_q[link][cand_owner[link][k]][0], cand_version[link][k], egress_beat_count[link])) begin
@@ -847,6 +867,13 @@ module dpx_tb;
 
   function automatic bit next_ready(int link);
     if (ready_hold[link]) return 1'b0;
+    if (ready_plan[link].size() > 0) return ready_plan[link].pop_front();
+    if (egress_in_packet[link] && stall_beats[link].size() > 0 && cand_owner[link].size() == 1
+        && exp_q[link][cand_owner[link][0]][0] == stall_target[link]
+        && egress_beat_count[link] == stall_beats[link][0]) begin
+      void'(stall_beats[link].pop_front());
+      stall_left[link] = stall_cycles;
+    end
     if (stall_left[link] > 0) begin
       stall_left[link]--;
       return 1'b0;
@@ -862,6 +889,7 @@ module dpx_tb;
     if (egress_held[link] && (!egr_valid[link] || egr_data[link] != held_data[link]
                               || {egr_sop[link], egr_eop[link], egr_bytes[link]} != held_flags[link]))
       miss($sformatf("egr%0d changed a beat that was not taken", link));
+    if (egress_in_packet[link] && !egr_valid[link]) egress_paused[link] = 1'b1;
     egress_held[link] = egr_valid[link] && !egr_ready[link];
     held_data[link] = egr_data[link];
     held_flags[link] = {egr_sop[link], egr_eop[link], egr_bytes[link]};
@@ -892,7 +920,11 @@ module dpx_tb;
       egress_in_packet[g] = 1'b0;
       egress_lost[g] = 1'b0;
       egress_held[g] = 1'b0;
+      egress_paused[g] = 1'b0;
       stall_left[g] = 0;
+      ready_plan[g].delete();
+      stall_beats[g].delete();
+      deq_credit_first[g] = 0;
       for (int o = 0; o < GROUPS; o++) exp_q[g][o].delete();
       for (int s = 0; s < SLOTS; s++) slot_live[g][s] = 1'b0;
       for (int p = 0; p < PAIRS; p++) pair_live[g][p] = 1'b0;
@@ -1364,6 +1396,201 @@ module dpx_tb;
     while (tm_out[link].size() > 0 && tm_out[link][0] == entry) @(posedge clk);
     wait_cycles(20);
     ready_hold[link] = 1'b0;
+  endtask
+
+  // DIRECTED RUN HELPERS
+
+  function automatic Packet scripted_packet(int group, int payload, int strip, int template_index, int egress);
+    Packet packet = new_packet(group, strip + payload, strip);
+    choose_dequeue(packet, template_index, egress);
+    packet.discard = 1'b0;
+    scripted[group].push_back(packet);
+    quota[group]++;
+    return packet;
+  endfunction
+
+  // A descriptor for a slot that the bench holds no packet in, with any
+  // pair, length and template.
+  function automatic Packet stale_packet(int owner, int slot);
+    Packet packet = new(next_id++, owner);
+    packet.slot = slot;
+    packet.pair = $urandom_range(PAIRS - 1, 0);
+    packet.bank = $urandom_range(1, 0);
+    packet.stored_length = $urandom_range(MAX_PAYLOAD, 1);
+    packet.template_index = $urandom_range(TEMPLATES - 1, 0);
+    packet.discard = $urandom_range(3, 0) == 0;
+    return packet;
+  endfunction
+
+  function automatic int egress_except(int held);
+    int egress;
+    do egress = $urandom_range(GROUPS - 1, 0); while (egress == held);
+    return egress;
+  endfunction
+
+  function automatic DequeueEntry send_descriptor(int link, Packet packet, deq_kind_e kind, int at);
+    DequeueEntry entry = new(packet, kind, at);
+    tm_out[link].push_back(entry);
+    return entry;
+  endfunction
+
+  function automatic bit take_parked(Packet packet);
+    foreach (tm_pool[packet.group][k]) begin
+      if (tm_pool[packet.group][k] == packet) begin
+        tm_pool[packet.group].delete(k);
+        return 1'b1;
+      end
+    end
+    miss($sformatf("%s is not held at the TM", packet.describe()));
+    return 1'b0;
+  endfunction
+
+  function automatic DequeueEntry dequeue_parked(Packet packet, int link, int at);
+    if (!take_parked(packet)) return null;
+    return send_descriptor(link, packet, DEQ_NORMAL, at);
+  endfunction
+
+  function automatic void unpark(int group);
+    Packet packet;
+    while (tm_pool[group].size() > 0) begin
+      packet = tm_pool[group].pop_front();
+      void'(send_descriptor(packet.egress, packet, DEQ_NORMAL, cycle));
+    end
+  endfunction
+
+  task automatic wait_parked(int group, int count, string what, int limit = 4000);
+    int start = cycle;
+    while (tm_pool[group].size() < count) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        miss($sformatf("%s: %0d of %0d packets of owner %0d enqueued", what, tm_pool[group].size(), count, group));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_sent(DequeueEntry entry, string what, int limit = 400);
+    int start = cycle;
+    if (entry == null) return;
+    while (entry.sent_cycle < 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        miss($sformatf("%s: descriptor for %s not sent in %0d cycles", what, entry.packet.describe(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_egressed(Packet packet, string what, int limit = 3000);
+    int start = cycle;
+    while (packet.last_beat_cycle == 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        miss($sformatf("%s: %s did not leave egress in %0d cycles", what, packet.describe(), limit));
+        return;
+      end
+    end
+  endtask
+
+  // Every descriptor sent, every expected packet out and every dequeue
+  // credit back at the TM.
+  function automatic bit settled();
+    for (int g = 0; g < GROUPS; g++) begin
+      if (tm_out[g].size() > 0 || egress_in_packet[g] || deq_credits[g] != BLOCK_DEQ_DEPTH) return 0;
+      for (int o = 0; o < GROUPS; o++)
+        if (exp_q[g][o].size() > 0) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic settle(string what, int limit = 3000);
+    int start = cycle;
+    while (!settled()) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        miss($sformatf("%s: descriptors, packets or dequeue credits still out after %0d cycles", what, limit));
+        return;
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  // A packet alone in the block leaves at the idle latency and without a
+  // pause, because a pause is allowed only for another owner's beats.
+  function automatic void check_alone(Packet packet, string what);
+    int latency = packet.first_beat_cycle - packet.deq_cycle;
+    string pause = "";
+    if (packet.paused) pause = ", paused inside";
+    $display("%s: %s, first beat after %0d cycles%s", what, packet.describe(), latency, pause);
+    if (packet.last_beat_cycle == 0) return;
+    if (latency > 14)
+      miss($sformatf("%s: first beat of %s after %0d cycles, above 14", what, packet.describe(), latency));
+    if (packet.paused) miss($sformatf("%s: egr%0d paused inside %s with no other traffic", what, packet.egress,
+                                      packet.describe()));
+  endfunction
+
+  // PAIR AND SLOT CENSUS
+
+  function automatic int pairs_parked(int group);
+    int pairs = 0;
+    int length;
+    foreach (tm_pool[group][k]) begin
+      length = tm_pool[group][k].stored_length;
+      pairs += length > 64 ? (length + 63) / 64 : 1;
+    end
+    return pairs;
+  endfunction
+
+  task automatic census_step(Packet extra[GROUPS], int count, string what);
+    int start = cycle;
+    bit parked;
+    do begin
+      @(posedge clk);
+      parked = 1'b1;
+      for (int g = 0; g < GROUPS; g++) parked &= tm_pool[g].size() >= count;
+    end while (!parked && cycle - start < 4000);
+    for (int g = 0; g < GROUPS; g++)
+      if (tm_pool[g].size() < count)
+        miss($sformatf("%s: owner %0d enqueued %0d of %0d packets, which hold %0d pairs and %0d slots", what, g,
+                       tm_pool[g].size(), count, pairs_parked(g), tm_pool[g].size()));
+    wait_cycles(300);
+    for (int g = 0; g < GROUPS; g++) begin
+      if (extra[g].slot >= 0)
+        miss($sformatf("%s: owner %0d enqueued %s beyond the %0d that fit", what, g, extra[g].describe(), count));
+      unpark(g);
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      if (extra[g].slot < 0) wait_parked(g, 1, {what, ", the packet that waited"});
+      unpark(g);
+    end
+    drain();
+  endtask
+
+  // Each owner's 64 slots, and then its 256 pairs, are held at once in
+  // packets parked at the TM. A lost release shows as a packet that does
+  // not fit, and a doubled one as a packet too many.
+  task automatic census(string what);
+    Packet extra[GROUPS];
+    tm_manual = 1'b1;
+
+    // slots
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int k = 0; k < SLOTS; k++)
+        void'(scripted_packet(g, $urandom_range(40, 1), 14, $urandom_range(3, 0), $urandom_range(GROUPS - 1, 0)));
+      extra[g] = scripted_packet(g, $urandom_range(40, 1), 14, 0, g);
+    end
+    census_step(extra, SLOTS, {what, ", every slot held"});
+
+    // pairs
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int k = 0; k < 4; k++) begin
+        void'(scripted_packet(g, 63 * 64, $urandom_range(64, 14), $urandom_range(3, 0), g));
+        void'(scripted_packet(g, $urandom_range(64, 1), $urandom_range(64, 14), $urandom_range(3, 0), g));
+      end
+      extra[g] = scripted_packet(g, $urandom_range(64, 1), $urandom_range(64, 14), 0, g);
+    end
+    census_step(extra, 8, {what, ", every pair held"});
+    tm_manual = 1'b0;
   endtask
 
   // RUNS
@@ -1988,6 +2215,550 @@ module dpx_tb;
     final_checks();
   endtask
 
+  // STALE AND REPEATED DESCRIPTORS
+
+  // Stored packets whose enqueue descriptors wait for a credit hold slots
+  // with the allocated bit still clear, so every descriptor naming a slot
+  // that the TM has not been told of is rejected.
+  task automatic stale_before_enqueue(int owner);
+    int count = TM_ENQ_DEPTH + 4;
+    int named = 0;
+    int start = cycle;
+    tm_manual = 1'b1;
+    enq_hold[owner] = 1'b1;
+    for (int k = 0; k < count; k++)
+      void'(scripted_packet(owner, $urandom_range(300, 20), $urandom_range(64, 14), $urandom_range(3, 0),
+                            $urandom_range(GROUPS - 1, 0)));
+    while (enq_received[owner] < TM_ENQ_DEPTH || await_enq[owner].size() == 0) begin
+      @(posedge clk);
+      if (cycle - start > 3000) begin
+        miss($sformatf("owner %0d: no stored packet waits for an enqueue credit", owner));
+        break;
+      end
+    end
+    wait_cycles(60);
+    $display("owner %0d: %0d packets stored and waiting for an enqueue credit", owner, await_enq[owner].size());
+
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_live[owner][s]) continue;
+      void'(send_descriptor(named % GROUPS, stale_packet(owner, s), DEQ_REJECT, cycle));
+      named++;
+    end
+    settle("stale descriptors before the enqueue", 600);
+    if (enq_received[owner] != TM_ENQ_DEPTH)
+      miss($sformatf("owner %0d sent %0d enqueue descriptors on 8 credits", owner, enq_received[owner]));
+    check_counters();
+
+    enq_hold[owner] = 1'b0;
+    wait_parked(owner, count, "packets that waited for an enqueue credit");
+    unpark(owner);
+    drain();
+    tm_manual = 1'b0;
+  endtask
+
+  // The first descriptor taken claims the slot and every repeat is
+  // rejected. On links sampled in one cycle the lowest link is first.
+  task automatic duplicates();
+    int pairs[4][2] = '{'{0, 1}, '{2, 3}, '{0, 3}, '{1, 2}};
+    Packet packet;
+    DequeueEntry first;
+    DequeueEntry copies[$];
+    int low;
+    int high;
+    int at;
+    string name;
+    tm_manual = 1'b1;
+    for (int g = 0; g < GROUPS; g++)
+      for (int k = 0; k < 4; k++)
+        void'(scripted_packet(g, $urandom_range(300, 20), $urandom_range(64, 14), $urandom_range(3, 0), 0));
+    for (int g = 0; g < GROUPS; g++) wait_parked(g, 4, "packets for repeated descriptors");
+
+    for (int step = 0; step < 12; step++) begin
+      packet = tm_pool[step%GROUPS].pop_front();
+      low = $urandom_range(GROUPS - 2, 0);
+      high = $urandom_range(GROUPS - 1, low + 1);
+      if (step >= 3 && step <= 6) begin
+        low = pairs[step-3][0];
+        high = pairs[step-3][1];
+      end
+      at = cycle + 2;
+      copies.delete();
+      case (step)
+        0: begin
+          name = "repeat on the same link";
+          first = send_descriptor(low, packet, DEQ_NORMAL, at);
+          copies.push_back(send_descriptor(low, packet, DEQ_REJECT, at));
+        end
+        1: begin
+          name = "repeat on another link one cycle later";
+          first = send_descriptor(low, packet, DEQ_NORMAL, at);
+          copies.push_back(send_descriptor(high, packet, DEQ_REJECT, at + 1));
+        end
+        2: begin
+          name = "repeat on another link after the grant";
+          first = send_descriptor(high, packet, DEQ_NORMAL, at);
+          copies.push_back(send_descriptor(low, packet, DEQ_REJECT, at + 8));
+        end
+        3, 4, 5, 6: begin
+          name = $sformatf("links %0d and %0d in one cycle", low, high);
+          first = send_descriptor(low, packet, DEQ_NORMAL, at);
+          copies.push_back(send_descriptor(high, packet, DEQ_REJECT, at));
+        end
+        7: begin
+          name = "all four links in one cycle";
+          first = send_descriptor(0, packet, DEQ_NORMAL, at);
+          for (int g = 1; g < GROUPS; g++) copies.push_back(send_descriptor(g, packet, DEQ_REJECT, at));
+        end
+        8: begin
+          name = "higher link one cycle ahead of the lower";
+          first = send_descriptor(high, packet, DEQ_NORMAL, at);
+          copies.push_back(send_descriptor(low, packet, DEQ_REJECT, at + 1));
+        end
+        9: begin
+          name = "discard and dequeue in one cycle";
+          copies.push_back(send_descriptor(high, packet, DEQ_REJECT, at));
+          packet.discard = 1'b1;
+          first = send_descriptor(low, packet, DEQ_NORMAL, at);
+        end
+        10: begin
+          name = "dequeue and discard in one cycle";
+          first = send_descriptor(low, packet, DEQ_NORMAL, at);
+          packet.discard = 1'b1;
+          copies.push_back(send_descriptor(high, packet, DEQ_REJECT, at));
+          packet.discard = 1'b0;
+        end
+        default: begin
+          name = "repeat after the packet has left";
+          first = send_descriptor(high, packet, DEQ_NORMAL, at);
+          wait_egressed(packet, name);
+          copies.push_back(send_descriptor(low, packet, DEQ_REJECT, cycle));
+        end
+      endcase
+
+      wait_sent(first, name);
+      foreach (copies[k]) begin
+        wait_sent(copies[k], name);
+        if (step <= 1 || step == 8) begin
+          if (copies[k].sent_cycle != first.sent_cycle + 1) miss($sformatf("%s: copy not sent one cycle later", name));
+        end else if (step >= 3 && step <= 10 && copies[k].sent_cycle != first.sent_cycle) begin
+          miss($sformatf("%s: descriptors not sent in one cycle", name));
+        end
+      end
+      settle(name);
+    end
+    check_counters();
+    for (int g = 0; g < GROUPS; g++) unpark(g);
+    drain();
+    tm_manual = 1'b0;
+  endtask
+
+  // A stale descriptor taken while a long packet of its owner is held on
+  // the same egress is rejected at once. Its slot is then enqueued again,
+  // and the stale descriptor must not come back to life. Meanwhile another
+  // egress keeps carrying the other owners' packets.
+  task automatic stale_behind_long(int owner, int held, int other);
+    Packet long_packet;
+    Packet later[$];
+    int credits;
+    int named = 0;
+    int start;
+    int carried_before = 0;
+    int carried_after = 0;
+    tm_manual = 1'b0;
+    long_packet = scripted_packet(owner, 9000 - 14, 14, 0, held);
+    start = cycle;
+    while (!egress_in_packet[held] && cycle - start < 2000) @(posedge clk);
+    if (!egress_in_packet[held]) miss($sformatf("%s did not start on egr%0d", long_packet.describe(), held));
+    ready_hold[held] = 1'b1;
+    start = cycle;
+    wait_cycles(40);
+
+    // stale descriptors behind the held packet
+    credits = deq_credits[held];
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_live[owner][s]) continue;
+      void'(send_descriptor(held, stale_packet(owner, s), DEQ_REJECT, cycle));
+      named++;
+    end
+    while (tm_out[held].size() > 0 || deq_credits[held] != credits) begin
+      @(posedge clk);
+      if (cycle - start > 40 + 4 * named) begin
+        miss($sformatf("tm%0d: %0d stale descriptors not rejected when taken (%0d unsent, %0d of %0d credits)", held,
+                       named, tm_out[held].size(), deq_credits[held], credits));
+        break;
+      end
+    end
+    check_counters();
+
+    // the owner enqueues again and the other owners keep egress busy
+    for (int k = 0; k < 2; k++)
+      later.push_back(scripted_packet(owner, $urandom_range(200, 20), $urandom_range(64, 14), 1, other));
+    for (int g = 0; g < GROUPS; g++) begin
+      if (g == owner) continue;
+      carried_before += completed[other][g];
+      for (int k = 0; k < 30; k++)
+        void'(scripted_packet(g, $urandom_range(200, 40), $urandom_range(64, 14), $urandom_range(3, 0),
+                              k % 2 == 0 ? other : egress_except(held)));
+    end
+    while (cycle - start < 2000) @(posedge clk);
+    foreach (later[k])
+      if (later[k].slot < 0) miss($sformatf("%s not enqueued while egr%0d was held", later[k].describe(), held));
+    for (int g = 0; g < GROUPS; g++)
+      if (g != owner) carried_after += completed[other][g];
+    $display("egr%0d held for %0d cycles: egr%0d carried %0d packets of other owners", held, cycle - start, other,
+             carried_after - carried_before);
+    if (carried_after - carried_before < 10)
+      miss($sformatf("egr%0d carried only %0d packets of other owners while egr%0d was held", other,
+                     carried_after - carried_before, held));
+    ready_hold[held] = 1'b0;
+    drain();
+    check_counters();
+  endtask
+
+  task automatic zero_byte();
+    Packet packet;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int k = 0; k < 2; k++) begin
+        packet = malformed_packet(g, NO_PAYLOAD);
+        packet.send_despite_error = 1'b1;
+        packet.template_index = 2;
+        scripted[g].push_back(packet);
+        quota[g]++;
+      end
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // A core reset in mid-traffic, with the TM side reset with it. The block
+  // returns its dequeue credits one a cycle, holds its enqueue credits, and
+  // rejects every descriptor from before the reset.
+  task automatic reset_replay();
+    Packet replay[$];
+    int start;
+    tm_manual = 1'b0;
+    size_min = 60;
+    size_max = 400;
+    tm_delay_max = 20;
+    ready_pct = '{default: 80};
+    start_sources(1000000);
+    wait_cycles(400);
+    for (int k = enqueued_log.size() - 1; k >= 0 && replay.size() < 48; k--) replay.push_back(enqueued_log[k]);
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    for (int g = 0; g < GROUPS; g++) begin
+      quota[g] = 0;
+      ready_pct[g] = 100;
+    end
+    tm_delay_max = 0;
+    rst_n = 1'b1;
+
+    // dequeue credits
+    start = cycle;
+    while (cycle - start < 60) @(posedge clk);
+    for (int g = 0; g < GROUPS; g++) begin
+      if (deq_credit_total[g] != BLOCK_DEQ_DEPTH)
+        miss($sformatf("tm%0d: %0d dequeue credits after the core reset, expected %0d", g, deq_credit_total[g],
+                       BLOCK_DEQ_DEPTH));
+      else if (deq_credit_cycle[g] - deq_credit_first[g] != BLOCK_DEQ_DEPTH - 1)
+        miss($sformatf("tm%0d: dequeue credits after the core reset from cycle %0d to %0d, not one a cycle", g,
+                       deq_credit_first[g], deq_credit_cycle[g]));
+    end
+
+    // descriptors from before the reset
+    program_template(0, 7);
+    program_template(1, 16);
+    program_template(2, 0);
+    program_template(3, 25);
+    foreach (replay[k]) void'(send_descriptor($urandom_range(GROUPS - 1, 0), replay[k], DEQ_REJECT, cycle));
+    settle("descriptors from before the core reset");
+    check_counters();
+
+    // enqueue credits
+    tm_manual = 1'b1;
+    for (int g = 0; g < GROUPS; g++) begin
+      enq_hold[g] = 1'b1;
+      for (int k = 0; k < TM_ENQ_DEPTH + 2; k++)
+        void'(scripted_packet(g, $urandom_range(200, 20), $urandom_range(64, 14), $urandom_range(3, 0),
+                              $urandom_range(GROUPS - 1, 0)));
+    end
+    start = cycle;
+    while (cycle - start < 2000) begin
+      @(posedge clk);
+      if (enq_received[0] + enq_received[1] + enq_received[2] + enq_received[3] == GROUPS * TM_ENQ_DEPTH) break;
+    end
+    wait_cycles(100);
+    for (int g = 0; g < GROUPS; g++) begin
+      if (enq_received[g] != TM_ENQ_DEPTH)
+        miss($sformatf("tm%0d: %0d enqueue descriptors after the core reset with no credit returned, expected %0d", g,
+                       enq_received[g], TM_ENQ_DEPTH));
+      enq_hold[g] = 1'b0;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      wait_parked(g, TM_ENQ_DEPTH + 2, "packets after the core reset");
+      unpark(g);
+    end
+    drain();
+    tm_manual = 1'b0;
+  endtask
+
+  task automatic test_stale();
+    int owner = $urandom_range(GROUPS - 1, 0);
+    int held = $urandom_range(GROUPS - 1, 0);
+    program_template(0, 7);
+    program_template(1, 16);
+    program_template(2, 0);
+    program_template(3, 25);
+    templates_used = 4;
+    min_beats = 3000;
+    stale_before_enqueue(owner);
+    duplicates();
+    stale_behind_long((owner + 1) % GROUPS, held, egress_except(held));
+    zero_byte();
+    reset_replay();
+    census("after stale descriptors");
+    final_checks();
+  endtask
+
+  // CHUNKS, TAGS AND RELEASES
+
+  // Long packets alone in the block, with a discard walk ahead and with
+  // link writes from the same slice's ingress.
+  task automatic long_alone();
+    int owner = $urandom_range(GROUPS - 1, 0);
+    int egress = $urandom_range(GROUPS - 1, 0);
+    Packet alone[4];
+    Packet discarded;
+    Packet behind;
+    DequeueEntry entry;
+    tm_manual = 1'b1;
+
+    // idle
+    for (int k = 0; k < 2; k++) alone[k] = scripted_packet(owner, 1500 - 14, 14, k == 0 ? 0 : 5, egress);
+    wait_parked(owner, 2, "long packets");
+    for (int k = 0; k < 2; k++) begin
+      void'(dequeue_parked(alone[k], egress, cycle));
+      wait_egressed(alone[k], "long packet alone");
+      check_alone(alone[k], "long packet alone");
+      wait_cycles(20);
+    end
+
+    // 97-byte packets stored on the same slice meanwhile
+    for (int k = 2; k < 4; k++) alone[k] = scripted_packet(owner, 1500 - 14, 14, k == 2 ? 0 : 5, egress);
+    wait_parked(owner, 2, "long packets");
+    for (int k = 0; k < 60; k++)
+      void'(scripted_packet(owner, 97 - 14, 14, $urandom_range(5, 0), $urandom_range(GROUPS - 1, 0)));
+    wait_cycles(30);
+    for (int k = 2; k < 4; k++) begin
+      void'(dequeue_parked(alone[k], egress, cycle));
+      wait_egressed(alone[k], "long packet beside ingress");
+      check_alone(alone[k], "long packet beside ingress");
+    end
+    if (quota[owner] == 0 && stream_q[owner].size() == 0)
+      miss("the ingress stream ended before the second long packet left");
+    wait_parked(owner, 60, "97-byte packets");
+    unpark(owner);
+    drain();
+
+    // a discard walk just ahead
+    discarded = scripted_packet(owner, 9000 - 14, 14, 0, egress);
+    behind = scripted_packet(owner, 1500 - 14, 14, 5, egress);
+    wait_parked(owner, 2, "long packets behind a discard");
+    if (take_parked(discarded)) begin
+      discarded.discard = 1'b1;
+      void'(send_descriptor(egress, discarded, DEQ_NORMAL, cycle));
+    end
+    entry = dequeue_parked(behind, egress, cycle);
+    wait_sent(entry, "long packet behind a discard");
+    wait_egressed(behind, "long packet behind a discard");
+    check_alone(behind, "long packet behind a discard");
+    drain();
+    tm_manual = 1'b0;
+  endtask
+
+  // Egress ready falls for 20 cycles at beats 2, 15 and 16, so the tracker
+  // fills and the packet goes on in chunks.
+  task automatic long_stalls();
+    int owner[2];
+    int egress[2];
+    Packet packet[2];
+    owner[0] = $urandom_range(GROUPS - 1, 0);
+    owner[1] = (owner[0] + $urandom_range(GROUPS - 1, 1)) % GROUPS;
+    egress[0] = $urandom_range(GROUPS - 1, 0);
+    egress[1] = (egress[0] + $urandom_range(GROUPS - 1, 1)) % GROUPS;
+    tm_manual = 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      packet[k] = scripted_packet(owner[k], (k == 0 ? 1500 : 9000) - 20, 20, $urandom_range(5, 0), egress[k]);
+      wait_parked(owner[k], 1, "long packet for stalls");
+    end
+    for (int k = 0; k < 2; k++) begin
+      stall_target[egress[k]] = packet[k];
+      stall_beats[egress[k]] = '{2, 15, 16};
+      void'(dequeue_parked(packet[k], egress[k], cycle));
+    end
+    for (int k = 0; k < 2; k++) begin
+      wait_egressed(packet[k], "long packet with stalls");
+      if (stall_beats[egress[k]].size() > 0)
+        miss($sformatf("%s: egr%0d stalls not placed", packet[k].describe(), egress[k]));
+      stall_beats[egress[k]].delete();
+    end
+    drain();
+    tm_manual = 1'b0;
+  endtask
+
+  // A long packet and, right behind it in one dequeue queue, short packets
+  // of the other owners. Ready falls during the long one. The short ones
+  // get no tag before its last chunk, so they follow its last beat.
+  task automatic long_then_short();
+    int first = $urandom_range(GROUPS - 1, 0);
+    int egress = $urandom_range(GROUPS - 1, 0);
+    Packet long_packet;
+    Packet short_packet[$];
+    int at;
+    tm_manual = 1'b1;
+    long_packet = scripted_packet(first, 1500 - 14, 14, $urandom_range(5, 0), egress);
+    for (int g = 0; g < GROUPS; g++)
+      if (g != first) short_packet.push_back(scripted_packet(g, 96 - 14, 14, 2, egress));
+    for (int g = 0; g < GROUPS; g++) wait_parked(g, 1, "long and short packets");
+    stall_target[egress] = long_packet;
+    stall_beats[egress] = '{2, 20, 33};
+    at = cycle + 2;
+    void'(dequeue_parked(long_packet, egress, at));
+    foreach (short_packet[k]) void'(dequeue_parked(short_packet[k], egress, at + 1));
+    foreach (short_packet[k]) wait_egressed(short_packet[k], "short packet behind a long one");
+    wait_egressed(long_packet, "long packet ahead of short ones");
+    foreach (short_packet[k])
+      if (short_packet[k].last_beat_cycle > 0 && short_packet[k].first_beat_cycle <= long_packet.last_beat_cycle)
+        miss($sformatf("%s started at cycle %0d, before %s ended at cycle %0d", short_packet[k].describe(),
+                       short_packet[k].first_beat_cycle, long_packet.describe(), long_packet.last_beat_cycle));
+    if (stall_beats[egress].size() > 0) miss($sformatf("%s: egr%0d stalls not placed", long_packet.describe(), egress));
+    stall_beats[egress].delete();
+    drain();
+    tm_manual = 1'b0;
+  endtask
+
+  // A filler packet parks in the tracker with ready low, so the probe's
+  // first chunk gets the few tags left. Pulses of ready then free one or
+  // two entries at a time.
+  task automatic chunk_trial(int egress, Packet filler, Packet probe);
+    ready_hold[egress] = 1'b1;
+    void'(dequeue_parked(filler, egress, cycle));
+    wait_cycles(30);
+    void'(dequeue_parked(probe, egress, cycle));
+    wait_cycles(12);
+    for (int k = 0; k < 18; k++) begin
+      ready_plan[egress].push_back(1'b1);
+      if (k % 2 == 1) ready_plan[egress].push_back(1'b1);
+      repeat ($urandom_range(9, 5)) ready_plan[egress].push_back(1'b0);
+    end
+    ready_hold[egress] = 1'b0;
+    wait_egressed(probe, "probe in chunks", 1000);
+    ready_plan[egress].delete();
+  endtask
+
+  // Probes of two and three pairs are read in chunks of one and two beats
+  // around the end of a pair while their owner is out of pairs, so that a
+  // released pair is written again at once by the waiting ingress.
+  task automatic chunk_boundaries();
+    int owner = $urandom_range(GROUPS - 1, 0);
+    int filler_owner = (owner + $urandom_range(GROUPS - 1, 1)) % GROUPS;
+    int egress = $urandom_range(GROUPS - 1, 0);
+    Packet probe[$];
+    Packet filler[$];
+    int beats;
+    int start;
+    int stored;
+    tm_manual = 1'b1;
+
+    // one header beat and two pairs, then a short header and three or five cells
+    for (int k = 0; k < 12; k++)
+      probe.push_back(scripted_packet(owner, $urandom_range(128, 65), $urandom_range(64, 14), 1 + k % 3, egress));
+    for (int k = 0; k < 18; k++)
+      probe.push_back(scripted_packet(owner, k % 2 == 0 ? $urandom_range(96, 65) : $urandom_range(160, 129),
+                                      $urandom_range(64, 14), 4 + k % 2, egress));
+    for (int k = 0; k < 20; k++) begin
+      beats = 12 + k % 5;
+      filler.push_back(scripted_packet(filler_owner, 32 * beats - $urandom_range(31, 0), 14, 0, egress));
+    end
+    wait_parked(owner, probe.size(), "probe packets");
+    wait_parked(filler_owner, filler.size(), "filler packets");
+
+    // use up the owner's pairs
+    for (int k = 0; k < 2; k++) void'(scripted_packet(owner, 63 * 64, 14, 0, $urandom_range(GROUPS - 1, 0)));
+    for (int k = 0; k < 30; k++)
+      void'(scripted_packet(owner, 320, 14, $urandom_range(5, 0), $urandom_range(GROUPS - 1, 0)));
+    start = cycle;
+    wait_cycles(10);
+    while (cycle - ingress_last_cycle[owner] < 150 && cycle - start < 3000) @(posedge clk);
+    if (quota[owner] == 0 && stream_q[owner].size() == 0) miss($sformatf("owner %0d never ran out of pairs", owner));
+    $display("owner %0d: ingress stopped at cycle %0d with %0d pairs in %0d packets held at the TM", owner, cycle,
+             pairs_parked(owner), tm_pool[owner].size());
+    stored = enq_received[owner];
+
+    // trials
+    for (int k = 0; k < 20; k++) chunk_trial(egress, filler[k], probe[k]);
+
+    // back to back with ready high
+    for (int k = 20; k < probe.size(); k++) void'(dequeue_parked(probe[k], egress, cycle + 2));
+    foreach (probe[k]) wait_egressed(probe[k], "probe back to back");
+    $display("owner %0d stored %0d packets into released pairs during the probes", owner, enq_received[owner] - stored);
+    if (enq_received[owner] == stored) miss($sformatf("owner %0d stored nothing into released pairs", owner));
+
+    quota[owner] = 0;
+    tm_manual = 1'b0;
+    for (int g = 0; g < GROUPS; g++) unpark(g);
+    drain();
+  endtask
+
+  // Template 6 switches between 7 and 9 containers under traffic. Payloads
+  // of 79 to 82 bytes make the two counts differ by a beat.
+  task automatic template_toggle();
+    Packet packet[$];
+    int seen[2] = '{0, 0};
+    int start;
+    tm_manual = 1'b0;
+    ready_pct = '{default: 85};
+    stall_pct = 2;
+    stall_min = 3;
+    stall_max = 20;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int k = 0; k < 24; k++)
+        packet.push_back(scripted_packet(g, k % 4 == 3 ? $urandom_range(1500, 200) : $urandom_range(82, 79),
+                                         $urandom_range(64, 14), 6, $urandom_range(GROUPS - 1, 0)));
+    end
+    start = cycle;
+    for (int k = 0; !drained() && cycle - start < 6000; k++) begin
+      axi_write(count_addr(6), k % 2 == 0 ? 32'd7 : 32'd9);
+      wait_cycles($urandom_range(6, 0));
+    end
+    drain();
+    foreach (packet[k]) begin
+      if (packet[k].used_count == 7) seen[0]++;
+      if (packet[k].used_count == 9) seen[1]++;
+    end
+    $display("template 6 under writes: %0d packets with 7 containers, %0d with 9", seen[0], seen[1]);
+    if (seen[0] == 0 || seen[1] == 0) miss("template writes did not reach packets of both counts");
+    ready_pct = '{default: 100};
+    stall_pct = 0;
+  endtask
+
+  task automatic test_chunks();
+    int counts[TEMPLATES] = '{0, 16, 20, 31, 7, 15, 9, 3};
+    for (int t = 0; t < TEMPLATES; t++) program_template(t, counts[t]);
+    templates_used = TEMPLATES;
+    min_beats = 4000;
+    long_alone();
+    long_stalls();
+    long_then_short();
+    chunk_boundaries();
+    template_toggle();
+    census("after chunked packets");
+    final_checks();
+  endtask
+
   // CLOCKS, RESET AND RUN SELECTION
 
   real period_ns = 0.941;
@@ -2018,6 +2789,7 @@ module dpx_tb;
     case (test)
       "workload": cycle_limit = 10000;
       "long", "resets", "registers", "vectors": cycle_limit = 24000;
+      "stale", "chunks": cycle_limit = 30000;
       default: cycle_limit = 16000;
     endcase
 
@@ -2042,6 +2814,8 @@ module dpx_tb;
       "malformed": test_malformed();
       "registers": test_registers();
       "vectors": test_vectors();
+      "stale": test_stale();
+      "chunks": test_chunks();
       default: miss($sformatf("unknown run %s", test));
     endcase
 
