@@ -296,12 +296,20 @@ queue. It looks at the first four entries of each queue (the look-ahead
 window).
 
 - Allocated bits are kept at the router, one per slot of every owner. A bit
-  is set when the slot's enqueue descriptor leaves on ``tm<owner>_enq`` and
-  cleared at the packet's first grant or at its discard.
+  is set when the slot's enqueue descriptor leaves on ``tm<owner>_enq``. It
+  is checked and cleared in the cycle a dequeue descriptor naming the slot
+  enters its dequeue queue, so the descriptor claims the slot there. Where
+  two links name one slot in the same cycle, the lower link wins. Checking
+  at grant instead let a stale descriptor wait behind a long packet until
+  its slot was enqueued again, and then walk another packet's chain.
 - A descriptor whose allocated bit is clear is rejected before any tag is
-  given. It is counted and flagged, its credit is returned, and it has no
-  other effect.
-- A discard clears the allocated bit and sends a discard command to the
+  given. It is counted and flagged, its credit is returned when it reaches
+  the front of the window, and it has no other effect.
+- The buffer manager runs packet walks (a queue of two per owner) ahead of
+  link writes, and discard walks (a queue of two) behind them. The router
+  holds walk and discard credits per owner. A pair is released after its
+  last read and once the pointer to the chain's next pair has arrived.
+- A discard sends a discard command to the
   owner slice (slot release) and to the owner's buffer manager (chain
   release). It takes no tags. A packet of zero bytes (template count 0 and
   length 0) is handled as a discard.
