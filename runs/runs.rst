@@ -1,0 +1,46 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack is at SS with the
+end-of-life derates and ideal clocks. The SRAM timing rests on typical-only
+views scaled by the measured SS/TT ratio, so every slack here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Instances
+     - Utilization
+     - Record
+   * - P1
+     - ``dpx_slice``
+     - global and detailed placement
+     - -114.0
+     - -386.1
+     - -9.8
+     - not run
+     - not run
+     - 71,075
+     - 55.1%
+     - slice_place_p1.rst
+   * - T1
+     - ``dpx_top``
+     - global and detailed placement
+     - -1,498.2
+     - -2,547,681
+     - -16.4
+     - not run
+     - not run
+     - 132,382
+     - 69.5%
+     - top_place_t1.rst
+
+No run has reached global routing, so overflow and DRC counts are not
+measured yet.
