@@ -52,6 +52,7 @@ foreach row [$block getRows] {
 
 # CELL AREA
 set unplaced 0
+set outside 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -65,12 +66,16 @@ foreach inst [$block getInsts] {
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set name [region_of $regions $x $y]
+  if {$name eq ""} {
+    incr outside
+    continue
+  }
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   dict set region_area $name [expr {[dict get $region_area $name] + $area}]
   dict incr region_count $name
 }
-if {$unplaced} {
-  flow_fail regions [list "$unplaced cells are not placed"]
+if {$unplaced || $outside} {
+  flow_fail regions [list "$unplaced cells are not placed, $outside lie outside the die"]
 }
 
 # REPORT

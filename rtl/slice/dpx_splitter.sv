@@ -187,20 +187,23 @@ module dpx_splitter
   assign error_sum = (start ? next_strip_bad : error) || beat_bad || (beat_sop && in_packet);
 
   // BEAT HANDSHAKE
-  // A beat outside a packet is dropped. Every other beat needs a free pair in
+  // A beat outside a packet is dropped. A beat that opens a pair needs one in
   // the queue, the first beat needs its vector and the last beat reserves an
-  // enqueue credit.
+  // enqueue credit. Other beats must not wait for a pair, because the packet
+  // that takes the last free pair could never finish.
   logic p1_valid;
   logic p1_advance;
+  logic pair_needed;
 
+  assign pair_needed = start || merge_new_pair || tail_new_pair;
   assign beat_ready = drop
                     || ((!p1_valid || p1_advance)
-                        && alloc_count != 3'd0
+                        && (!pair_needed || alloc_count != 3'd0)
                         && (!start || next_valid)
                         && (!beat_eop || credits != 3'd0));
   assign take = beat_valid && beat_ready;
   assign load = take && !drop;
-  assign alloc_pop = load && (start || merge_new_pair || tail_new_pair);
+  assign alloc_pop = load && pair_needed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
