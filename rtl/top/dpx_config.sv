@@ -61,6 +61,7 @@ module dpx_config
   logic [5:0]  count_value;
   logic [31:0] read_value;
   logic [159:0] read_list;
+  logic [7:0][3:0][4:0] read_words;         // the selected template as register words
   logic [2:0]   list_select;
   logic        serve;
   logic        write;
@@ -97,6 +98,7 @@ module dpx_config
   // a template command waits, no access is served and it holds the template.
   assign list_select = waiting ? tpl_template : template_index;
   assign read_list = template_list[list_select];
+  assign read_words = read_list;
 
   always_comb begin
     read_value = '0;
@@ -110,7 +112,7 @@ module dpx_config
       read_value = {26'd0, template_count[template_index]};
     end else if (hit_entry) begin
       for (int b = 0; b < 4; b++) begin
-        read_value[8*b +: 5] = read_list[5*(4*entry_word + 3'(b)) +: 5];
+        read_value[8*b +: 5] = read_words[entry_word][b];
       end
     end
   end
@@ -202,9 +204,11 @@ module dpx_config
           template_count[t] <= count_value;
         end
         if (hit_entry) begin
-          for (int b = 0; b < 4; b++) begin
-            if (req_wstrb[b]) begin
-              template_list[t][5*(4*entry_word + 3'(b)) +: 5] <= req_wdata[8*b +: 5];
+          // Each entry is written at a constant position, because a part-select
+          // with a variable base as a target is read differently by some tools.
+          for (int e = 0; e < CONTAINERS; e++) begin
+            if (entry_word == 3'(e / 4) && req_wstrb[e % 4]) begin
+              template_list[t][5*e +: 5] <= req_wdata[8*(e % 4) +: 5];
             end
           end
         end
