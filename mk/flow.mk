@@ -1,7 +1,6 @@
 # PHYSICAL FLOW
-# Synthesis runs in ORFS, the later stages in the flow's own OpenROAD
-# scripts. A stage runs again only when the hash of its inputs differs from
-# its stamp, so a fresh checkout keeps the databases under build/.
+# A stage runs again only when the hash of its inputs differs from its stamp,
+# so a fresh checkout keeps the databases under build/.
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 KIT := $(BUILD)/kit

@@ -30,6 +30,17 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 71,075
      - 55.1%
      - slice_place_p1.rst
+   * - P2
+     - ``dpx_slice``
+     - global and detailed placement
+     - -45.0
+     - -126.7
+     - -9.6
+     - not run
+     - not run
+     - 73,410
+     - 55.5%
+     - slice_place_p2.rst
    * - T1
      - ``dpx_top``
      - global and detailed placement

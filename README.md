@@ -11,14 +11,15 @@ the top to the egress slice. The top holds the cell lists, the request router,
 the return crossbar and the AXI4-Lite registers. `dpx_slice` is hardened once
 and placed four times in `dpx_top`.
 
-![dpx_slice after placement, run P1](runs/dpx_slice_place.png)
+![dpx_slice after placement, run P2](runs/dpx_slice_place.png)
 
 The design is **not signed off**. Both levels are synthesized at full size and
-placed; neither is routed, and placed setup timing misses at both levels.
+placed; neither is routed. The slice's placed setup timing is within the
+placement target, and the top's misses by far.
 
 ## Targets and results
 
-Figures come from commit b5cc1b6 and the runs named. Slack is at SS with the
+Figures come from commit f537b31 and the runs named (T1 from commit 4e8b43f). Slack is at SS with the
 derates and ideal clocks, and rests on typical-only SRAM views scaled by the
 measured SS/TT ratio, so it is an estimate.
 
@@ -28,13 +29,13 @@ measured SS/TT ratio, so it is an estimate.
 | Line rate at 97 bytes, random destinations | 188 bits/cycle | 167 bits/cycle (miss) | `make rates` |
 | Line rate at 9,000 bytes, random destinations | 188 bits/cycle | 165 bits/cycle (miss) | `make rates` |
 | Dequeue to first egress byte | 14 cycles | 11 cycles | bench `+test=idle` |
-| Slice setup WNS after placement | within 47 ps of 941 ps | -114 ps (miss) | P1 |
-| Top setup WNS after placement | within 47 ps of 941 ps | -1,498 ps (miss) | T1 |
-| Slice hold WNS at FF after placement | 0 ps | -9.8 ps | P1 |
-| Slice utilization | 52% | 55.1% | P1 |
-| SLVT share, slice | 35% at most | 30.3% | P1 |
+| Slice setup WNS after placement | -47 ps or better at 941 ps | -45 ps | P2 |
+| Top setup WNS after placement | -47 ps or better at 941 ps | -1,498 ps (miss) | T1 |
+| Slice hold WNS at FF after placement, ideal clock | 0 ps | -9.6 ps | P2 |
+| Slice utilization | 52% | 55.5% | P2 |
+| SLVT share, slice | 35% at most | 28.5% | P2 |
 | SLVT share, top | 35% at most | 25.4% | T1 |
-| Slice instances | 26,000 planned | 71,075 placed | P1 |
+| Slice instances | 26,000 planned | 73,410 placed | P2 |
 | Top instances | 16,000 planned | 132,382 placed | T1 |
 | RTL coverage, lines and branches | 90% | 100% at both levels | `signoff --only coverage` |
 | Mutants caught, slice | 26 of 30 and 14 of 20 | passed, 6 survivors | `signoff --only mutants` |
