@@ -35,7 +35,7 @@ Review findings
      - Grants in chunks of at most the free tags, tags in grant order, and a
        later packet to the same egress only after the earlier one's last
        chunk has its tags. The deparser holds its state between chunks.
-     - ``long_packets`` (pending), message model with the whole-packet,
+     - ``long`` and ``chunks``, message model with the whole-packet,
        tag-credit and look-ahead variants
    * - R2
      - A 96-byte packet with a 64-byte header has one cell. The walk freed
@@ -44,7 +44,7 @@ Review findings
      - serious
      - A pair is released only after its owner reports the last payload
        read.
-     - ``one_cell`` (pending), message model with the walk-release variant
+     - ``onecell``, message model with the walk-release variant
    * - R3
      - With a link word per cell and the free lists in the same two
        single-port macros, three-cell packets needed 2.45 accesses a cycle.
@@ -55,7 +55,7 @@ Review findings
      - Cells are allocated in pairs. Each slice gets a link RAM of one word
        per pair and a separate free-list macro, four pairs a word. The peaks
        are 0.87 accesses a cycle and 0.12 words each way.
-     - ``long_packets`` and ``workload`` at 1,500 and 9,000 bytes (pending),
+     - ``long`` and ``workload`` at 1,500 and 9,000 bytes,
        message model
    * - R4
      - A template went from 7 to 9 containers while a 96-byte packet was in
@@ -67,7 +67,7 @@ Review findings
      - The start command carries the beat count and last-beat bytes, and
        template writes travel in the command stream, so every copy changes
        between the same two commands.
-     - ``template_rewrite`` (pending), message model with the owner-template
+     - ``templates``, message model with the owner-template
        variant
    * - R5
      - A core reset while the TM held 40 descriptors and 4 credits of slice
@@ -79,7 +79,7 @@ Review findings
      - The TM's side of the links is reset with ``rst_n``, as the
        integration notes require. Every slot has an allocated bit, and a
        descriptor that names a free slot is rejected and counted.
-     - ``resets`` (pending), message model with the TM-keeps-state variant
+     - ``resets`` and ``stale``, message model with the TM-keeps-state variant
    * - R6
      - A 97-byte packet is four beats in 4.13 cycles, 0.97 beats a cycle on
        each lane, tracker input and egress stream, while the first rate
@@ -91,7 +91,7 @@ Review findings
        keep the TM's order. The rate table covers 96, 97, 111, 128, 129,
        1,500 and 9,000 bytes.
      - the reference model's rate table in *Polder-DPX protocol*,
-       ``workload`` (``FIGURE line_bits_per_cycle``, at least 188, pending)
+       ``workload`` (``FIGURE line_bits_per_cycle``, at least 188; 194 measured), and the rate model's 167 at 97 bytes under random destinations, still open
    * - R7
      - A tag is held about 13 cycles from grant to returned credit. At
        0.73 beats a cycle that ties up 9.5 of 16 tags without contention,
@@ -102,7 +102,7 @@ Review findings
        8, 12, 16 and 24 entries. The plan states where this contradicts the
        requirements.
      - the model's entry-count table in *Polder-DPX protocol*, ``workload``
-       at 16 entries (pending), message model with the packet-credit variant
+       at 16 entries, message model with the packet-credit variant
    * - R8
      - At 200 x 118 um and 52% the slice had 3,542 um² for cells, 0.136 um²
        an instance, while 8,750 scan flops alone need 3,190 um². The strip
@@ -111,8 +111,8 @@ Review findings
      - The slice is about 210 x 122 um and the die 945 x 189 um, fixed from
        the first synthesis's flop count. The plan's own register count of
        about 11,600 flops still leaves the outline open.
-     - first synthesis flop count and floorplan utilization, run record
-       (pending)
+     - first synthesis flop count and floorplan utilization, runs P1 and P2
+       (the slice became 242.352 x 149.04 um for 12,680 flops)
    * - R9
      - A 42 um link macro in a 52 um band left 10 um of M2 and M4 beside
        it, about 1,300 tracks with M6, under the middle slices where about
@@ -121,7 +121,8 @@ Review findings
      - The band is 64 um with the macros against its south edge, 2,069
        tracks beside a macro. The plan counts about 1,670 signals at the
        middle and 1,860 between slices 2 and 3.
-     - top global route overflow and congestion map, run record (pending)
+     - top global route overflow and congestion map, run record (pending:
+       no global route yet)
    * - R10
      - The slice's pin registers put two edges between the command's
        arrival and the SRAM address latch, and two more between the band
@@ -132,7 +133,7 @@ Review findings
        740 um on M6), and a bypass feeds the egress register from the lane
        input when the tracker is empty. The table is 11 cycles with three
        spare.
-     - ``idle`` (``FIGURE idle_deq_latency_cycles``, at most 14, pending),
+     - ``idle`` (``FIGURE idle_deq_latency_cycles``, at most 14; 11 measured),
        at placement and after routing
    * - R11
      - About 683,000 um of lane wire and 330,000 um of command and enqueue
@@ -143,8 +144,8 @@ Review findings
      - None in the plan, because the estimate is the block owner's. The
        plan's register count puts the top nearer 30,000, and the planned
        size is corrected from the first synthesis.
-     - instance count at first synthesis and at placement, run record
-       (pending)
+     - instance count at first synthesis and at placement, run T1 (132,382
+       placed top instances, far over the estimate)
 
 Later findings
 --------------
@@ -165,7 +166,7 @@ Later findings
      - serious
      - The allocated bits are kept at the router and checked before any
        tag is given, so a rejected descriptor holds nothing.
-     - ``discard`` and ``resets`` (pending), message model with the
+     - ``discard`` and ``resets`` and ``stale``, message model with the
        check-at-grant variant
    * - L2
      - After a core reset, an ingress source that had kept its state sent
@@ -175,7 +176,7 @@ Later findings
      - The ingress stream and vector sources are reset with ``rst_n`` and
        restart with a new packet on both interfaces. The interface and the
        integration notes require it.
-     - ``resets`` (pending)
+     - ``resets``
    * - L3
      - A template written between two chunks of one packet changed the
        containers of the second chunk, and the packet left with a header
@@ -184,7 +185,7 @@ Later findings
      - The deparser copies the template at the first chunk and uses the
        copy to the packet's end. The router computes the beat count once,
        at the first grant.
-     - ``template_rewrite`` with long packets (pending), message model
+     - ``templates`` and ``chunks``, message model
    * - L4
      - The SRAM derate of 1.16 was applied to a typical-only Liberty, so
        at SS, 0.63 V, 100 C an SRAM access was timed almost as fast as at
@@ -201,7 +202,7 @@ Later findings
      - serious
      - The template registers are held in the core domain. A core reset
        clears every copy and a register reset clears none.
-     - ``resets`` and ``axi_registers`` (pending)
+     - ``resets`` and ``registers``
    * - L6
      - The router granted a second packet to an owner whose deparser still
        held the walk, rotator and container state of an unfinished long
@@ -209,4 +210,5 @@ Later findings
      - serious
      - Under the owner rule an owner gets no other packet until the last
        chunk of its current one is granted.
-     - message model, ``long_packets`` to several egress slices (pending)
+     - message model, ``chunks`` and ``stale`` (an egress held while the
+       owner's other packets wait)
