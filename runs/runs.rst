@@ -52,6 +52,17 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 132,382
      - 69.5%
      - top_place_t1.rst
+   * - T2
+     - ``dpx_top``
+     - global and detailed placement
+     - -3,134.9
+     - -2,362,966
+     - -12.9
+     - not run
+     - not run
+     - 129,849
+     - 69.4%
+     - top_place_t1.rst
 
 No run has reached global routing, so overflow and DRC counts are not
 measured yet.

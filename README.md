@@ -19,7 +19,7 @@ placement target, and the top's misses by far.
 
 ## Targets and results
 
-Figures come from commit f537b31 and the runs named (T1 from commit 4e8b43f). Slack is at SS with the
+Figures come from commit f537b31 and the runs named (T1 from commit 54ec43c). Slack is at SS with the
 derates and ideal clocks, and rests on typical-only SRAM views scaled by the
 measured SS/TT ratio, so it is an estimate.
 
@@ -30,7 +30,7 @@ measured SS/TT ratio, so it is an estimate.
 | Line rate at 9,000 bytes, random destinations | 188 bits/cycle | 165 bits/cycle (miss) | `make rates` |
 | Dequeue to first egress byte | 14 cycles | 11 cycles | bench `+test=idle` |
 | Slice setup WNS after placement | -47 ps or better at 941 ps | -45 ps | P2 |
-| Top setup WNS after placement | -47 ps or better at 941 ps | -1,498 ps (miss) | T1 |
+| Top setup WNS after placement | -47 ps or better at 941 ps | -1,498 ps (T1), -3,135 ps (T2), misses | T1, T2 |
 | Slice hold WNS at FF after placement, ideal clock | 0 ps | -9.6 ps | P2 |
 | Slice utilization | 52% | 55.5% | P2 |
 | SLVT share, slice | 35% at most | 28.5% | P2 |
