@@ -2831,6 +2831,9 @@ module dpx_tb;
 
   initial begin
     int seed = 1;
+    // Gate-level runs start every flop at a random value, so the design's
+    // own checks stay off until the first reset has been applied.
+    $assertoff;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -2851,6 +2854,7 @@ module dpx_tb;
     @(negedge clk);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
+    $asserton;
     bench_live = 1'b1;
     progress_cycle = cycle;
 
