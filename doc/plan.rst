@@ -603,49 +603,82 @@ at 96, 97, 111, 128, 129, 1,500 and 9,000 bytes is in *Polder-DPX protocol*.
 Tag budget
 ----------
 
-A tag is held from the grant (edge 2) through the drain into the egress
-register (edge 12), the slice's ``crd_valid`` register, the band register
-and the router, about 14 to 15 cycles since the router's claim and decision
-stages were added. By Little's law a tracker of ``N`` entries caps one
-egress at ``N/15`` beats a cycle, and 0.97 beats a cycle needs
-0.97 x 15 = 14.6, so about 15 tags. We keep 16, which leaves one in hand for
-lane contention. The table below and the rate model's tag hold of 12 cycles
-date from the shorter pipeline and have not been redone. The ceiling per entry count, against the 0.73 to
-0.97 beats a cycle that packets of 96 bytes and up need:
+A tag leaves the router's free count when the decision is registered (edge
+2), and its beat reaches the egress slice's ``rin`` pin register at edge 11.
+The tracker reads the beat through the bypass in that cycle, so
+``crd_valid`` is set at edge 12, the band register at edge 13 and the free
+count at edge 14. The next decision that can give the tag out again is
+registered at edge 15, so without contention a tag serves one beat every 13
+cycles. The rate model uses the same hold (``ARRIVE_DELAY`` + 1 +
+``CREDIT_DELAY`` = 9 + 1 + 3).
+
+By Little's law a tracker of ``N`` entries caps one egress at ``N/13`` beats
+a cycle. Packets of 96 bytes and up need 0.73 to 0.97 beats a cycle, and
+0.97 x 13 = 12.6, so 13 tags is the least. We keep 16, which leaves three
+for lane contention and for cycles in which the router finds no packet.
+
+The table gives the ceiling, the sizes that fit under it, and the smallest
+packet that ``make rates`` carries at full rate on this revision, with the
+planned router and with a dequeue queue and look-ahead of 16. Every
+candidate size from that packet up to 1,500 bytes passes (*Polder-DPX
+protocol*, section Rate model).
 
 .. list-table::
    :header-rows: 1
 
    * - Entries
-     - Ceiling, beats a cycle (hold 13 to 12)
-     - Packets of 96 bytes and up at full rate
+     - Ceiling, beats a cycle
+     - Sizes of 96 bytes and up under the ceiling
+     - Model, planned router
+     - Model, queue and look-ahead 16
    * - 8
-     - 0.62 to 0.67
+     - 0.62
+     - none
+     - none
      - none
    * - 10
-     - 0.77 to 0.83
-     - every size from 643 bytes (hold 13) or 226 bytes (hold 12)
+     - 0.77
+     - 96, and every size from 642
+     - none
+     - none
    * - 11
-     - 0.85 to 0.92
-     - every size from 195 bytes (hold 13) or 103 bytes (hold 12)
+     - 0.85
+     - 96, and every size from 195
+     - none
+     - 512
    * - 12
-     - 0.92 to 1
-     - all at hold 12, all but 97 to 101 bytes at hold 13
+     - 0.92
+     - all but 97 to 101
+     - 512
+     - 143
    * - 16
      - 1, the lane limit
      - all
+     - 143
+     - 79
    * - 24
      - 1, the lane limit
      - all
+     - 111
+     - 79
+
+The model falls well short of the ceiling below 16 entries, because a
+packet is cut into chunks of the free tags and its owner is held from the
+other egress slices until the last chunk. With 16 entries the planned router
+misses 97 and 129 bytes while the larger queue and look-ahead carry every
+size from 79 bytes, so there the window of four is the limit, not the tags.
 
 The requirements state that below 12 entries the smallest packet carried at
-full rate rises to 128 bytes. This budget contradicts that. Sizes just above
-a beat boundary stay out of reach first (129 bytes needs 0.91 beats a
-cycle), so at 11 entries the limit lies between 103 and 195 bytes and at 10
-entries between 226 and 643 bytes. At 8 entries no packet of 96 bytes or
-more reaches full rate, because even a long packet needs 0.73 beats a cycle,
-more than 8/12. The reference model's table for 8, 12, 16 and 24 entries
-will confirm this and is the one that binds.
+full rate rises to 128 bytes. The budget contradicts that. Sizes just above
+a beat boundary fall out first (97 bytes needs 0.97 beats a cycle and 129
+bytes 0.91), so even by the ceiling alone 11 entries carry only 96 bytes and
+every size from 195, and 10 entries only 96 and every size from 642. In the
+model no size up to 1,500 bytes is carried at full rate with 10 or 11
+entries and the planned router, since 1,500 bytes reaches only 175.2 and
+186.7 bits per cycle. With 8 entries no packet of 96 bytes or more can reach
+full rate, because even a long packet needs 0.74 beats a cycle, more than
+8/13. Note also that 12 entries carry only sizes from 512 bytes with the
+planned router, well above 128.
 
 Floorplan
 ---------
@@ -819,8 +852,8 @@ the slice origins in the top lie on the 0.144 um grid of the slices' M3 and
 M5 pins. The die keeps the 5:1 strip (4.88:1). Most of the extra cells are
 the read tracker's 16 entries with their lane registers, the template table,
 the container crossbar and the band pin registers. ``TRACKER_ENTRIES`` stays
-at 16, since a tag is held about 13 cycles and 0.97 beats a cycle needs about
-13 tags (section Tag budget). The size target of 26,000 instances cannot be
+at 16, since a tag is held 13 cycles and 0.97 beats a cycle needs 13 tags
+(section Tag budget). The size target of 26,000 instances cannot be
 met without cutting function.
 The outline is fixed with these figures at RTL freeze.
 
@@ -957,8 +990,13 @@ Every flop is scanned, and each chain stays within one clock domain, so no
 lockup latch is needed. A slice has four chains (``scan_in[3:0]``). The top
 brings out 20, which are the 16 of the slices, three of its own on ``clk``
 and one on ``axi_clk``. The RTL ties ``scan_out`` low and the flow stitches the
-chains after placement. With about 9,000 flops a slice chain is about 2,250
-flops, 11 us of shift at 200 MHz.
+chains after placement.
+
+The placed slice of the current RTL has 12,680 scan flops in four chains of
+3,170 (run P3), 16 us of shift at 200 MHz. The top's own flops form three
+``clk`` chains of about 4,293 and one ``axi_clk`` chain of 107 (run T2). The
+slice chains shift in parallel with them, so the longest top chain sets the
+shift at about 21.5 us.
 
 End-of-life grade
 -----------------
@@ -1004,7 +1042,8 @@ clock tree section.
 Status
 ------
 
-This note holds no measured figure. Every figure here is planned, or
-derived by the arithmetic shown. Measured figures
-(flop and instance counts, utilization, overflow, slack, power, drop,
-latency and rate) are kept in the run records and the run table.
+The outline as built and the scan chains come from placement runs, and the
+model columns of the tag budget from ``make rates``. Every other figure here
+is planned, or derived by the arithmetic shown. Measured figures (flop and
+instance counts, utilization, overflow, slack, power, drop, latency and
+rate) are kept in the run records and the run table.

@@ -253,9 +253,9 @@ Each counterexample above is a directed case for the top-level testbench:
 - template counts rewritten between 7 and 9 containers under traffic;
 - ``rst_n`` alone in mid-traffic with the TM reset with it;
 - a discard of a 9,000-byte packet followed at once by a 1,500-byte packet of the same
-  owner: the second packet's first beat at edge 11 with no pause inside it;
+  owner: the second packet's first beat at edge 13 with no pause inside it;
 - a single 1,500-byte packet with template counts 0 and 15 while ingress writes links:
-  first beat at edge 11 and no pause inside the packet.
+  first beat at edge 13 and no pause inside the packet.
 
 Rate model
 ----------
@@ -268,18 +268,20 @@ slice's packets in order into a dequeue queue with credits. The router takes, wi
 look-ahead, the oldest packet whose owner is free and has no older packet in that queue,
 grants chunks of the remaining beats or the free tags if fewer, keeps one packet in progress
 per egress slice, holds the owner between the first and last chunk, and books the owner's
-lane and one of the egress slice's two inputs for the chunk. Beats reach the tracker 8
-cycles after the grant and leave one a cycle, and a tag is free again 3 cycles after its
-entry is read, so a tag is held 12 cycles without contention. It leaves out the link RAM,
-the free-list macro and the walk (the pipeline model shows the pointers on time), the header
-store and the TM's own scheduling.
+lane and one of the egress slice's two inputs for the chunk. A dequeue descriptor takes part
+in the choice from its second cycle in the queue, once its claim is stored. The grant is the
+router's decision cycle, between edges 1 and 2 of the dequeue pipeline. Beats reach the
+tracker 9 cycles after the grant and leave one a cycle, and a tag is free again 3 cycles
+after its entry is read, so a tag is held 13 cycles without contention. It leaves out the
+link RAM, the free-list macro and the walk (the pipeline model shows the pointers on time),
+the header store and the TM's own scheduling.
 
 A size is carried at full rate when both directions reach at least 187.5 bits per cycle over
 the 60,000 cycles measured after 4,000 cycles of warm-up. A run of ``make rates`` takes about
-26 s on four processes.
+80 s on two cores.
 
 With the planned router (dequeue queue of 8, look-ahead 4) and 16 tracker entries,
-``python3 model/dpx_rate.py`` gives, in bits per cycle per slice:
+``make rates`` on this revision gives, in bits per cycle per slice:
 
 .. list-table::
    :header-rows: 1
@@ -291,8 +293,8 @@ With the planned router (dequeue queue of 8, look-ahead 4) and 16 tracker entrie
      - 188.0
      - 188.0
    * - 97
-     - 167.3
-     - 167.1
+     - 172.2
+     - 172.2
    * - 111
      - 188.0
      - 188.0
@@ -300,29 +302,31 @@ With the planned router (dequeue queue of 8, look-ahead 4) and 16 tracker entrie
      - 188.0
      - 188.0
    * - 129
-     - 186.1
-     - 185.2
+     - 184.8
+     - 184.0
    * - 1,500
      - 188.0
-     - 188.2
+     - 188.0
    * - 9,000
-     - 165.3
-     - 164.7
+     - 171.0
+     - 170.4
 
 The planned router does not carry 97 bytes at line rate. Every owner lane must then run at
 0.97 beats per cycle, so the router has to find a packet for an owner in the cycle its lane
-comes free, and a window of four often holds none. A look-ahead over the whole queue of
-eight reaches about 178 bits per cycle, twelve reach 184 to 188 depending on the seed, and
-a dequeue queue of 16 with a
-look-ahead of 16 (``--lookahead 16 --queue 16``) carries every size up to 1,500 bytes at
-188. That change doubles the TM's dequeue credits and adds about 4,000 flops at the top. At
-129 bytes the planned router sits at the limit (186.1 with this seed, 188.0 with another).
+comes free, and a window of four often holds none. Over seeds 1 to 5 at 97 bytes, a
+look-ahead over the whole queue of eight reaches 180 to 183 bits per cycle, a queue and
+look-ahead of twelve 185 to 188, and a dequeue queue of 16 with a look-ahead of 16
+(``--lookahead 16 --queue 16``) 188 with every seed. That last router carries every size
+up to 1,500 bytes at 188, but it doubles the TM's dequeue credits and adds about 4,000 flops
+at the top. At 129 bytes the planned router sits just below the limit (184.0 with seed 1,
+185.4 to 187.8 with seeds 2 to 5).
 
 No router carries 9,000 bytes at line rate with 256 pairs per slice. A 9,000-byte packet
 needs 141 pairs, and when it waits for an egress slice that is busy with another owner's
 9,000-byte packet for some 280 cycles, its owner runs out of pairs while it writes the next
-one. With 512 pairs per slice the model carries 188, so this is a limit of the payload store
-that the requirements fix, not of the protocol.
+one. With 512 pairs per slice the ingress carries 188.4 and the egress 186.9 to 188.1 over
+seeds 1 to 3, a shortfall smaller than one packet per slice at the ends of the window. This
+is therefore a limit of the payload store that the requirements fix, not of the protocol.
 
 The smallest packet carried at full rate, taken as the smallest candidate size from which
 every candidate up to 1,500 bytes passes (candidates are the sizes one byte past a beat or
@@ -338,20 +342,29 @@ cell boundary and the sizes at it, 64 to 512 bytes, and 1,500):
    * - 8
      - none
      - none
-     - 106.8
+     - 98.7
+   * - 10
+     - none
+     - none
+     - 132.3
+   * - 11
+     - none
+     - 512
+     - 139.8
    * - 12
+     - 512
      - 143
-     - 111
-     - 169.5
+     - 153.3
    * - 16
      - 143
      - 79
-     - 164.7
+     - 170.4
    * - 24
      - 111
      - 79
-     - 180.0
+     - 171.6
 
 This contradicts the requirement that the smallest full-rate packet rises to 128 bytes
-below 12 entries. With 8 entries no size is carried at full rate, since 8 tags held 12
-cycles give at most 0.67 beats per cycle per egress slice and 1,500-byte packets need 0.74.
+below 12 entries. With 10 or 11 entries the planned router carries no size up to 1,500 bytes
+at full rate. With 8 entries no size is carried at full rate, since 8 tags held 13 cycles
+give at most 0.62 beats per cycle per egress slice and 1,500-byte packets need 0.74.

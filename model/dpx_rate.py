@@ -17,11 +17,13 @@ LOOKAHEAD = 4
 INPUTS = 2
 
 # PIPELINE TIMELINE (cycles after the grant)
-READ_DELAY = 4           # payload address of a chunk's first beat
-ARRIVE_DELAY = 8         # beat at the egress slice's lane input register
+# The grant is the router's decision cycle, registered one edge before the command leaves.
+READ_DELAY = 5           # payload address of a chunk's first beat
+ARRIVE_DELAY = 9         # beat at the egress slice's lane input register
 CREDIT_DELAY = 3         # entry read to tag free again at the router
-ENQUEUE_DELAY = 2        # last cell write to enqueue descriptor, links included
+ENQUEUE_DELAY = 3        # last cell write to enqueue descriptor, links included
 TM_DELAY = 2             # enqueue descriptor to the dequeue descriptor at the pins
+CLAIM_DELAY = 2          # dequeue descriptor on the pins to its first cycle of choice
 PAIR_RETURN_DELAY = 6    # last read of a pair to the pair back in the allocation queue
 
 # RUN
@@ -33,7 +35,7 @@ CANDIDATES = (64, 65, 79, 96, 97, 111, 128, 129, 143, 160, 161, 175, 192, 193, 2
               225, 256, 257, 512, 1500, 9000)
 TABLE_SIZES = (96, 97, 111, 128, 129, 1500, 9000)
 TABLE_ENTRIES = 16
-ENTRY_COUNTS = (8, 12, 16, 24)
+ENTRY_COUNTS = (8, 10, 11, 12, 16, 24)
 
 
 def ceil_div(a, b):
@@ -177,7 +179,7 @@ def simulate(size, entries, cycles=WARMUP + WINDOW, seed=SEED):
         for egress in egresses:
             if egress.tm and egress.tm_credits > 0 and egress.tm[0].ready <= t:
                 packet = egress.tm.popleft()
-                packet.ready = t + 1
+                packet.ready = t + CLAIM_DELAY
                 egress.queue.append(packet)
                 egress.tm_credits -= 1
 
