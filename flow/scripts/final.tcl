@@ -17,6 +17,7 @@ if {[regexp {ERROR|violation} $legality]} {
   flow_fail placement [split $legality "\n"]
 }
 flow_check_supplies {VDD VSS}
+write_db $results/6_1_fill.odb
 
 # EXTRACTION
 # The kit has one set of extraction rules. The SPEF is read back for each
