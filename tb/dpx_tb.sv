@@ -2466,6 +2466,78 @@ module dpx_tb;
     check_counters();
   endtask
 
+  // A descriptor claims its slot as it is taken into the dequeue queue, so
+  // its outcome must not depend on what the queue held before. Egress is
+  // held inside a long packet, so no live descriptor leaves. A live pass
+  // sends eight live descriptors. A stale pass sends stale discards as the
+  // first to fourth entries, behind live descriptors of another owner, and
+  // then fills the queue with a stale descriptor last.
+  task automatic queue_pass(int link, bit stale, string what);
+    int owner = $urandom_range(GROUPS - 1, 0);
+    int other = (owner + $urandom_range(GROUPS - 1, 1)) % GROUPS;
+    int count[GROUPS] = '{default: 0};
+    Packet long_packet;
+    Packet live[$];
+    Packet packet;
+    DequeueEntry entry;
+    int group;
+    int at;
+    int start;
+    tm_manual = 1'b1;
+
+    // parked packets
+    long_packet = scripted_packet(owner, 1500 - 14, 14, 0, link);
+    count[owner]++;
+    for (int k = 0; k < (stale ? 7 : 8); k++) begin
+      group = stale && k < 3 ? owner : $urandom_range(GROUPS - 1, 0);
+      live.push_back(scripted_packet(group, $urandom_range(200, 20), $urandom_range(64, 14), $urandom_range(3, 0), link));
+      count[group]++;
+    end
+    for (int g = 0; g < GROUPS; g++) wait_parked(g, count[g], what);
+
+    // egress held inside the long packet
+    void'(dequeue_parked(long_packet, link, cycle));
+    start = cycle;
+    while (!egress_in_packet[link] && cycle - start < 400) @(posedge clk);
+    if (!egress_in_packet[link]) miss($sformatf("%s: %s did not start on egr%0d", what, long_packet.describe(), link));
+    ready_hold[link] = 1'b1;
+    wait_cycles(30);
+
+    // descriptors into the held queue
+    if (stale) begin
+      at = cycle;
+      for (int k = 0; k < 4; k++) begin
+        if (k > 0) void'(dequeue_parked(live[k-1], link, at));
+        packet = free_slot_packet(other);
+        packet.discard = 1'b1;
+        entry = send_descriptor(link, packet, DEQ_REJECT, at + 1);
+        at += 12;
+      end
+      wait_sent(entry, what);
+      wait_cycles(12);
+      for (int k = 3; k < 7; k++) void'(dequeue_parked(live[k], link, cycle));
+      entry = send_descriptor(link, free_slot_packet($urandom_range(GROUPS - 1, 0)), DEQ_REJECT, cycle);
+    end else begin
+      foreach (live[k]) entry = dequeue_parked(live[k], link, cycle);
+    end
+    wait_sent(entry, what);
+    wait_cycles(20);
+    ready_hold[link] = 1'b0;
+    settle(what);
+    tm_manual = 1'b0;
+  endtask
+
+  // Live, stale and live passes, so that both kinds of pass follow one of
+  // the other kind on every link.
+  task automatic queue_history();
+    for (int link = 0; link < GROUPS; link++) begin
+      queue_pass(link, 1'b0, $sformatf("tm%0d live descriptors in a held queue", link));
+      queue_pass(link, 1'b1, $sformatf("tm%0d stale discards in a held queue", link));
+      queue_pass(link, 1'b0, $sformatf("tm%0d live descriptors after stale ones", link));
+      check_counters();
+    end
+  endtask
+
   task automatic zero_byte();
     Packet packet;
     for (int g = 0; g < GROUPS; g++) begin
@@ -2568,6 +2640,7 @@ module dpx_tb;
     stale_before_enqueue(owner);
     duplicates();
     stale_behind_long((owner + 1) % GROUPS, held, egress_except(held));
+    queue_history();
     zero_byte();
     reset_replay();
     census("after stale descriptors");
