@@ -31,10 +31,15 @@ estimate_parasitics -global_routing
 flow_stage_summary 5_1_grt_initial global_routing
 
 # REPAIR
-# Repairs run on global-route parasitics, and every changed net is routed
-# again incrementally. Setup repair is bounded in passes, because a path
-# that misses by more than the logic can give back only grows the netlist.
-global_route -start_incremental
+# Repair on global-route parasitics reroutes the whole grid for each change,
+# which at the top's size takes hours, so the repairs read placement
+# estimates at the average of M4 to M7, where the router puts the band's long
+# nets, and every changed net is routed once at the end. Setup repair is
+# bounded in passes, because a path that misses by more than the logic can
+# give back only grows the netlist.
+set_wire_rc -signal -layers {M4 M5 M6 M7}
+estimate_parasitics -placement
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -max_passes $setup_repair_passes
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
@@ -45,7 +50,8 @@ set legality [utl::teeStringEnd]
 if {[regexp {ERROR|violation} $legality]} {
   flow_fail placement [split $legality "\n"]
 }
-global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
+global_route -end_incremental -resistance_aware -allow_congestion \
+  -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
 global_connect
 flow_check_supplies {VDD VSS}
 
@@ -62,3 +68,17 @@ report_clock_skew -setup -scenes slow > $reports/5_1_grt_skew.rpt
 report_clock_skew -hold -scenes fast >> $reports/5_1_grt_skew.rpt
 flow_stage_summary 5_1_grt global_routing
 write_db $results/$output_db
+
+# OVERFLOW AFTER REPAIR
+set overflow 0
+set report [open $reports/5_1_grt_congestion_repaired.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[regexp {overflow:(\d+)} $line -> count]} {
+    incr overflow $count
+  }
+}
+close $report
+puts "FLOW INFO grt: overflow $overflow after repair"
+if {$overflow > 0} {
+  flow_fail global_route [list "$overflow gcell overflows remain, see $reports/5_1_grt_congestion_repaired.rpt"]
+}

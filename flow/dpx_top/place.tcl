@@ -19,17 +19,20 @@ buffer_ports
 set_placement_padding -global -left 0 -right 0
 detailed_placement -max_displacement {60 60}
 
-# GLOBAL ROUTE FOR THE WIRE MODEL
-# Repair reads global-route parasitics, so each net is timed on the layers
-# the router gives it. Placement estimates timed every net on the M2 and M3
-# resistance and strung a repeater every 8 um or so along the band's long
-# nets. The unbuffered clock is left out.
+# GLOBAL ROUTE FOR THE CONGESTION REPORT
+# The unbuffered clock is left out.
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 global_route -skip_large_fanout_nets $place_route_fanout -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $reports/3_place_congestion.rpt
-estimate_parasitics -global_routing
 
 # ELECTRICAL REPAIR
+# Repair on global-route parasitics reroutes the grid for every repeater and
+# had not finished its first pass after 90 minutes. Placement estimates on the
+# M2 and M3 resistance strung a repeater every 8 um or so along the band's
+# long nets, so signal wires are estimated here at the average of M4 to M7,
+# where the router puts the band's long nets.
+set_wire_rc -signal -layers {M4 M5 M6 M7}
+estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 [get_lib_pins TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 2 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
@@ -39,7 +42,8 @@ write_db $results/3_2_place_repaired.odb
 # long band wires, which are repaired once the tree and the routes exist.
 
 # DETAILED PLACEMENT
-global_route -start_incremental
+# The router knows none of the repair's new nets, so the routes are made
+# again after legalization rather than updated.
 detailed_placement -max_displacement {60 60}
 optimize_mirroring
 utl::teeStringBegin
@@ -49,7 +53,8 @@ if {[regexp {ERROR|violation} $legality]} {
   flow_fail placement [split $legality "\n"]
 }
 puts "FLOW PASS placement: check_placement clean"
-global_route -end_incremental -congestion_report_file $reports/3_place_congestion_repaired.rpt
+global_route -skip_large_fanout_nets $place_route_fanout -allow_congestion -congestion_iterations 10 \
+  -congestion_report_file $reports/3_place_congestion_repaired.rpt
 
 # CHECKS AND REPORTS
 global_connect

@@ -10,9 +10,8 @@ if {![grt::have_routes]} {
 # DETAILED ROUTE
 # Guides come from the global route stored in the database. The slices block
 # M1 to M6 over their whole area, so only M7 crosses them.
-lassign [split $signal_layers -] bottom_layer top_layer
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $results/5_route_maze.log \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -droute_end_iter $droute_end_iteration -drc_report_iter_step 10 -verbose 1
 write_db $results/$output_db
 

@@ -38,9 +38,12 @@ estimate_parasitics -global_routing
 flow_stage_summary 5_1_grt_initial global_routing
 
 # REPAIR
-# Repairs run on global-route parasitics, and the routes of every changed
-# net are redone incrementally.
-global_route -start_incremental
+# On global-route parasitics the resizer reroutes the whole grid for every
+# buffer it adds, and repair_design had not finished after 15 minutes, so the
+# repairs read placement estimates and every changed net is routed once at
+# the end. The timing above, on the routes, is the figure of the stage.
+estimate_parasitics -placement
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
@@ -51,10 +54,19 @@ set legality [utl::teeStringEnd]
 if {[regexp {ERROR|violation} $legality]} {
   flow_fail placement [split $legality "\n"]
 }
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
 global_connect
 set overflow [overflow_count $reports/5_1_grt_congestion_repaired.rpt]
 puts "FLOW INFO grt: overflow $overflow after repair"
+
+# The incremental route rips nothing up, so any overflow that the repair
+# buffers bring gets a full route of its own.
+if {$overflow > 0} {
+  global_route -congestion_iterations $grt_congestion_iterations -allow_congestion \
+    -congestion_report_file $reports/5_1_grt_congestion_rerouted.rpt
+  set overflow [overflow_count $reports/5_1_grt_congestion_rerouted.rpt]
+  puts "FLOW INFO grt: overflow $overflow after a full route"
+}
 
 # REPORTS
 estimate_parasitics -global_routing

@@ -1,0 +1,86 @@
+Slice placement P3, clock tree C8 and global routes G3 to G5
+============================================================
+
+These runs rebuilt the slice from a clean build folder on commit a9a84a3,
+whose slice RTL is unchanged since f537b31, at 8 threads. The one change from
+P2 and C7 is the pin plan: the 790 north pins now stand over the three
+channels of the macro row (bank 0 channel 19.96 to 40.48 um, crossbar
+channel 94.77 to 147.58 um, bank 1 channel 201.87 to 222.39 um, each clear of
+the macro halo) instead of above the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P3 placed
+     - C8 after the tree and repair
+     - G4 first global route
+     - G5 after repair
+   * - instances (no taps, fill)
+     - 73,122
+     - 93,815
+     - 93,815
+     - 100,562
+   * - utilization
+     - 55.5%
+     - 60.7%
+     - 60.7%
+     - 62.1%
+   * - setup WNS / TNS, slow
+     - -16.5 / -117.4 ps
+     - -51.3 / -161.4 ps
+     - -243.9 / -39,541 ps
+     - -702.8 / -301,211 ps
+   * - hold WNS / TNS, fast
+     - -9.7 ps
+     - -39.9 / -17,181 ps
+     - -136.0 / -30,699 ps
+     - -237.2 / -97,037 ps
+   * - overflow
+     - 
+     - 
+     - 22
+     - 0
+
+P3 is 29 ps better than P2 at placement (ideal clocks), and C8 after the tree
+is within 35 ps of C7. The pins over the channels took the M6 overflow away:
+the first global route G4 ended with 22 overflows, where G2 had 329.
+
+G3 routed C8 at the former layer adjustment of 0.15 with 50 rip-up
+iterations. It ended with 66 overflows after 41 minutes, but the rip-up
+detoured clock leaves and short paths so far that hold read -848 ps and
+setup -599 ps; a probe of the same database after three iterations read
+-73 ps and -171 ps with 470 overflows. G3 was stopped in its repair. G4 used
+an adjustment of 0.10 and 10 iterations (22 overflows in 4 minutes).
+
+Two faults of the repair step showed on G4. With global-route parasitics
+the resizer reroutes the grid for every buffer it adds, so repair_design had
+not finished after 15 minutes, and the incremental router stopped with
+GRT-0232 because the first route left overflow and the incremental mode was
+not started with ``-allow_congestion``. G5 repairs on placement estimates,
+starts the incremental mode with ``-allow_congestion`` and routes the changed
+nets once at the end. It added 6,659 hold buffers and ended without
+overflow, but its slack on the routes is far worse than G4's.
+
+The worst G5 paths show two causes, both in the clock tree script:
+
+- ``clkbuf_split_8``, a leaf buffer that the slew repair cloned, drives
+  eight flops within 8 um and reads 284 ps, because the incremental route
+  detoured its net through the crowded bank 1 channel::
+
+     36.03  295.25 ^ clkbuf_1_1_0_u_splitter/u_writer/skid_clk/Y (BUFx16f_ASAP7_75t_L)
+    284.22  579.48 ^ clkbuf_split_8/Y (BUFx8_ASAP7_75t_L)
+
+- The SRAM clock buffers hang on feeder nets whose drivers stand 73 to
+  144 um away, and legalization left ``clkbuf_sram_4`` at the north edge,
+  83 um from the pin of bank 1's high macro. The clock check had already
+  found the worst clock slew there in C7.
+
+The data paths into the payload macros cross the bank 1 channel through
+chains of wire buffers of 100 to 240 ps each, which is the same crowding.
+Detailed routing R1 continues from G5 although its timing is far from met,
+so that every sign-off check gets a layout to judge. Its slack is not a
+closure figure. The fixes are for the next tree: SRAM clock buffers driven
+from a nearby net and fixed in place before legalization, cloned leaves
+given a non-default rule or routed before the repair buffers, and the hold
+buffers of the SRAM inputs counted before the channels fill.
