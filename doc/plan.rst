@@ -994,9 +994,9 @@ chains after placement.
 
 The placed slice of the current RTL has 12,680 scan flops in four chains of
 3,170 (run P3), 16 us of shift at 200 MHz. The top's own flops form three
-``clk`` chains of about 4,293 and one ``axi_clk`` chain of 107 (run T2). The
-slice chains shift in parallel with them, so the longest top chain sets the
-shift at about 21.5 us.
+``clk`` chains of 4,454 to 4,455 and one ``axi_clk`` chain of 107 (run T3).
+The slice chains shift in parallel with them, so the longest top chain sets
+the shift at about 22.3 us.
 
 End-of-life grade
 -----------------

@@ -96,7 +96,74 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 94,098
      - 60.8%
      - slice_cts_c7.rst
+   * - P3
+     - ``dpx_slice``
+     - global and detailed placement, north pins over the channels
+     - -16.5
+     - -117.4
+     - -9.7
+     - not run
+     - not run
+     - 73,122
+     - 55.5%
+     - slice_grt_g5.rst
+   * - C8
+     - ``dpx_slice``
+     - clock tree, setup and hold repair
+     - -51.3
+     - -161.4
+     - -39.9
+     - not run
+     - not run
+     - 93,815
+     - 60.7%
+     - slice_grt_g5.rst
+   * - G3
+     - ``dpx_slice``
+     - global route of C8, adjustment 0.15, 50 iterations; stopped in repair
+     - -598.5
+     - -199,343
+     - -847.9
+     - 66
+     - not run
+     - 93,815
+     - 60.7%
+     - slice_grt_g5.rst
+   * - G4
+     - ``dpx_slice``
+     - global route of C8, adjustment 0.10, 10 iterations; repair failed (GRT-0232)
+     - -243.9
+     - -39,541
+     - -136.0
+     - 22
+     - not run
+     - 93,815
+     - 60.7%
+     - slice_grt_g5.rst
+   * - G5
+     - ``dpx_slice``
+     - global route of C8 and repair on placement estimates
+     - -702.8
+     - -301,211
+     - -237.2
+     - 0
+     - not run
+     - 100,562
+     - 62.1%
+     - slice_grt_g5.rst
+   * - T3
+     - ``dpx_top``
+     - global and detailed placement on the P3 views
+     - -2,877.5
+     - -1,353,316
+     - -17.9
+     - 2,770
+     - not run
+     - 126,752
+     - 69.5%
+     - top_place_t3.rst
 
-No run has reached detailed routing, so DRC counts are not measured yet.
-The global routes of the slice (G2) and of the top (T2) overflow, as
-``signoff/pending`` records.
+The slice's global route G5 has no overflow, and its detailed routing R1 is
+recorded in its own row once it ends. The top has not reached a clock tree
+(run T3). The slack of G3 to G5 is on global-route parasitics, the others on
+placement estimates.

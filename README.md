@@ -11,52 +11,61 @@ the top to the egress slice. The top holds the cell lists, the request router,
 the return crossbar and the AXI4-Lite registers. `dpx_slice` is hardened once
 and placed four times in `dpx_top`.
 
-![dpx_slice after placement, run P2](runs/dpx_slice_place.png)
+![dpx_slice after placement, run P3](runs/dpx_slice_place.png)
 
 The design is **not signed off**. Both levels are synthesized at full size and
-placed. The slice has a clock tree and is in global routing; neither level is
-routed, and no GDS exists yet. RTL is not frozen.
+placed. The slice has a clock tree and a global route without overflow, and
+its first detailed routing (R1) did not finish; the top has no clock tree
+yet. No GDS exists yet, and RTL is not frozen.
 
 ## Targets and results
 
-Figures come from the runs named: P2 and C7 on the slice RTL of commit
-f537b31 (unchanged since), T1 on commit 54ec43c, T2 on f537b31, and the bench,
-coverage and mutant figures on commit db06c0b. Slack is at SS with the
-derates. It rests on typical-only SRAM views scaled by the measured SS/TT
-ratio and, before routing, on placement parasitics, so it is an estimate.
+Figures come from the runs named: P3, C8 and G5 on the slice RTL of commit
+f537b31 (unchanged since), T3 on the top RTL of commit db06c0b (unchanged
+since), the bench and mutant figures on commit 6239ad1 and coverage on
+db06c0b. Slack is at SS with the derates. It rests on typical-only SRAM
+views scaled by the measured SS/TT ratio and, before routing, on placement
+or global-route parasitics, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Line rate per direction, bench workload | 188 bits/cycle | 194 bits/cycle | bench `+test=workload` |
-| Line rate at 97 bytes, random destinations | 188 bits/cycle | 167 bits/cycle (miss) | `make rates` |
-| Line rate at 9,000 bytes, random destinations | 188 bits/cycle | 165 bits/cycle (miss) | `make rates` |
+| Line rate at 97 bytes, random destinations | 188 bits/cycle | 172 bits/cycle (miss) | `make rates` |
+| Line rate at 9,000 bytes, random destinations | 188 bits/cycle | 171 bits/cycle (miss) | `make rates` |
 | Dequeue to first egress byte | 14 cycles | 13 cycles | bench `+test=idle` |
-| Slice setup WNS after placement, ideal clock | -47 ps or better | -45 ps | P2 |
-| Slice setup WNS after the clock tree and repair | 0 ps | -16.3 ps (miss) | C7 |
-| Slice hold WNS at FF after the clock tree and repair | 0 ps | -59.4 ps (miss) | C7 |
-| Slice clock slew at SS | 60 ps | 138.4 ps (miss) | C7, `clock_check.tcl` |
-| Slice flop clock arrival spread, SS / FF | | 150 / 105 ps | C7 |
-| Top setup WNS after placement | -47 ps or better | -1,498 ps (T1), -3,135 ps (T2), misses | T1, T2 |
-| Slice utilization | 52% | 55.5% placed, 60.8% after the tree | P2, C7 |
-| SLVT share, slice / top | 35% at most | 28.5% / 22.7% (26.7% with the slices) | P2, T2, `make checks-slvt` |
-| Slice instances | 26,000 planned | 73,410 placed, 94,098 after the tree | P2, C7 |
-| Top cells at synthesis | 32,000 (locked) | 78,402 (miss) | T3 synthesis |
-| Scan shift, every chain of both levels | pass | pass (slice 4 x 3,170; top 16 through the slices, 3 x about 4,290, 1 x 107) | `make checks-scan` on P2, T2 |
-| Four-state reset, control outputs known | none unknown | none, at both levels | `make checks-fourstate` |
+| Slice setup WNS after placement, ideal clock | -47 ps or better | -16.5 ps | P3 |
+| Slice setup / hold WNS after the clock tree and repair | 0 ps | -51.3 / -39.9 ps (misses) | C8 |
+| Slice setup / hold WNS at global route | 0 ps | -702.8 / -237.2 ps (misses) | G5 |
+| Slice global-route overflow | 0 | 0 | G5 |
+| Slice clock slew at SS | 60 ps | 138.4 ps (miss) | C7, `clock_check.tcl`; not read on C8 |
+| Top setup WNS after placement | -47 ps or better | -2,877.5 ps (miss) | T3 |
+| Slice utilization | 52% | 55.5% placed, 62.1% at global route | P3, G5 |
+| SLVT share, slice / top | 35% at most | 28.6% / 19.9% (26.0% with the slices) | P3, T3, `make checks-slvt` |
+| Slice instances | 26,000 planned | 73,122 placed, 100,562 at global route | P3, G5 |
+| Top cells at synthesis | 32,000 (locked) | 78,402 (miss) | T3 |
+| Scan shift, every chain of both levels | pass | pass (slice 4 x 3,170; top 20 chains, 4,983 shift cycles) | `make checks-scan` on P3, T3 |
+| Four-state reset, control outputs known | none unknown | none (slice 16, top 35 outputs) | `make checks-fourstate` on P3, T3 |
+| Gate-level bench, synthesized slice | pass | pass, three random starts and all ones | `signoff --only gatesim` |
 | RTL coverage, lines and branches | 90% | slice 100% / 99.6%, top 99.9% / 99.3% | `signoff --only coverage` |
 | Mutants, slice | 85% of the draw, 70% of control | 30 of 30, 15 of 20 | `signoff --only mutants` |
-| Mutants, top | 85% of the draw, 70% of control | 30 of 30, 19 of 20 | `signoff --only mutants` |
-| Routing, DRC, LVS, IR drop, clock trunk share, flat timing | see the plan | not reached | |
+| Mutants, top | 85% of the draw, 70% of control | 30 of 30, 20 of 20 | `signoff --only mutants` |
+| Detailed routing, DRC, LVS, IR drop, clock trunk share, flat timing | see the plan | not reached | R1 stopped in routing |
 
 The two rate misses come from the protocol rate model (see the protocol
 notes). The bench's workload sends each owner's packets to the egress port
 groups in rotation, where the router keeps up. Under random destinations the
-dequeue queue of 8 with a look-ahead of 4 holds the 97-byte rate at 167, and
+dequeue queue of 8 with a look-ahead of 4 holds the 97-byte rate at 172, and
 jumbo packets exhaust an owner's 256 pairs. Of the five slice mutants that
-survive, four (94, 104, 105, 107) are equivalent at the top's ports and one
-(92, the cell writer's skid case) only moves the timing of ``ing<i>_ready``.
-At the top, mutant 96 (a TM link's ``fresh_here`` term, new in commit
-db06c0b) survives and needs a better test.
+survive, four (94, 104, 105, 107) are argued equivalent at the top's ports
+and one (92, the cell writer's skid case) only moves the timing of
+``ing<i>_ready`` within what the interface allows.
+
+The top's placed timing (T3) is set by one loop: the TM links' window is a
+combinational function of the router's ``taken`` register, and the removed
+descriptor reaches the command registers unregistered, across the band.
+The slice's timing at global route (G5) is set by its clock tree script,
+whose SRAM clock buffers and cloned leaves stand far from their loads.
+The run records give the paths.
 Open items stand in `signoff/pending`.
 
 ## Layout of the repository
@@ -95,6 +104,6 @@ and the sign-off command `signoff`, which is the project's sign-off.
 
 A stage is rebuilt only when the content of its inputs changes. `build/` may be
 a link to a cache folder; a fresh checkout rebuilds everything from committed
-files. No run has yet reached routing, so the hand-off views (GDS, LEF, Liberty,
-netlist, SPEF, SDC) do not exist, and `make signoff` has not been run to its
-end.
+files. No run has yet finished detailed routing, so the hand-off views (GDS, LEF,
+Liberty, netlist, SPEF, SDC) do not exist, and `make signoff` has not been
+run to its end.
