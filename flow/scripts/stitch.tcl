@@ -104,17 +104,31 @@ dict for {port bits} $chains_of {
       }
     }
 
-    # The RTL ties every scan output low. Its tie cell goes, and the port
+    # The RTL ties every scan output low, sometimes through a port buffer.
+    # The tie cell and any buffer between it and the port go, and the port
     # takes the last stage.
     set port_term [$block findBTerm "scan_out\[$bit\]"]
     set tie_net [$port_term getNet]
     $port_term disconnect
-    if {$tie_net ne "NULL" && ![llength [$tie_net getBTerms]]} {
+    while {$tie_net ne "NULL" && ![llength [$tie_net getBTerms]]} {
       set drivers [$tie_net getITerms]
-      if {[llength $drivers] == 1 && [string match TIE* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
-        odb::dbInst_destroy [[lindex $drivers 0] getInst]
-        odb::dbNet_destroy $tie_net
+      if {[llength $drivers] != 1} {
+        break
       }
+      set driver [[lindex $drivers 0] getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match TIE* $master]} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $tie_net
+        break
+      }
+      if {![string match BUF* $master]} {
+        break
+      }
+      set input_net [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tie_net
+      set tie_net $input_net
     }
     $port_term connect $shift_net
     puts "FLOW INFO stitch: chain $bit on $port has [llength $members] flops"
