@@ -90,3 +90,36 @@ clock tree, so its ``clk`` pin carries the input capacitance of all 13,000
 flops (about 368 fF). The top's tree needs slice views with the slice's tree
 in them, from the clock tree stage or the routed slice. The top has no
 clock tree, global route or routing yet.
+
+Trial TC1 ran the committed clock tree script on T3 outside the make flow,
+with views of the globally routed slice G5 (written like the placed-slice
+views, from ``5_1_grt.odb``, one corner a session), so that each slice pin
+loads only its own tree. It is a trial because the top's earlier stages were
+built on the placed-slice views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, TC1
+     - tree only
+     - after hold repair
+   * - instances (no taps, fill)
+     - 128,084
+     - 141,923
+   * - inserted buffers
+     - 18,258
+     - 30,072 (13,839 for hold)
+   * - utilization
+     - 69.4%
+     - 69.9%
+   * - setup WNS, slow
+     - -2,832.0 ps
+     - -2,829.3 ps
+   * - hold WNS / TNS, fast
+     - -162.9 / -224,441 ps
+     - -83.8 / -9,894 ps
+
+The top's flops are clocked from 541 to 727 ps at SS (mean 596), the band
+SRAMs from 586 to 687 ps, and the slices' clock pins plus the 320 ps that the
+slice view gives for its own tree from 566 to 640 ps, 30 to 44 ps off the
+flops' mean. Global routing of the top was not run.
