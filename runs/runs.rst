@@ -151,6 +151,17 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 100,562
      - 62.1%
      - slice_grt_g5.rst
+   * - R1
+     - ``dpx_slice``
+     - detailed route of G5; stopped after two iterations
+     - not read
+     - not read
+     - not read
+     - 0
+     - 119,288
+     - 100,562
+     - 62.1%
+     - slice_grt_g5.rst
    * - T3
      - ``dpx_top``
      - global and detailed placement on the P3 views
@@ -163,7 +174,7 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 69.5%
      - top_place_t3.rst
 
-The slice's global route G5 has no overflow, and its detailed routing R1 is
-recorded in its own row once it ends. The top has not reached a clock tree
+The slice's global route G5 has no overflow, and its detailed routing R1 was
+stopped with 119,288 violations after two iterations. The top has not reached a clock tree
 (run T3). The slack of G3 to G5 is on global-route parasitics, the others on
 placement estimates.

@@ -84,3 +84,42 @@ closure figure. The fixes are for the next tree: SRAM clock buffers driven
 from a nearby net and fixed in place before legalization, cloned leaves
 given a non-default rule or routed before the repair buffers, and the hold
 buffers of the SRAM inputs counted before the channels fill.
+
+Detailed routing R1
+-------------------
+
+R1 routed G5 at 8 threads and was stopped after its second iteration,
+because its rate of repair would have needed many more hours:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - violations
+     - elapsed
+     - memory
+   * - 0
+     - 160,566
+     - 36.9 min
+     - 33.1 GB peak
+   * - 1
+     - 119,288
+     - 44.7 min
+     - 36.3 GB peak
+
+The violations sit on the lower layers, after the second iteration::
+
+   Viol/Layer     M2     V2     M3     V3     M4     V4     M5     M6
+   Short       10309   1066  13044    291   6758    367   3777    615
+   eolKeepOut  16152      0  12100      0  16087      0   6359   1206
+   Metal Spc    2462      0   6034      0   1929      0   1088    255
+   EOL          3939      0   3616      0   2532      0   1083    218
+   CutSpcTbl       0      0      0   3442      0   2943      0      0
+
+The global route had no overflow at an adjustment of 0.10, so it left the
+router fewer tracks than the cells' pin access needs at 62.1% utilization,
+where 24,462 of the 100,562 instances are tree, repair and hold buffers. The
+next tree must cut the hold buffers (the arrival spread between gated and
+free branches, and the SRAM clock buffers), and the global route must keep
+the stock margin on M2 and M3, before detailed routing is tried again. A
+larger outline is the fallback, since the outline is not yet fixed.
