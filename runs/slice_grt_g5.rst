@@ -123,3 +123,38 @@ next tree must cut the hold buffers (the arrival spread between gated and
 free branches, and the SRAM clock buffers), and the global route must keep
 the stock margin on M2 and M3, before detailed routing is tried again. A
 larger outline is the fallback, since the outline is not yet fixed.
+
+Clock check on G5
+-----------------
+
+The project's clock check (``flow/scripts/clock_check.tcl``) read G5 with
+global-route parasitics in each mode and corner (run outside make, on the
+same database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - worst clock slew
+     - 652.3 ps at ``clkbuf_split_141/A``
+     - 636.0 ps at ``clkbuf_split_141/A``
+   * - pins over 60 ps
+     - 320
+     - 198
+   * - flop clock arrival, min to max
+     - 258.4 to 687.6 ps
+     - 157.2 to 518.1 ps
+   * - SRAM clock arrival, min to max
+     - 293.8 to 383.0 ps
+     - 186.2 to 247.4 ps
+   * - trunk share (M5 and M6)
+     - 100% of 16,199 um
+     - 100%
+
+The trunk share meets its 90%. The worst slews, 470 to 650 ps, are at the
+inputs of the cloned leaf buffers of the ingress skid gate's tree and at
+that tree's own leaves: the clones hang on the net above the leaves, which
+then stretches across the channels. The clones are the first thing to take
+out of the next tree.

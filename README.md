@@ -37,7 +37,8 @@ or global-route parasitics, so it is an estimate.
 | Slice setup / hold WNS after the clock tree and repair | 0 ps | -51.3 / -39.9 ps (misses) | C8 |
 | Slice setup / hold WNS at global route | 0 ps | -702.8 / -237.2 ps (misses) | G5 |
 | Slice global-route overflow | 0 | 0 | G5 |
-| Slice clock slew at SS | 60 ps | 138.4 ps (miss) | C7, `clock_check.tcl`; not read on C8 |
+| Slice clock slew at SS | 60 ps | 652.3 ps (miss) | G5, `clock_check.tcl` |
+| Slice clock trunk share | 90% | 100% | G5, `clock_check.tcl` |
 | Top setup WNS after placement | -47 ps or better | -2,877.5 ps (miss) | T3 |
 | Slice utilization | 52% | 55.5% placed, 62.1% at global route | P3, G5 |
 | SLVT share, slice / top | 35% at most | 28.6% / 19.9% (26.0% with the slices) | P3, T3, `make checks-slvt` |
@@ -49,7 +50,7 @@ or global-route parasitics, so it is an estimate.
 | RTL coverage, lines and branches | 90% | slice 100% / 99.6%, top 99.9% / 99.3% | `signoff --only coverage` |
 | Mutants, slice | 85% of the draw, 70% of control | 30 of 30, 15 of 20 | `signoff --only mutants` |
 | Mutants, top | 85% of the draw, 70% of control | 30 of 30, 20 of 20 | `signoff --only mutants` |
-| Detailed routing, DRC, LVS, IR drop, clock trunk share, flat timing | see the plan | not reached | R1 stopped in routing |
+| Detailed routing, DRC, LVS, IR drop, flat timing | see the plan | not reached | R1 stopped in routing |
 
 The two rate misses come from the protocol rate model (see the protocol
 notes). The bench's workload sends each owner's packets to the egress port
