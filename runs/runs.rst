@@ -162,6 +162,17 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 100,562
      - 62.1%
      - slice_grt_g5.rst
+   * - G6
+     - ``dpx_slice``
+     - trial: tree C9 without cloned leaves, global route and repair
+     - -620.1
+     - -358,224
+     - -414.5
+     - 0
+     - not run
+     - 99,894
+     - 61.9%
+     - slice_grt_g5.rst
    * - T3
      - ``dpx_top``
      - global and detailed placement on the P3 views

@@ -158,3 +158,44 @@ inputs of the cloned leaf buffers of the ingress skid gate's tree and at
 that tree's own leaves: the clones hang on the net above the leaves, which
 then stretches across the channels. The clones are the first thing to take
 out of the next tree.
+
+Trial C9 and G6
+---------------
+
+C9 rebuilt the tree on P3 without the cloned leaves and with the SRAM clock
+buffers held in place (FIRM) once legal, and G6 routed it globally with the
+same settings as G5. Both ran outside make, from a working-tree change that
+was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C8 / G5
+     - C9 / G6
+   * - hold buffers at the tree
+     - 9,023
+     - 9,329
+   * - setup / hold WNS after the tree
+     - -51.3 / -39.9 ps
+     - -70.5 / -40.8 ps
+   * - overflow, first global route / after repair
+     - 22 / 0
+     - 14 / 0
+   * - setup / hold WNS at global route, after repair
+     - -702.8 / -237.2 ps
+     - -620.1 / -414.5 ps
+   * - worst clock slew, SS
+     - 652.3 ps
+     - 1,372.4 ps
+   * - flop clock arrival spread, SS
+     - 429.2 ps
+     - 544.0 ps
+
+Without the clones the worst slew moves to a flop of the ingress skid
+register (``u_ingress_stage/beat_skid[166]``), 1,372 ps, and 450 pins exceed
+60 ps at SS. The clones were treating a real fault: the ingress skid gate's
+flops are spread over the three north channels, and the tree builder's
+leaves under that gate stretch across them. The fix belongs to the gated
+trees themselves, one gate or one subtree for each channel, not to the
+leaves. The change was not kept.
