@@ -91,7 +91,7 @@ Review findings
        keep the TM's order. The rate table covers 96, 97, 111, 128, 129,
        1,500 and 9,000 bytes.
      - the reference model's rate table in *Polder-DPX protocol*,
-       ``workload`` (``FIGURE line_bits_per_cycle``, at least 188; 194 measured), and the rate model's 172 at 97 bytes under random destinations, still open
+       ``workload`` (``FIGURE line_bits_per_cycle``, at least 188; 194 measured), and the rate model's 168 at 97 bytes under random destinations, still open
    * - R7
      - A tag is held about 13 cycles from grant to returned credit. At
        0.73 beats a cycle that ties up 9.5 of 16 tags without contention,
@@ -131,10 +131,10 @@ Review findings
      - serious
      - The command reaches the owner's band section in one cycle (about
        740 um on M6), and a bypass feeds the egress register from the lane
-       input when the tracker is empty. The table is 13 cycles with one
-       spare, since the router's decision and the band crossings are
-       registered.
-     - ``idle`` (``FIGURE idle_deq_latency_cycles``, at most 14; 13 measured),
+       input when the tracker is empty. The table is 14 cycles with none
+       spare, since the router's decision, the removed descriptor at the TM
+       link and the band crossings are registered.
+     - ``idle`` (``FIGURE idle_deq_latency_cycles``, at most 14; 14 measured),
        at placement and after routing
    * - R11
      - About 683,000 um of lane wire and 330,000 um of command and enqueue

@@ -339,9 +339,9 @@ Order and rate
   bytes and longer, each port group carries at least 188 bits per cycle in
   each direction.
 - With no other traffic, the first beat of a dequeued packet is valid at
-  ``egr<i>`` 13 cycles after the edge that samples its descriptor, and at
-  most 14: if ``tm<i>_deq_valid`` is sampled at edge 0, ``egr<i>_valid``
-  with the packet's first beat is sampled high at edge 13.
+  ``egr<i>`` 14 cycles after the edge that samples its descriptor, the most
+  that the requirements allow: if ``tm<i>_deq_valid`` is sampled at edge 0,
+  ``egr<i>_valid`` with the packet's first beat is sampled high at edge 14.
 
 Egress
 ------

@@ -242,7 +242,7 @@ Dequeue pipeline
 ----------------
 
 With no contention a dequeue descriptor sampled at edge 0 gives the
-packet's first egress beat sampled at edge 13:
+packet's first egress beat sampled at edge 14:
 
 .. list-table::
    :header-rows: 1
@@ -254,44 +254,52 @@ packet's first egress beat sampled at edge 13:
    * - 1
      - claim stored, so the descriptor takes part in the router's choice
    * - 2
-     - router decision registered (grant, tags)
+     - router decision registered (grant, tags, removal)
    * - 3
-     - command at the router output (grant cycle ``g`` = 3)
+     - removed descriptor registered at the TM link (``taken_desc``)
    * - 4
-     - command in the band at the owner's buffer manager, walk starts
+     - command at the router output (grant cycle ``g`` = 4)
    * - 5
-     - command at the owner slice's pin register
+     - command in the band at the owner's buffer manager, walk starts
    * - 6
-     - header SRAM address latched for the slot
+     - command at the owner slice's pin register
    * - 7
+     - header SRAM address latched for the slot
+   * - 8
      - header read data, rewrites applied; payload SRAM address latched for
        the first cell if beat 0 needs one
-   * - 8
-     - container crossbar output; the payload cell enters the rotator window
    * - 9
+     - container crossbar output; the payload cell enters the rotator window
+   * - 10
      - rotator output, which is the slice's ``ret_*`` output register
        (``g + 6``)
-   * - 10
-     - lane in the egress slice's band section (return crossbar register)
    * - 11
-     - lane input at the egress slice's ``rin`` pin register
+     - lane in the egress slice's band section (return crossbar register)
    * - 12
+     - lane input at the egress slice's ``rin`` pin register
+   * - 13
      - egress output register through the tracker bypass, ``egr<i>_valid``
        high
 
-That is 13 cycles of the 14 allowed, with one in reserve. The header address at edge 4 comes
-from the pin register through a short mux only. The payload read request is
-driven straight from deparser flops and latched one edge later, because the
-splitter steers its cell writes by that request in the same cycle. With the
-request computed from the command pin, that path ran from the pin register
-through the template count and the bank choice to the write data at both
-ends of the slice, and missed by over a nanosecond. Every command and every lane takes the same number of cycles whatever
-the distance, so the router books owner lanes and egress inputs in one
-timeline. The longest single-cycle wire is the command from the router to
-slice 0's band section, about 740 um on M6. The router's claim and
-decision stages took two of the three spare cycles, because the window
-choice read the TM links' queues and wrote their removal back in one cycle
-(placement run T1). The last spare cycle is the reserve for distance.
+That is 14 cycles, the most allowed, with none in reserve. The header
+address latched at edge 7 comes from the pin register through a short mux
+only. The payload read request is driven straight from deparser flops and
+latched one edge later, because the splitter steers its cell writes by
+that request in the same cycle. With the request computed from the command
+pin, that path ran from the pin register through the template count and
+the bank choice to the write data at both ends of the slice, and missed by
+over a nanosecond. Every command and every lane takes the same number of
+cycles whatever the distance, so the router books owner lanes and egress
+inputs in one timeline. The longest single-cycle wire is the command from
+the router to slice 0's band section, about 740 um on M6. The router's
+claim and decision stages took two of the three spare cycles, because the
+window choice read the TM links' queues and wrote their removal back in
+one cycle (placement run T1). The register for the removed descriptor took
+the last one (placement run T3). The links sit at the east end while the
+router's decision and command logic spread over about 1 mm of the band, so
+no path may run from a router flop through a link back to a router flop in
+one cycle. Any further stage on the dequeue path would break the 14-cycle
+bound.
 
 Router rules
 ------------
@@ -327,9 +335,17 @@ window).
   packets to one egress keep the TM's order, and packets of different owners
   may pass each other.
 - A descriptor takes part in the choice from the cycle after it arrives,
-  once its claim is stored. The router registers each decision and forms
-  the command in the next cycle from the entry that its TM link holds
-  hidden for that cycle.
+  once its claim is stored.
+- Every window signal that the router reads leaves a flop in its TM link.
+  The link registers its window before it learns of the router's removal,
+  so the router masks the position that it removed in the cycle before,
+  and position 4 stands in to keep four entries open. The router stores
+  the removal in the positions that the queue has after that edge's shift,
+  so a removal above the previous one moves down one place.
+- The router registers each decision, the TM link registers the removed
+  entry at the next edge, and the router forms the command from that
+  register one cycle later. The template counts used for the command are
+  delayed by the same cycle, so they are those of the decision.
 - A grant is a chunk of ``min(remaining beats, free tags of e)`` beats. Tags
   of one egress are given in grant order, modulo ``TRACKER_ENTRIES``.
 - Each egress has at most one packet in progress, between its first and
@@ -604,17 +620,17 @@ Tag budget
 ----------
 
 A tag leaves the router's free count when the decision is registered (edge
-2), and its beat reaches the egress slice's ``rin`` pin register at edge 11.
+2), and its beat reaches the egress slice's ``rin`` pin register at edge 12.
 The tracker reads the beat through the bypass in that cycle, so
-``crd_valid`` is set at edge 12, the band register at edge 13 and the free
-count at edge 14. The next decision that can give the tag out again is
-registered at edge 15, so without contention a tag serves one beat every 13
+``crd_valid`` is set at edge 13, the band register at edge 14 and the free
+count at edge 15. The next decision that can give the tag out again is
+registered at edge 16, so without contention a tag serves one beat every 14
 cycles. The rate model uses the same hold (``ARRIVE_DELAY`` + 1 +
-``CREDIT_DELAY`` = 9 + 1 + 3).
+``CREDIT_DELAY`` = 10 + 1 + 3).
 
-By Little's law a tracker of ``N`` entries caps one egress at ``N/13`` beats
+By Little's law a tracker of ``N`` entries caps one egress at ``N/14`` beats
 a cycle. Packets of 96 bytes and up need 0.73 to 0.97 beats a cycle, and
-0.97 x 13 = 12.6, so 13 tags is the least. We keep 16, which leaves three
+0.97 x 14 = 13.6, so 14 tags is the least. We keep 16, which leaves two
 for lane contention and for cycles in which the router finds no packet.
 
 The table gives the ceiling, the sizes that fit under it, and the smallest
@@ -632,25 +648,25 @@ protocol*, section Rate model).
      - Model, planned router
      - Model, queue and look-ahead 16
    * - 8
-     - 0.62
+     - 0.57
      - none
      - none
      - none
    * - 10
-     - 0.77
-     - 96, and every size from 642
+     - 0.71
+     - none
      - none
      - none
    * - 11
-     - 0.85
-     - 96, and every size from 195
+     - 0.79
+     - 96, part of 120 to 418, and every size from 419
      - none
-     - 512
+     - none
    * - 12
-     - 0.92
-     - all but 97 to 101
-     - 512
-     - 143
+     - 0.86
+     - all but 97 to 109, 129 to 137 and 161 to 164
+     - none
+     - 256
    * - 16
      - 1, the lane limit
      - all
@@ -671,14 +687,13 @@ size from 79 bytes, so there the window of four is the limit, not the tags.
 The requirements state that below 12 entries the smallest packet carried at
 full rate rises to 128 bytes. The budget contradicts that. Sizes just above
 a beat boundary fall out first (97 bytes needs 0.97 beats a cycle and 129
-bytes 0.91), so even by the ceiling alone 11 entries carry only 96 bytes and
-every size from 195, and 10 entries only 96 and every size from 642. In the
-model no size up to 1,500 bytes is carried at full rate with 10 or 11
-entries and the planned router, since 1,500 bytes reaches only 175.2 and
-186.7 bits per cycle. With 8 entries no packet of 96 bytes or more can reach
-full rate, because even a long packet needs 0.74 beats a cycle, more than
-8/13. Note also that 12 entries carry only sizes from 512 bytes with the
-planned router, well above 128.
+bytes 0.91), so even by the ceiling alone 12 entries miss 97 to 109, 129 to
+137 and 161 to 164 bytes, and 11 entries carry only 96 bytes, part of 120
+to 418 and every size from 419. With 8 or 10 entries no packet of 96 bytes
+or more can reach full rate, because every such packet needs at least 0.73
+beats a cycle, more than 10/14. In the model no size up to 1,500 bytes is
+carried at full rate with 10, 11 or 12 entries and the planned router,
+since 1,500 bytes reaches only 161.3, 177.9 and 185.8 bits per cycle.
 
 Floorplan
 ---------
@@ -852,7 +867,7 @@ the slice origins in the top lie on the 0.144 um grid of the slices' M3 and
 M5 pins. The die keeps the 5:1 strip (4.88:1). Most of the extra cells are
 the read tracker's 16 entries with their lane registers, the template table,
 the container crossbar and the band pin registers. ``TRACKER_ENTRIES`` stays
-at 16, since a tag is held 13 cycles and 0.97 beats a cycle needs 13 tags
+at 16, since a tag is held 14 cycles and 0.97 beats a cycle needs 14 tags
 (section Tag budget). The size target of 26,000 instances cannot be
 met without cutting function.
 The outline is fixed with these figures at RTL freeze.

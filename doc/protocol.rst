@@ -253,9 +253,9 @@ Each counterexample above is a directed case for the top-level testbench:
 - template counts rewritten between 7 and 9 containers under traffic;
 - ``rst_n`` alone in mid-traffic with the TM reset with it;
 - a discard of a 9,000-byte packet followed at once by a 1,500-byte packet of the same
-  owner: the second packet's first beat at edge 13 with no pause inside it;
+  owner: the second packet's first beat at edge 14 with no pause inside it;
 - a single 1,500-byte packet with template counts 0 and 15 while ingress writes links:
-  first beat at edge 13 and no pause inside the packet.
+  first beat at edge 14 and no pause inside the packet.
 
 Rate model
 ----------
@@ -271,8 +271,8 @@ per egress slice, holds the owner between the first and last chunk, and books th
 lane and one of the egress slice's two inputs for the chunk. A dequeue descriptor takes part
 in the choice from its second cycle in the queue, once its claim is stored. The grant is the
 router's decision cycle, between edges 1 and 2 of the dequeue pipeline. Beats reach the
-tracker 9 cycles after the grant and leave one a cycle, and a tag is free again 3 cycles
-after its entry is read, so a tag is held 13 cycles without contention. It leaves out the
+tracker 10 cycles after the grant and leave one a cycle, and a tag is free again 3 cycles
+after its entry is read, so a tag is held 14 cycles without contention. It leaves out the
 link RAM, the free-list macro and the walk (the pipeline model shows the pointers on time),
 the header store and the TM's own scheduling.
 
@@ -293,8 +293,8 @@ With the planned router (dequeue queue of 8, look-ahead 4) and 16 tracker entrie
      - 188.0
      - 188.0
    * - 97
-     - 172.2
-     - 172.2
+     - 167.8
+     - 167.8
    * - 111
      - 188.0
      - 188.0
@@ -302,29 +302,32 @@ With the planned router (dequeue queue of 8, look-ahead 4) and 16 tracker entrie
      - 188.0
      - 188.0
    * - 129
-     - 184.8
-     - 184.0
+     - 182.1
+     - 181.4
    * - 1,500
      - 188.0
-     - 188.0
+     - 187.9
    * - 9,000
-     - 171.0
-     - 170.4
+     - 165.6
+     - 165.0
 
 The planned router does not carry 97 bytes at line rate. Every owner lane must then run at
 0.97 beats per cycle, so the router has to find a packet for an owner in the cycle its lane
 comes free, and a window of four often holds none. Over seeds 1 to 5 at 97 bytes, a
-look-ahead over the whole queue of eight reaches 180 to 183 bits per cycle, a queue and
-look-ahead of twelve 185 to 188, and a dequeue queue of 16 with a look-ahead of 16
-(``--lookahead 16 --queue 16``) 188 with every seed. That last router carries every size
-up to 1,500 bytes at 188, but it doubles the TM's dequeue credits and adds about 4,000 flops
-at the top. At 129 bytes the planned router sits just below the limit (184.0 with seed 1,
-185.4 to 187.8 with seeds 2 to 5).
+look-ahead over the whole queue of eight reaches 175 to 179 bits per cycle, a queue and
+look-ahead of twelve 182 to 184, and a dequeue queue of 16 with a look-ahead of 16
+(``--lookahead 16 --queue 16``) 188 with seeds 1 and 2 but only 186.8 to 187.4 with seeds
+3 to 5. With seed 1 that last router carries every size from 79 up to 1,500 bytes, but it
+doubles the TM's dequeue credits and adds about 4,000 flops at the top. At 129 bytes the
+planned router sits below the limit (181.4 with seed 1, 182.7 to 185.5 with seeds 2 to 5).
+These figures are for the 14-cycle tag hold. With the 13-cycle hold of the design before the
+removed descriptor was registered at the TM link, the planned router gave 172.2 at 97 bytes
+and the queue and look-ahead of 16 gave 188 at 97 bytes with every seed.
 
 No router carries 9,000 bytes at line rate with 256 pairs per slice. A 9,000-byte packet
 needs 141 pairs, and when it waits for an egress slice that is busy with another owner's
 9,000-byte packet for some 280 cycles, its owner runs out of pairs while it writes the next
-one. With 512 pairs per slice the ingress carries 188.4 and the egress 186.9 to 188.1 over
+one. With 512 pairs per slice the ingress carries 188.4 and the egress 186.6 to 188.4 over
 seeds 1 to 3, a shortfall smaller than one packet per slice at the ends of the window. This
 is therefore a limit of the payload store that the requirements fix, not of the protocol.
 
@@ -342,29 +345,29 @@ cell boundary and the sizes at it, 64 to 512 bytes, and 1,500):
    * - 8
      - none
      - none
-     - 98.7
+     - 94.5
    * - 10
      - none
      - none
-     - 132.3
+     - 118.5
    * - 11
      - none
-     - 512
-     - 139.8
+     - none
+     - 129.9
    * - 12
-     - 512
-     - 143
-     - 153.3
+     - none
+     - 256
+     - 148.2
    * - 16
      - 143
      - 79
-     - 170.4
+     - 165.0
    * - 24
      - 111
      - 79
-     - 171.6
+     - 173.1
 
 This contradicts the requirement that the smallest full-rate packet rises to 128 bytes
-below 12 entries. With 10 or 11 entries the planned router carries no size up to 1,500 bytes
-at full rate. With 8 entries no size is carried at full rate, since 8 tags held 13 cycles
-give at most 0.62 beats per cycle per egress slice and 1,500-byte packets need 0.74.
+below 12 entries. With 10, 11 or 12 entries the planned router carries no size up to 1,500
+bytes at full rate. With 8 entries no size is carried at full rate, since 8 tags held 14
+cycles give at most 0.57 beats per cycle per egress slice and 1,500-byte packets need 0.74.

@@ -17,9 +17,9 @@ LOOKAHEAD = 4
 INPUTS = 2
 
 # PIPELINE TIMELINE (cycles after the grant)
-# The grant is the router's decision cycle, registered one edge before the command leaves.
-READ_DELAY = 5           # payload address of a chunk's first beat
-ARRIVE_DELAY = 9         # beat at the egress slice's lane input register
+# The grant is the router's decision cycle, registered two edges before the command leaves.
+READ_DELAY = 6           # payload address of a chunk's first beat
+ARRIVE_DELAY = 10        # beat at the egress slice's lane input register
 CREDIT_DELAY = 3         # entry read to tag free again at the router
 ENQUEUE_DELAY = 3        # last cell write to enqueue descriptor, links included
 TM_DELAY = 2             # enqueue descriptor to the dequeue descriptor at the pins

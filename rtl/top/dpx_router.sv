@@ -6,7 +6,7 @@ module dpx_router
   input  logic                          core_sync_n,      // core reset from its synchronizer
 
   // DEQUEUE WINDOWS, BY EGRESS
-  input  logic [SLICES-1:0][4:0]        window_valid,     // four live of five positions
+  input  logic [SLICES-1:0][4:0]        window_valid,     // filled positions, the last removal still among them
   input  logic [SLICES-1:0][4:0]        window_claim,
   input  logic [SLICES-1:0][4:0][1:0]   window_owner,
   input  logic [SLICES-1:0][4:0][13:0]  window_length,
@@ -16,7 +16,7 @@ module dpx_router
   input  logic [SLICES-1:0][63:0]       arrival_slot,     // one-hot
   input  logic [SLICES-1:0]             arrival_valid,
   output logic [SLICES-1:0]             arrival_alloc,
-  output logic [SLICES-1:0][4:0]        taken,            // one-hot window position removed
+  output logic [SLICES-1:0][3:0]        taken,            // one-hot queue position removed at the next edge
   input  logic [SLICES-1:0][127:0]      taken_desc,
 
   // ALLOCATED BITS, BY OWNER
@@ -180,6 +180,8 @@ module dpx_router
   // few gates at most between, and is registered before the command is
   // formed from it. A descriptor takes part once its claim is stored.
   for (genvar e = 0; e < SLICES; e++) begin : g_egress
+    logic [WINDOW-1:0]                  live;      // positions open to the choice
+    logic [WINDOW-1:0]                  below;     // the removal lies below the position
     logic                               input_free;
     logic [WINDOW-1:0][SLICES-1:0]      owner_hot;
     logic [WINDOW-1:0][CREDIT_BITS-1:0] size;
@@ -200,6 +202,19 @@ module dpx_router
 
     assign input_free = input_idle[e] != 2'b00;
     assign input_choice[e] = !input_idle[e][0];
+
+    // MASK
+    // The link shows the entry removed at the last edge for one more cycle,
+    // so its position is masked here. Position 4 stands in while it is, to
+    // keep four entries open.
+    for (genvar j = 0; j < WINDOW; j++) begin : g_live
+      assign below[j] = (taken[e] & 4'((1 << j) - 1)) != 4'd0;
+      if (j < 4) begin : g_front
+        assign live[j] = window_valid[e][j] && !taken[e][j];
+      end else begin : g_standin
+        assign live[j] = window_valid[e][j] && taken[e] != 4'd0;
+      end
+    end
 
     always_comb begin
       logic [TAG_INDEX+1:0] sum;
@@ -274,14 +289,14 @@ module dpx_router
 
       for (genvar i = 0; i < WINDOW; i++) begin : g_older
         if (i < j) begin : g_before
-          assign older[i] = window_valid[e][i] && window_owner[e][i] == window_owner[e][j];
+          assign older[i] = live[i] && window_owner[e][i] == window_owner[e][j];
         end else begin : g_after
           assign older[i] = 1'b0;
         end
       end
 
-      assign ready = window_valid[e][j] && older == '0 && quiet;
-      assign reject[j] = window_valid[e][j] && !window_claim[e][j];
+      assign ready = live[j] && older == '0 && quiet;
+      assign reject[j] = live[j] && !window_claim[e][j];
       assign discard[j] = ready && window_claim[e][j] && drop && discard_ready[window_owner[e][j]];
       assign start[j] = ready && window_claim[e][j] && !drop && owner_free[window_owner[e][j]]
                         && (walk_ready[window_owner[e][j]] || !walked[j]) && tags_free[e] && input_free && !progress[e];
@@ -418,7 +433,12 @@ module dpx_router
           progress[e] <= !resume_last[e];
           remaining[e] <= resume_left[e];
         end
-        taken[e] <= (go_start[e] || go_discard[e] || go_reject[e]) ? pick[e] : '0;
+        // The removal is stored in the positions the queue has after this
+        // edge, when the entries above the last removal have moved down one.
+        for (int k = 0; k < 4; k++) begin
+          taken[e][k] <= (go_start[e] || go_discard[e] || go_reject[e])
+                         && ((pick[e][k] && !below[k]) || (pick[e][k + 1] && below[k + 1]));
+        end
       end
     end
 
@@ -567,8 +587,6 @@ module dpx_router
   end
 
   // DECISION REGISTER
-  // The grant of each owner bus is held for one cycle while the command is
-  // formed. The granted descriptor is then the entry its TM link hides.
   logic [SLICES-1:0]              issue;
   logic [SLICES-1:0][1:0]         issue_kind;
   logic [SLICES-1:0][SLICES-1:0]  issue_from;      // granted egress, one-hot
@@ -616,11 +634,40 @@ module dpx_router
     end
   end
 
+  // DESCRIPTOR WAIT
+  // The decision waits here for one cycle while the TM link registers the
+  // removed entry. The template counts wait with it, because a template
+  // command can change them in the cycle right after a grant.
+  logic [SLICES-1:0]              pending;
+  logic [SLICES-1:0][1:0]         pending_kind;
+  logic [SLICES-1:0][SLICES-1:0]  pending_from;    // granted egress, one-hot
+  logic [SLICES-1:0]              pending_lane;
+  logic [SLICES-1:0][4:0]         pending_tag;
+  logic [SLICES-1:0][4:0]         pending_beats;
+  logic                           template_pending;
+  logic [TEMPLATES-1:0][5:0]      count_pending;   // count_copy one cycle late
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+      template_pending <= 1'b0;
+    end else begin
+      pending <= issue;
+      template_pending <= template_issued;
+    end
+    pending_kind <= issue_kind;
+    pending_from <= issue_from;
+    pending_lane <= issue_lane;
+    pending_tag <= issue_tag;
+    pending_beats <= issue_beats;
+    count_pending <= count_copy;
+  end
+
   // COMMAND BUS
-  // Wide fields load every cycle from the granted descriptor, or zero, and
-  // are read only with cmd_valid. The beat count and last-beat bytes use the
-  // same template count as the decision, because a cycle that changes the
-  // count grants nothing.
+  // Wide fields load every cycle from the removed descriptor, or zero, and
+  // are read only with cmd_valid. The beat count and last-beat bytes come
+  // from count_pending, which equals the count of the decision cycle,
+  // because the cycle that changes a count grants nothing.
   for (genvar o = 0; o < SLICES; o++) begin : g_command
     logic [127:0] desc;
     logic [13:0]  length;
@@ -631,12 +678,12 @@ module dpx_router
     always_comb begin
       desc = '0;
       for (int e = 0; e < SLICES; e++) begin
-        desc = desc | ({128{issue_from[o][e]}} & taken_desc[e]);
+        desc = desc | ({128{pending_from[o][e]}} & taken_desc[e]);
       end
     end
 
     assign length = desc[DESC_LENGTH +: 14];
-    assign containers = count_copy[desc[DEQ_TEMPLATE +: 3]];
+    assign containers = count_pending[desc[DEQ_TEMPLATE +: 3]];
     assign head_sum = {containers, 1'b0} + 7'(length[4:0]);
     assign carry = head_sum[6:5] + 2'(head_sum[4:0] != 5'd0);
 
@@ -644,14 +691,14 @@ module dpx_router
       if (!rst_n) begin
         cmd_valid[o] <= 1'b0;
       end else begin
-        cmd_valid[o] <= template_issued || issue[o];
+        cmd_valid[o] <= template_pending || pending[o];
       end
-      cmd_kind[o] <= template_issued ? CMD_TEMPLATE : issue_kind[o];
-      cmd_template[o] <= template_issued ? tpl_template : desc[DEQ_TEMPLATE +: 3];
-      cmd_dest[o] <= 2'(issue_from[o][1] || issue_from[o][3]) | {issue_from[o][2] || issue_from[o][3], 1'b0};
-      cmd_lane[o] <= issue_lane[o];
-      cmd_tag[o] <= issue_tag[o];
-      cmd_beats[o] <= issue_beats[o];
+      cmd_kind[o] <= template_pending ? CMD_TEMPLATE : pending_kind[o];
+      cmd_template[o] <= template_pending ? tpl_template : desc[DEQ_TEMPLATE +: 3];
+      cmd_dest[o] <= 2'(pending_from[o][1] || pending_from[o][3]) | {pending_from[o][2] || pending_from[o][3], 1'b0};
+      cmd_lane[o] <= pending_lane[o];
+      cmd_tag[o] <= pending_tag[o];
+      cmd_beats[o] <= pending_beats[o];
       cmd_slot[o] <= desc[DESC_SLOT +: 6];
       cmd_pair[o] <= desc[DESC_PAIR +: 8];
       cmd_bank[o] <= desc[DESC_BANK];

@@ -28,7 +28,7 @@ module dpx_tm_link
   output logic              tm_deq_credit,
 
   // DEQUEUE, ROUTER SIDE
-  output logic [4:0]        window_valid,     // four live of the first five positions
+  output logic [4:0]        window_valid,     // filled positions, less the arrival
   output logic [4:0]        window_claim,
   output logic [4:0][1:0]   window_owner,
   output logic [4:0][13:0]  window_length,
@@ -38,7 +38,7 @@ module dpx_tm_link
   output logic [3:0]        arrival_owner,    // its owner, one-hot
   output logic [63:0]       arrival_slot,     // its slot, one-hot
   input  logic              arrival_alloc,    // it claimed its slot's allocated bit
-  input  logic [4:0]        taken,            // window position the router removed in the last cycle
+  input  logic [3:0]        taken,            // position removed at the next edge, one-hot
   output logic [127:0]      taken_desc,       // the removed entry, in descriptor format
 
   // EVENTS
@@ -166,14 +166,12 @@ module dpx_tm_link
   end
 
   // DEQUEUE QUEUE
-  // Entries shift toward position 0 as one leaves, so the window is the
-  // first four live positions in TM order. A descriptor is written straight
-  // from the pins into the first free position, and the router may act on it
-  // once its claim is stored at the next edge. The router registers each
-  // removal before it reaches the queue, so the removed entry stays hidden
-  // for one cycle, with position 4 standing in, and the shift follows at the
-  // next edge. In that cycle the hidden entry is the one the router's command
-  // stage reads.
+  // Entries shift toward position 0 as one leaves, and a descriptor is
+  // written straight from the pins into the first free position. The router
+  // names its removal in the queue's present positions, from a flop of its
+  // own, and the shift follows at the next edge. Everything the router reads
+  // from here leaves a flop, because the link sits at the east edge, far
+  // from the router's decision logic.
   localparam int SPAN = 5;
 
   logic [TM_DEQ_DEPTH-1:0][DEQ_BITS-1:0] deq_entry;
@@ -186,11 +184,8 @@ module dpx_tm_link
   logic                                  deq_fresh;
   logic [3:0]                            deq_fresh_position;
   logic                                  deq_arrive;
-  logic [3:0]                            shifted;       // position removed at the last edge, before that shift
-  logic [SPAN-1:0]                       shifted_below; // the last shift lay below the position
-  logic [3:0]                            hidden;        // the router's last removal, in present positions
-  logic                                  hidden_valid;
-  logic [SPAN-1:0]                       fresh_here;
+  logic                                  removing;      // taken != 0
+  logic [DEQ_BITS-1:0]                   taken_entry;
   logic [3:0]                            deq_owed;      // credits still to return to the TM
   logic [3:0]                            deq_held;      // credits the TM holds
 
@@ -198,34 +193,16 @@ module dpx_tm_link
   assign deq_arrive = tm_deq_valid && deq_held != 4'd0;
   assign arrival_valid = deq_fresh;
 
-  // HIDDEN ENTRY
-  // The removal names a position of the last cycle's window, and moves down
-  // one place if the shift at the last edge lay below it. The stand-in
-  // position 4 is live only while a lower position is hidden, so the result
-  // always lies in positions 0 to 3.
-  always_comb begin
-    for (int k = 0; k < SPAN; k++) begin
-      shifted_below[k] = 1'b0;
-      for (int j = 0; j < 4; j++) begin
-        if (j < k) begin
-          shifted_below[k] = shifted_below[k] || shifted[j];
-        end
-      end
-    end
-    for (int k = 0; k < 4; k++) begin
-      hidden[k] = (taken[k] && !shifted_below[k]) || (taken[k + 1] && shifted_below[k + 1]);
-    end
-  end
-
-  assign hidden_valid = hidden != 4'd0;
-  assign deq_position = deq_count - 4'(hidden_valid);
+  // REMOVAL
+  assign removing = taken != 4'd0;
+  assign deq_position = deq_count - 4'(removing);
 
   always_comb begin
     for (int k = 0; k < TM_DEQ_DEPTH; k++) begin
       deq_shift[k] = 1'b0;
       for (int j = 0; j < 4; j++) begin
         if (j <= k) begin
-          deq_shift[k] = deq_shift[k] || hidden[j];
+          deq_shift[k] = deq_shift[k] || taken[j];
         end
       end
     end
@@ -276,24 +253,29 @@ module dpx_tm_link
       deq_count <= '0;
       deq_fresh <= 1'b0;
       deq_fresh_position <= '0;
-      shifted <= '0;
     end else begin
       deq_count <= deq_position + 4'(deq_arrive);
       deq_fresh <= deq_arrive;
       deq_fresh_position <= deq_position;
-      shifted <= hidden;
     end
   end
 
   // WINDOW
-  // The entry that arrived at the last edge is shown but not yet live.
-  for (genvar j = 0; j < SPAN; j++) begin : g_window
-    assign fresh_here[j] = deq_fresh && deq_fresh_position == 4'(j);
-    if (j < 4) begin : g_front
-      assign window_valid[j] = deq_count > 4'(j) && !hidden[j] && !fresh_here[j];
-    end else begin : g_standin
-      assign window_valid[j] = deq_count > 4'(j) && hidden_valid && !fresh_here[j];
+  // A position is valid once the entry in it has stored its claim, so the
+  // arrival of this cycle stays out. The valid bits are registered before
+  // the router's next removal is known, so the router masks that position
+  // itself for the one cycle in which it is still shown.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_valid <= '0;
+    end else begin
+      for (int j = 0; j < SPAN; j++) begin
+        window_valid[j] <= deq_position > 4'(j);
+      end
     end
+  end
+
+  for (genvar j = 0; j < SPAN; j++) begin : g_window
     assign window_claim[j] = deq_flag[j];
     assign window_owner[j] = deq_entry[j][DESC_OWNER +: 2];
     assign window_length[j] = deq_entry[j][DESC_LENGTH +: 14];
@@ -301,14 +283,21 @@ module dpx_tm_link
     assign window_discard[j] = deq_entry[j][DEQ_DISCARD];
   end
 
-  always_comb begin
+  // REMOVED DESCRIPTOR
+  // The removed entry is registered on its way out, so the router forms its
+  // command one cycle after the removal. This costs a cycle of dequeue
+  // latency and keeps the queue's selection logic off the path to the
+  // router.
+  always_ff @(posedge clk) begin
     logic [DEQ_BITS-1:0] entry;
     entry = '0;
     for (int k = 0; k < 4; k++) begin
-      entry = entry | ({DEQ_BITS{hidden[k]}} & deq_entry[k]);
+      entry = entry | ({DEQ_BITS{taken[k]}} & deq_entry[k]);
     end
-    taken_desc = {entry[DEQ_BITS-1:35], 5'd0, entry[34:0]};
+    taken_entry <= entry;
   end
+
+  assign taken_desc = {taken_entry[DEQ_BITS-1:35], 5'd0, taken_entry[34:0]};
 
   // DEQUEUE CREDITS
   // After reset the owed count starts at the queue depth, so the first
@@ -320,7 +309,7 @@ module dpx_tm_link
       tm_deq_credit <= 1'b0;
       evt_deq_credit <= 1'b0;
     end else begin
-      deq_owed <= deq_owed - 4'(deq_owed != 4'd0) + 4'(hidden_valid);
+      deq_owed <= deq_owed - 4'(deq_owed != 4'd0) + 4'(removing);
       deq_held <= deq_held + 4'(deq_owed != 4'd0) - 4'(deq_arrive);
       tm_deq_credit <= deq_owed != 4'd0;
       evt_deq_credit <= tm_deq_valid && deq_held == 4'd0;
@@ -332,10 +321,10 @@ module dpx_tm_link
     if (rst_n) begin
       assert (!(enq_valid && enq_fill == (ENQ_INDEX+1)'(ENQ_QUEUE_DEPTH) && !enq_leave))
         else $error("enqueue queue overflow");
-      assert ((taken & (taken - 5'd1)) == 5'd0)
+      assert ((taken & (taken - 4'd1)) == 4'd0)
         else $error("two dequeue entries removed in one cycle");
-      assert (!(taken[4] && shifted == 4'd0))
-        else $error("stand-in dequeue entry removed while no entry was hidden");
+      assert (!removing || (taken & ~((4'd1 << deq_count) - 4'd1)) == 4'd0)
+        else $error("empty dequeue position removed");
       assert (deq_count + deq_owed + deq_held == 4'(TM_DEQ_DEPTH))
         else $error("dequeue credits lost or duplicated");
     end

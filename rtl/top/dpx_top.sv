@@ -222,7 +222,7 @@ module dpx_top
   logic [SLICES-1:0][3:0]         arrival_owner;
   logic [SLICES-1:0][63:0]        arrival_slot;
   logic [SLICES-1:0]              arrival_alloc;
-  logic [SLICES-1:0][4:0]         taken;
+  logic [SLICES-1:0][3:0]         taken;
   logic [SLICES-1:0][127:0]       taken_desc;
   logic [SLICES-1:0]              walk_done;
   logic [SLICES-1:0]              discard_done;
