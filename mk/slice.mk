@@ -41,7 +41,7 @@ SLICE_CTS_SETTINGS := $(filter-out flow/dpx_slice/routing.tcl,$(wildcard flow/dp
 
 slice-cts: slice-place
 	@$(STAGE) $(SLICE)/4_cts.stamp --log $(SLICE)/logs/4_cts.log \
-	  --inputs $(SLICE)/3_place.stamp $(SLICE_BACKEND_SCRIPTS) flow/scripts/cts.tcl $(sort $(SLICE_CTS_SETTINGS)) $(SLICE_SDC) $(KIT) \
+	  --inputs $(SLICE)/3_place.stamp $(SLICE_BACKEND_SCRIPTS) flow/scripts/cts.tcl flow/scripts/scan_reorder.tcl $(sort $(SLICE_CTS_SETTINGS)) $(SLICE_SDC) $(KIT) \
 	  --text "$(TOOL_VERSIONS)" --outputs $(SLICE)/4_cts.odb \
 	  -- env $(SLICE_ENV) $(OPENROAD_RUN) flow/scripts/cts.tcl
 

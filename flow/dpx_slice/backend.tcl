@@ -18,6 +18,10 @@ set setup_margin 5
 set hold_margin 10
 set hold_buffer_percent 20
 
+# The delay cells are barred with the other weak cells, and freed only for
+# hold repair, where one gives the delay of three or four small buffers.
+set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # CLOCK CHECK
 set clock_slew_limit 60
 set clock_trunk_share 90

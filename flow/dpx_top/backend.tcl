@@ -15,6 +15,10 @@ set cap_margin 10
 set setup_margin 5
 set hold_margin 15
 set hold_buffer_percent 20
+
+# The delay cells are barred with the other weak cells, and freed only for
+# hold repair, where one gives the delay of three or four small buffers.
+set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set setup_repair_passes 4
 
 # GLOBAL ROUTE

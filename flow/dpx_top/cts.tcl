@@ -133,6 +133,8 @@ flow_read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 source $flow_dir/$design/clock_balance.tcl
+source $flow_dir/scripts/scan_reorder.tcl
+estimate_parasitics -placement
 write_db $results/4_2_cts_sram.odb
 report_clock_skew -setup -scenes slow > $reports/4_1_cts_skew.rpt
 report_clock_skew -hold -scenes fast >> $reports/4_1_cts_skew.rpt
@@ -141,7 +143,9 @@ flow_stage_summary 4_1_cts_tree placement
 # HOLD REPAIR
 # Setup waits for global route, whose parasitics put the band's long nets on
 # their real layers. Hold paths are short, so placement parasitics serve.
+unset_dont_use $hold_buffer_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_buffer_cells
 
 # LEGALIZATION
 detailed_placement

@@ -338,6 +338,9 @@ foreach buffer $chain {
   estimate_parasitics -placement
 }
 
+source $flow_dir/scripts/scan_reorder.tcl
+estimate_parasitics -placement
+
 # The buffers added here are not known to the repair commands as clock tree
 # cells, so they are kept from being removed or resized.
 set_dont_touch [get_cells -quiet {clkbuf_sram_* clkbuf_split_*}]
@@ -351,7 +354,9 @@ flow_stage_summary 4_1_cts_tree placement
 # TIMING REPAIR
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+unset_dont_use $hold_buffer_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_buffer_cells
 
 # LEGALIZATION
 detailed_placement

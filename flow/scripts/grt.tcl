@@ -46,7 +46,9 @@ estimate_parasitics -placement
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+unset_dont_use $hold_buffer_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_buffer_cells
 detailed_placement
 utl::teeStringBegin
 check_placement -verbose
