@@ -51,11 +51,14 @@ slice-grt: slice-cts
 	  --text "$(TOOL_VERSIONS)" --outputs $(SLICE)/5_1_grt.odb \
 	  -- env $(SLICE_ENV) $(OPENROAD_RUN) flow/scripts/grt.tcl
 
+# DROUTE_END_ITER ends detailed routing early (empty: the setting's 64).
+DROUTE_END_ITER ?=
+
 slice-route: slice-grt
 	@$(STAGE) $(SLICE)/5_route.stamp --log $(SLICE)/logs/5_route.log \
 	  --inputs $(SLICE)/5_1_grt.stamp $(SLICE_BACKEND_SCRIPTS) flow/scripts/route.tcl flow/dpx_slice $(SLICE_SDC) $(KIT) \
-	  --text "$(TOOL_VERSIONS)" --outputs $(SLICE)/5_route.odb \
-	  -- env $(SLICE_ENV) $(OPENROAD_RUN) flow/scripts/route.tcl
+	  --text "$(TOOL_VERSIONS) end iteration $(DROUTE_END_ITER)" --outputs $(SLICE)/5_route.odb \
+	  -- env $(SLICE_ENV) FLOW_DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD_RUN) flow/scripts/route.tcl
 
 slice-final: slice-route
 	@$(STAGE) $(SLICE)/6_final.stamp --log $(SLICE)/logs/6_final.log \

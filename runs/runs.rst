@@ -184,6 +184,39 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 126,752
      - 69.5%
      - top_place_t3.rst
+   * - C10
+     - ``dpx_slice``
+     - clock tree with the scan chains reordered by clock path, hold repair with HB cells
+     - -43.0
+     - -522.3
+     - -15.2
+     - not run
+     - not run
+     - 81,703
+     - 58.6%
+     - slice_route_r2.rst
+   * - G7
+     - ``dpx_slice``
+     - global route of C10 at 0.15 and repair
+     - -903.6
+     - -303,479
+     - -316.7
+     - 0
+     - not run
+     - 81,907
+     - 58.7%
+     - slice_route_r2.rst
+   * - T4
+     - ``dpx_top``
+     - global and detailed placement of commit c43803a (TM-link outputs registered) on the P3 views
+     - -1,034.7
+     - -770,624
+     - -16.5
+     - 4,578
+     - not run
+     - 125,832
+     - 69.5%
+     - top_place_t4.rst
 
 The slice's global route G5 has no overflow, and its detailed routing R1 was
 stopped with 119,288 violations after two iterations. The top has not reached a clock tree

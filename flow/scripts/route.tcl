@@ -10,6 +10,11 @@ source $flow_dir/$design/routing.tcl
 # cell, so there is nothing to repair. The check after routing records that.
 
 # DETAILED ROUTE
+# A pass that must reach the later stages in a fixed time can end the router
+# early, with its violations left in the layout and counted below.
+if {[info exists ::env(FLOW_DROUTE_END_ITER)] && $::env(FLOW_DROUTE_END_ITER) ne ""} {
+  set droute_end_iteration $::env(FLOW_DROUTE_END_ITER)
+}
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $results/5_route_maze.log \
   -droute_end_iter $droute_end_iteration -drc_report_iter_step 10 -verbose 1
