@@ -344,8 +344,14 @@ window).
   so a removal above the previous one moves down one place.
 - The router registers each decision, the TM link registers the removed
   entry at the next edge, and the router forms the command from that
-  register one cycle later. The template counts used for the command are
-  delayed by the same cycle, so they are those of the decision.
+  register one cycle later. The beat total and the last beat's bytes are
+  not summed from the removed entry. With the decision the router
+  registers, for each egress, the chosen entry's whole payload beats
+  (``length[13:5]``), the carry of 0 to 3 beats from the header and the
+  payload's partial beat, and the bytes of the last beat, all from the
+  template counts of the decision cycle. It sums them in the next cycle,
+  so the command stage only selects by the granted egress and no adder
+  lies behind the TM links' registers.
 - A grant is a chunk of ``min(remaining beats, free tags of e)`` beats. Tags
   of one egress are given in grant order, modulo ``TRACKER_ENTRIES``.
 - Each egress has at most one packet in progress, between its first and

@@ -125,6 +125,9 @@ module dpx_router
   logic [SLICES-1:0]                  pick_walked;     // the packet has a next pair to walk to
   logic [SLICES-1:0]                  pick_last;
   logic [SLICES-1:0][1:0]             pick_owner;
+  logic [SLICES-1:0][8:0]             pick_whole;      // whole payload beats, length[13:5]
+  logic [SLICES-1:0][1:0]             pick_carry;
+  logic [SLICES-1:0][4:0]             pick_tail;       // bytes of the last beat, 0 for 32
   logic [SLICES-1:0]                  pick_reject;
   logic [SLICES-1:0]                  pick_discard;
   logic [SLICES-1:0]                  pick_start;
@@ -189,6 +192,8 @@ module dpx_router
     logic [WINDOW-1:0][BUSY_BITS-1:0]   hold;
     logic [WINDOW-1:0]                  single;    // a chunk of one beat
     logic [WINDOW-1:0][8:0]             left;
+    logic [WINDOW-1:0][1:0]             beat_carry;
+    logic [WINDOW-1:0][4:0]             tail;
     logic [WINDOW-1:0][TAG_INDEX-1:0]   tag_after;
     logic [TAG_INDEX-1:0]               tag_free;  // next tag after a chunk of all free tags
     logic [WINDOW-1:0]                  walked;
@@ -275,6 +280,8 @@ module dpx_router
       assign rest[j] = last[j] ? CREDIT_BITS'(spare - 10'(carry)) : '0;
       assign hold[j] = last[j] ? BUSY_BITS'(whole_less + 10'(carry)) : BUSY_BITS'(free_tags[e] - 1'b1);
       assign single[j] = last[j] ? (whole_less + 10'(carry)) == 10'd0 : free_tags[e] == CREDIT_BITS'(1);
+      assign beat_carry[j] = carry;
+      assign tail[j] = head_sum[4:0];
 
       // The tag sum is formed from the whole beats ahead of the carry, and
       // length[4:0] is enough because a last chunk is at most TRACKER_ENTRIES.
@@ -335,6 +342,9 @@ module dpx_router
       pick_walked[e] = 1'b0;
       pick_last[e] = 1'b0;
       pick_owner[e] = '0;
+      pick_whole[e] = '0;
+      pick_carry[e] = '0;
+      pick_tail[e] = '0;
       pick_reject[e] = 1'b0;
       pick_discard[e] = 1'b0;
       pick_start[e] = 1'b0;
@@ -349,6 +359,9 @@ module dpx_router
           pick_walked[e] = pick_walked[e] | walked[j];
           pick_last[e] = pick_last[e] | last[j];
           pick_owner[e] = pick_owner[e] | window_owner[e][j];
+          pick_whole[e] = pick_whole[e] | window_length[e][j][13:5];
+          pick_carry[e] = pick_carry[e] | beat_carry[j];
+          pick_tail[e] = pick_tail[e] | tail[j];
           pick_reject[e] = pick_reject[e] | reject[j];
           pick_discard[e] = pick_discard[e] | discard[j];
           pick_start[e] = pick_start[e] | start[j];
@@ -593,6 +606,9 @@ module dpx_router
   logic [SLICES-1:0]              issue_lane;
   logic [SLICES-1:0][4:0]         issue_tag;
   logic [SLICES-1:0][4:0]         issue_beats;
+  logic [SLICES-1:0][8:0]         issue_whole;     // by egress
+  logic [SLICES-1:0][1:0]         issue_carry;     // by egress
+  logic [SLICES-1:0][4:0]         issue_tail;      // by egress
   logic                           template_issued;
 
   for (genvar o = 0; o < SLICES; o++) begin : g_decision
@@ -634,18 +650,28 @@ module dpx_router
     end
   end
 
+  // The parts of each chosen entry's beat total are registered by egress
+  // with the decision, from the template count of the decision cycle. The
+  // total is summed in the next cycle from router flops, so no adder lies
+  // between the TM links' removed-descriptor registers and the command bus.
+  always_ff @(posedge clk) begin
+    issue_whole <= pick_whole;
+    issue_carry <= pick_carry;
+    issue_tail <= pick_tail;
+  end
+
   // DESCRIPTOR WAIT
   // The decision waits here for one cycle while the TM link registers the
-  // removed entry. The template counts wait with it, because a template
-  // command can change them in the cycle right after a grant.
+  // removed entry, and the beat total and last-beat bytes are formed.
   logic [SLICES-1:0]              pending;
   logic [SLICES-1:0][1:0]         pending_kind;
   logic [SLICES-1:0][SLICES-1:0]  pending_from;    // granted egress, one-hot
   logic [SLICES-1:0]              pending_lane;
   logic [SLICES-1:0][4:0]         pending_tag;
   logic [SLICES-1:0][4:0]         pending_beats;
+  logic [SLICES-1:0][8:0]         pending_total;       // by egress
+  logic [SLICES-1:0][5:0]         pending_last_bytes;  // by egress
   logic                           template_pending;
-  logic [TEMPLATES-1:0][5:0]      count_pending;   // count_copy one cycle late
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -660,32 +686,33 @@ module dpx_router
     pending_lane <= issue_lane;
     pending_tag <= issue_tag;
     pending_beats <= issue_beats;
-    count_pending <= count_copy;
+  end
+
+  for (genvar e = 0; e < SLICES; e++) begin : g_total
+    always_ff @(posedge clk) begin
+      pending_total[e] <= issue_whole[e] + 9'(issue_carry[e]);
+      pending_last_bytes[e] <= issue_tail[e] == 5'd0 ? 6'd32 : {1'b0, issue_tail[e]};
+    end
   end
 
   // COMMAND BUS
-  // Wide fields load every cycle from the removed descriptor, or zero, and
-  // are read only with cmd_valid. The beat count and last-beat bytes come
-  // from count_pending, which equals the count of the decision cycle,
-  // because the cycle that changes a count grants nothing.
+  // Wide fields load every cycle from the removed descriptor and the
+  // decision, or zero, and are read only with cmd_valid.
   for (genvar o = 0; o < SLICES; o++) begin : g_command
     logic [127:0] desc;
-    logic [13:0]  length;
-    logic [5:0]   containers;
-    logic [6:0]   head_sum;
-    logic [1:0]   carry;
+    logic [8:0]   total;
+    logic [5:0]   last_bytes;
 
     always_comb begin
       desc = '0;
+      total = '0;
+      last_bytes = '0;
       for (int e = 0; e < SLICES; e++) begin
         desc = desc | ({128{pending_from[o][e]}} & taken_desc[e]);
+        total = total | ({9{pending_from[o][e]}} & pending_total[e]);
+        last_bytes = last_bytes | ({6{pending_from[o][e]}} & pending_last_bytes[e]);
       end
     end
-
-    assign length = desc[DESC_LENGTH +: 14];
-    assign containers = count_pending[desc[DEQ_TEMPLATE +: 3]];
-    assign head_sum = {containers, 1'b0} + 7'(length[4:0]);
-    assign carry = head_sum[6:5] + 2'(head_sum[4:0] != 5'd0);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -702,10 +729,10 @@ module dpx_router
       cmd_slot[o] <= desc[DESC_SLOT +: 6];
       cmd_pair[o] <= desc[DESC_PAIR +: 8];
       cmd_bank[o] <= desc[DESC_BANK];
-      cmd_length[o] <= length;
+      cmd_length[o] <= desc[DESC_LENGTH +: 14];
       cmd_rewrite[o] <= desc[DEQ_REWRITE +: 88];
-      cmd_total[o] <= 9'(length[13:5]) + 9'(carry);
-      cmd_last_bytes[o] <= head_sum[4:0] == 5'd0 ? 6'd32 : {1'b0, head_sum[4:0]};
+      cmd_total[o] <= total;
+      cmd_last_bytes[o] <= last_bytes;
     end
   end
 
