@@ -217,6 +217,50 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 125,832
      - 69.5%
      - top_place_t4.rst
+   * - T5
+     - ``dpx_top``
+     - trial: router fenced into the band's east end and the east end; detailed placement failed (DPL-0036)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - top_place_t4.rst
+   * - T6
+     - ``dpx_top``
+     - trial on commit cdb9d8e: router fenced into the band's east end; legalization stopped after an hour
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - top_place_t4.rst
+   * - R2
+     - ``dpx_slice``
+     - detailed route of G7, stopped in its fourth iteration
+     - not read
+     - not read
+     - not read
+     - 
+     - 30,746 after three iterations
+     - 81,907
+     - 58.7%
+     - slice_route_r2.rst
+   * - R3
+     - ``dpx_slice``
+     - detailed route of G7 ended after three iterations (DROUTE_END_ITER=2)
+     - not read
+     - not read
+     - not read
+     - 
+     - 30,746 (24,946 in the DRC report)
+     - 81,907
+     - 58.7%
+     - slice_route_r2.rst
 
 The slice's global route G5 has no overflow, and its detailed routing R1 was
 stopped with 119,288 violations after two iterations. The top has not reached a clock tree

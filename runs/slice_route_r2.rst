@@ -148,3 +148,9 @@ R3 routes G7 again with the router ended after its second iteration
 (``make slice-route DROUTE_END_ITER=2``), so that fill, GDS, the views and
 a sign-off run get a layout in this pass. Its violations stay in the
 layout and are counted by the route stage and by sign-off.
+
+R3 repeated R2's first three iterations exactly (76,046, 31,791 and 30,746
+violations, 8 threads) and ended after the third, in 1 h 34 min with a peak
+of 34.0 GB. The route stage counts 24,946 entries in the router's DRC report
+and no unrouted net. Total wire length is 1,065 mm (M2 204 mm).
+

@@ -61,3 +61,28 @@ The next placement fences the router into the east end of the band and the
 east end, so that its command registers stay beside its decision logic and
 the long wire runs between them and the buffer managers' registers, in a
 cycle of its own.
+
+Trials T5 and T6: a fence for the router
+----------------------------------------
+
+Both trials kept the router's cells in an inclusive region near the links.
+Neither produced a placement, and the fence is not in the committed flow
+(its patch stays outside the repository for the next attempt).
+
+- T5 (RTL c43803a) fenced the router into the band's last 220 um below the
+  slice pin strips and the whole east end. Detailed placement after
+  stitching stopped with DPL-0036: 343 port buffers of the TM pins at the
+  east edge found no free row within 60 um.
+- T6 (RTL cdb9d8e, 79,279 synthesized cells) fenced the router into the
+  band's last 300 um only. The repair added 43,420 buffers, and the
+  legalization that follows had not ended after an hour (T4's took about
+  five minutes), so the run was stopped. The repair's buffers on router nets
+  join the fence, which then holds far more than the router's own area.
+
+The router change of commit cdb9d8e therefore has no placement figure yet.
+A next attempt should fence only the router's command registers, or give
+the fence the area of the router's repaired nets, and it needs the router's
+decision logic itself shortened: on T4 its own endpoints (``tags_free``,
+``progress``, ``free_tags``, ``remaining``, ``next_tag``, ``taken``) miss by
+450 to 570 ps at the east end, and ``scan_out`` and ``u_slice3/scan_in``
+miss by 763 and 589 ps in the functional mode.

@@ -8,7 +8,18 @@ source $flow_dir/scripts/stage_report.tcl
 unset_case_analysis [get_ports scan_en]
 
 # FILL
-filler_placement $fill_cells
+# Each implant takes fillers of its own flavour (DPL-0050 with LVT fillers
+# alone), so every listed filler comes in each flavour that the kit has.
+set fill_masters {}
+foreach cell $fill_cells {
+  foreach flavour {L R SL} {
+    set name [regsub {_[A-Z]+$} $cell "_$flavour"]
+    if {[[ord::get_db] findMaster $name] ne "NULL" && $name ni $fill_masters} {
+      lappend fill_masters $name
+    }
+  }
+}
+filler_placement $fill_masters
 global_connect
 utl::teeStringBegin
 check_placement -verbose

@@ -11,62 +11,69 @@ the top to the egress slice. The top holds the cell lists, the request router,
 the return crossbar and the AXI4-Lite registers. `dpx_slice` is hardened once
 and placed four times in `dpx_top`.
 
-![dpx_slice after placement, run P3](runs/dpx_slice_place.png)
+![dpx_slice after detailed routing, run R3](runs/dpx_slice_route.png)
 
 The design is **not signed off**. Both levels are synthesized at full size and
-placed. The slice has a clock tree and a global route without overflow, and
-its first detailed routing (R1) did not finish; the top has no clock tree
-yet. No GDS exists yet, and RTL is not frozen.
+placed. The slice has a clock tree, a global route without overflow and a
+first detailed route that was ended after three iterations (R3), so its layout
+still holds routing violations; the top has no clock tree yet. RTL is not
+frozen.
 
 ## Targets and results
 
-Figures come from the runs named: P3, C8 and G5 on the slice RTL of commit
-f537b31 (unchanged since), T3 on the top RTL of commit db06c0b (unchanged
-since), the bench and mutant figures on commit 6239ad1 and coverage on
-db06c0b. Slack is at SS with the derates. It rests on typical-only SRAM
-views scaled by the measured SS/TT ratio and, before routing, on placement
-or global-route parasitics, so it is an estimate.
+Figures come from the runs named: P4, C10, G7, R2 and R3 on the slice RTL of
+commit f537b31 (unchanged since) with the flow of commit 802bdec, T4 on the
+top RTL of commit c43803a (the router change of cdb9d8e is synthesized but
+not yet placed), the bench and mutant
+figures on commit cdb9d8e and coverage on db06c0b. Slack is at SS with the
+derates. It rests on typical-only SRAM views scaled by the measured SS/TT
+ratio and, before routing, on placement or global-route parasitics, so it is
+an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Line rate per direction, bench workload | 188 bits/cycle | 194 bits/cycle | bench `+test=workload` |
-| Line rate at 97 bytes, random destinations | 188 bits/cycle | 172 bits/cycle (miss) | `make rates` |
-| Line rate at 9,000 bytes, random destinations | 188 bits/cycle | 171 bits/cycle (miss) | `make rates` |
-| Dequeue to first egress byte | 14 cycles | 13 cycles | bench `+test=idle` |
-| Slice setup WNS after placement, ideal clock | -47 ps or better | -16.5 ps | P3 |
-| Slice setup / hold WNS after the clock tree and repair | 0 ps | -51.3 / -39.9 ps (misses) | C8 |
-| Slice setup / hold WNS at global route | 0 ps | -702.8 / -237.2 ps (misses) | G5 |
-| Slice global-route overflow | 0 | 0 | G5 |
-| Slice clock slew at SS | 60 ps | 652.3 ps (miss) | G5, `clock_check.tcl` |
-| Slice clock trunk share | 90% | 100% | G5, `clock_check.tcl` |
-| Top setup WNS after placement | -47 ps or better | -2,877.5 ps (miss) | T3 |
-| Slice utilization | 52% | 55.5% placed, 62.1% at global route | P3, G5 |
-| SLVT share, slice / top | 35% at most | 28.6% / 19.9% (26.0% with the slices) | P3, T3, `make checks-slvt` |
-| Slice instances | 26,000 planned | 73,122 placed, 100,562 at global route | P3, G5 |
-| Top cells at synthesis | 32,000 (locked) | 78,402 (miss) | T3 |
+| Line rate at 97 bytes, random destinations | 188 bits/cycle | 168 bits/cycle (miss) | `make rates` |
+| Line rate at 9,000 bytes, random destinations | 188 bits/cycle | 165 bits/cycle (miss) | `make rates` |
+| Dequeue to first egress byte | 14 cycles | 14 cycles | bench `+test=idle` |
+| Slice setup WNS after placement, ideal clock | -47 ps or better | -16.5 ps | P4 |
+| Slice setup / hold WNS after the clock tree and repair | 0 ps | -43.0 / -15.2 ps (misses) | C10 |
+| Slice setup / hold WNS at global route | 0 ps | -903.6 / -316.7 ps (misses) | G7 |
+| Slice global-route overflow | 0 | 0 | G7 |
+| Slice detailed-route violations | 0 | 30,746 (miss, router ended after three iterations) | R3 |
+| Slice clock slew at SS | 60 ps | 652.3 ps (miss, not yet read on G7) | G5, `clock_check.tcl` |
+| Slice clock trunk share | 90% | 100% (not yet read on G7) | G5, `clock_check.tcl` |
+| Top setup WNS after placement | -47 ps or better | -1,034.7 ps (miss) | T4 |
+| Slice utilization | 52% | 55.5% placed, 58.7% at global route | P4, G7 |
+| SLVT share, slice / top | 35% at most | 28.6% / 22.3% | P4, T4 |
+| Slice instances | 26,000 planned | 73,122 placed, 81,907 at global route | P4, G7 |
+| Top cells at synthesis | 32,000 (locked) | 79,279 (miss) | synthesis of cdb9d8e |
 | Scan shift, every chain of both levels | pass | pass (slice 4 x 3,170; top 20 chains, 4,983 shift cycles) | `make checks-scan` on P3, T3 |
 | Four-state reset, control outputs known | none unknown | none (slice 16, top 35 outputs) | `make checks-fourstate` on P3, T3 |
 | Gate-level bench, synthesized slice | pass | pass, three random starts and all ones | `signoff --only gatesim` |
 | RTL coverage, lines and branches | 90% | slice 100% / 99.6%, top 99.9% / 99.3% | `signoff --only coverage` |
 | Mutants, slice | 85% of the draw, 70% of control | 30 of 30, 15 of 20 | `signoff --only mutants` |
 | Mutants, top | 85% of the draw, 70% of control | 30 of 30, 20 of 20 | `signoff --only mutants` |
-| Detailed routing, DRC, LVS, IR drop, flat timing | see the plan | not reached | R1 stopped in routing |
+| Sign-off run on the routed slice | SIGNOFF PASS | not signed off: setup -878.8 ps, hold -291 ps, 8,949 slew misses, 1,618 shorts (the items stand in `signoff/pending`) | `make signoff-slice` on R3 |
+| Flat timing, IR drop with layout, top layout | see the plan | not reached | |
 
 The two rate misses come from the protocol rate model (see the protocol
 notes). The bench's workload sends each owner's packets to the egress port
 groups in rotation, where the router keeps up. Under random destinations the
-dequeue queue of 8 with a look-ahead of 4 holds the 97-byte rate at 172, and
-jumbo packets exhaust an owner's 256 pairs. Of the five slice mutants that
-survive, four (94, 104, 105, 107) are argued equivalent at the top's ports
-and one (92, the cell writer's skid case) only moves the timing of
-``ing<i>_ready`` within what the interface allows.
+dequeue queue of 8 with a look-ahead of 4 holds the 97-byte rate at 168, and
+jumbo packets exhaust an owner's 256 pairs. Registering the TM links'
+outputs took the dequeue latency to its limit of 14 cycles and the tag hold
+to 14, which lowered both rates by 4 to 6 bits per cycle. Of the five slice
+mutants that survive, four (94, 104, 105, 107) are argued equivalent at the
+top's ports and one (92, the cell writer's skid case) only moves the timing
+of ``ing<i>_ready`` within what the interface allows.
 
-The top's placed timing (T3) is set by one loop: the TM links' window is a
-combinational function of the router's ``taken`` register, and the removed
-descriptor reaches the command registers unregistered, across the band.
-The slice's timing at global route (G5) is set by its clock tree script,
-whose SRAM clock buffers and cloned leaves stand far from their loads.
-The run records give the paths.
+The slice's scan chains are reordered by clock path once the tree exists,
+which took its hold buffers from 15,203 (C8) to 57 (C10 and G7). Its timing
+at global route is set by wire resistance that the placement estimate does
+not see: gated-tree leaves routed on M2 and M3, and long splitter-to-payload
+nets. The top's worst paths (T4) are the router's decision logic and the
+band wire behind it. The run records give the paths.
 Open items stand in `signoff/pending`.
 
 ## Layout of the repository
@@ -105,6 +112,8 @@ and the sign-off command `signoff`, which is the project's sign-off.
 
 A stage is rebuilt only when the content of its inputs changes. `build/` may be
 a link to a cache folder; a fresh checkout rebuilds everything from committed
-files. No run has yet finished detailed routing, so the hand-off views (GDS, LEF,
-Liberty, netlist, SPEF, SDC) do not exist, and `make signoff` has not been
-run to its end.
+files. `make slice-route DROUTE_END_ITER=2` ends the slice's detailed routing
+after three iterations, as run R3 did, and every later make of the slice must
+then name the same value. The slice's GDS and views (R3) hold its routing
+violations, and the top has no routed layout yet, so `make signoff` has not
+been run to its end.
