@@ -262,7 +262,8 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 58.7%
      - slice_route_r2.rst
 
-The slice's global route G5 has no overflow, and its detailed routing R1 was
-stopped with 119,288 violations after two iterations. The top has not reached a clock tree
-(run T3). The slack of G3 to G5 is on global-route parasitics, the others on
-placement estimates.
+The slice reached GDS and views with R3, whose detailed routing was ended
+after three iterations with 30,746 violations, and its first sign-off run
+reads setup -878.8 ps at SS on the extracted layout. The top has not reached
+a clock tree (run T4). The slack of G3 to G7 is on global-route parasitics,
+the others on placement estimates.

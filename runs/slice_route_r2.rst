@@ -154,3 +154,40 @@ violations, 8 threads) and ended after the third, in 1 h 34 min with a peak
 of 34.0 GB. The route stage counts 24,946 entries in the router's DRC report
 and no unrouted net. Total wire length is 1,065 mm (M2 204 mm).
 
+
+Final stage and first sign-off run on R3
+----------------------------------------
+
+The final stage first stopped in filler placement (DPL-0050, no filler for
+the RVT implant), because the fill list held LVT cells only. It now fills
+with every threshold flavour of each listed cell. On the extracted layout
+it reads setup -878.8 ps at SS and hold -267.1 ps at FF (81,907 instances,
+109,885 fill cells). GDS and the three corner views were written.
+
+``make signoff-slice`` then ran the whole sign-off on R3. The items read
+before this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - lock, design, size, coverage
+     - pass
+   * - structure, placement, equiv, crossings, grid, macros, parasitics,
+       corners, power, ir, antenna
+     - nothing fails (their open rows are removed)
+   * - slack
+     - setup -878.8 ps at SS (1,116 endpoints), hold -291 ps at FF,
+       pulse width -370 ps at a cloned clock leaf
+   * - electrical
+     - 8,949 pins over the 90 ps slew limit at SS, worst 1,142 ps
+   * - lvs
+     - 1,618 shorts, 8 M2 wires missing from the GDS
+   * - rtl
+     - 24 registers unmatched behind ``u_splitter.p1_mask[0]``
+
+The slack equals the flow's own final figure. The shorts and the slew come
+from the router ending early and from the same long wires as at global
+route. The items still running when this record was written (drc, routing,
+clocks, sdc, constrained, exceptions, gatesim) keep their open rows.
