@@ -186,13 +186,15 @@ before this record was written:
      - 1,618 shorts, 8 M2 wires missing from the GDS
    * - rtl
      - 24 registers unmatched behind ``u_splitter.p1_mask[0]``
-   * - exceptions, constrained, sdc
+   * - exceptions, constrained, sdc, gatesim (final netlist)
      - nothing fails (their open rows are removed)
+   * - routing
+     - 38 of 41 rule items fail (corner spacing 14,962 on M3, 7,147 on M4)
    * - clocks
      - port-register skew 269.5 ps at SS against 47.05 ps, clock slew
        802 ps at TT at a cloned leaf
 
 The slack equals the flow's own final figure. The shorts and the slew come
 from the router ending early and from the same long wires as at global
-route. The run was stopped at the end of the session in its drc, routing and
-gatesim items, which keep their open rows and have no figure.
+route. The run was stopped at the end of the session in its drc item, which keeps
+its open row and has no figure.
