@@ -358,6 +358,10 @@ unset_dont_use $hold_buffer_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_buffer_cells
 
+# A second hold pass with plain buffers, for endpoints whose setup slack
+# leaves no room for a whole delay cell (RSZ-0064 after the first pass).
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring

@@ -3,9 +3,14 @@ set output_db 3_place.odb
 source [file join [file dirname [info script]] load.tcl]
 
 # GLOBAL PLACEMENT
-# By wire length. The timing-driven mode rebuffers some 50,000 pins twice per
-# run here, which alone takes longer than the whole flow may take in CI.
-global_placement -density $place_density -pad_left 1 -pad_right 1
+# By wire length and routability. The timing-driven mode rebuffers some
+# 50,000 pins twice per run here, which alone takes longer than the whole flow
+# may take in CI. The routability mode reads the layer adjustment below, which
+# is stricter than the global router's own, so that cells spread out of the
+# deparser's crossbar before the router finds it full.
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_placement -routability_driven -density $place_density -pad_left 1 -pad_right 1
 write_db $results/3_1_place_gp.odb
 
 # SCAN CHAINS AND PORT BUFFERS
