@@ -64,17 +64,23 @@ top-cts: top-place
 	  --text "$(TOOL_VERSIONS)" --outputs $(TOP)/4_cts.odb \
 	  -- env $(TOP_ENV) $(OPENROAD_RUN) flow/dpx_top/cts.tcl
 
+# TOP_GRT_ALLOW_OVERFLOW=1 lets a congested global route through to detailed
+# routing, and TOP_DROUTE_END_ITER ends detailed routing early (empty: the
+# setting's 64). Both are in the stamps, so every later make must repeat them.
+TOP_GRT_ALLOW_OVERFLOW ?=
+TOP_DROUTE_END_ITER ?=
+
 top-grt: top-cts
 	@$(STAGE) $(TOP)/5_1_grt.stamp --log $(TOP)/logs/5_1_grt.log \
 	  --inputs $(TOP)/4_cts.stamp $(TOP_GRT_SCRIPTS) $(TOP_SDC) $(KIT) \
-	  --text "$(TOOL_VERSIONS)" --outputs $(TOP)/5_1_grt.odb \
-	  -- env $(TOP_ENV) $(OPENROAD_RUN) flow/dpx_top/grt.tcl
+	  --text "$(TOOL_VERSIONS) allow overflow $(TOP_GRT_ALLOW_OVERFLOW)" --outputs $(TOP)/5_1_grt.odb \
+	  -- env $(TOP_ENV) FLOW_GRT_ALLOW_OVERFLOW=$(TOP_GRT_ALLOW_OVERFLOW) $(OPENROAD_RUN) flow/dpx_top/grt.tcl
 
 top-route: top-grt
 	@$(STAGE) $(TOP)/5_route.stamp --log $(TOP)/logs/5_route.log \
 	  --inputs $(TOP)/5_1_grt.stamp $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(KIT) \
-	  --text "$(TOOL_VERSIONS)" --outputs $(TOP)/5_route.odb \
-	  -- env $(TOP_ENV) $(OPENROAD_RUN) flow/dpx_top/route.tcl
+	  --text "$(TOOL_VERSIONS) end iteration $(TOP_DROUTE_END_ITER)" --outputs $(TOP)/5_route.odb \
+	  -- env $(TOP_ENV) FLOW_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(OPENROAD_RUN) flow/dpx_top/route.tcl
 
 top-final-db: top-route
 	@$(STAGE) $(TOP)/6_final.stamp --log $(TOP)/logs/6_final.log \

@@ -81,6 +81,13 @@ foreach line [split [read $report] "\n"] {
 }
 close $report
 puts "FLOW INFO grt: overflow $overflow after repair"
+# FLOW_GRT_ALLOW_OVERFLOW=1 hands a congested route to the detailed router,
+# so that a first layout exists for the sign-off checks. Its violations then
+# stand in the route stage's DRC report.
 if {$overflow > 0} {
-  flow_fail global_route [list "$overflow gcell overflows remain, see $reports/5_1_grt_congestion_repaired.rpt"]
+  if {[info exists ::env(FLOW_GRT_ALLOW_OVERFLOW)] && $::env(FLOW_GRT_ALLOW_OVERFLOW) eq "1"} {
+    puts "FLOW WARN grt: $overflow gcell overflows left to the detailed router"
+  } else {
+    flow_fail global_route [list "$overflow gcell overflows remain, see $reports/5_1_grt_congestion_repaired.rpt"]
+  }
 }

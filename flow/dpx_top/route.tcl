@@ -11,6 +11,9 @@ if {![grt::have_routes]} {
 # Guides come from the global route stored in the database. The slices block
 # M1 to M6 over their whole area, so only M7 crosses them.
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+if {[info exists ::env(FLOW_DROUTE_END_ITER)] && $::env(FLOW_DROUTE_END_ITER) ne ""} {
+  set droute_end_iteration $::env(FLOW_DROUTE_END_ITER)
+}
 detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $results/5_route_maze.log \
   -droute_end_iter $droute_end_iteration -drc_report_iter_step 10 -verbose 1
 write_db $results/$output_db
