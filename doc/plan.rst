@@ -342,6 +342,23 @@ window).
   and position 4 stands in to keep four entries open. The router stores
   the removal in the positions that the queue has after that edge's shift,
   so a removal above the previous one moves down one place.
+- The figures of each window position that do not depend on the router's
+  counters are registered one cycle ahead: the beat count and the flags
+  taken from it, the carry and last-beat bytes, the walk and discard flags,
+  the owner in one-hot form, and which older positions have the same owner.
+  They are formed from the entry that the position will hold after the
+  link's next shift, with the entry above the window for position 4, and
+  from the count copy as it will be after the edge. A position loaded from
+  the pins at that edge is not valid in the next cycle, so no stale figure
+  is read. The decision cycle keeps only the comparisons with the tag
+  counter, the choice, the owner arbitration and the selection of next
+  values.
+- Beside the state that they follow, the router registers the owner-free
+  flag (lane idle and no packet in progress), each egress's packet owner in
+  one-hot form, the flag for a cycle without a template command, and a copy
+  of the removal that selects the shift of the position figures. The first
+  three let the choice start from flops, and the copy keeps the figures'
+  muxes off ``taken``.
 - The router registers each decision, the TM link registers the removed
   entry at the next edge, and the router forms the command from that
   register one cycle later. The beat total and the last beat's bytes are

@@ -8,10 +8,10 @@ module dpx_router
   // DEQUEUE WINDOWS, BY EGRESS
   input  logic [SLICES-1:0][4:0]        window_valid,     // filled positions, the last removal still among them
   input  logic [SLICES-1:0][4:0]        window_claim,
-  input  logic [SLICES-1:0][4:0][1:0]   window_owner,
-  input  logic [SLICES-1:0][4:0][13:0]  window_length,
-  input  logic [SLICES-1:0][4:0][2:0]   window_template,
-  input  logic [SLICES-1:0][4:0]        window_discard,
+  input  logic [SLICES-1:0][5:0][1:0]   window_owner,     // the position above the window too
+  input  logic [SLICES-1:0][5:0][13:0]  window_length,
+  input  logic [SLICES-1:0][5:0][2:0]   window_template,
+  input  logic [SLICES-1:0][5:0]        window_discard,
   input  logic [SLICES-1:0][3:0]        arrival_owner,    // one-hot
   input  logic [SLICES-1:0][63:0]       arrival_slot,     // one-hot
   input  logic [SLICES-1:0]             arrival_valid,
@@ -80,7 +80,7 @@ module dpx_router
   logic [TEMPLATES-1:0][5:0]     count_copy;
   logic                          tpl_req_seen;
   logic                          template_issue;
-  logic                          quiet;          // no template command this cycle
+  logic                          quiet;          // no template command this cycle, a copy of !template_issue
 
   // EGRESS STATE
   // Each busy counter has a flag that equals counter == 0, registered with it,
@@ -91,7 +91,7 @@ module dpx_router
   logic [SLICES-1:0][1:0][BUSY_BITS-1:0]  input_busy;
   logic [SLICES-1:0][1:0]                 input_idle;
   logic [SLICES-1:0]                      progress;        // a packet between its first and last chunk
-  logic [SLICES-1:0][1:0]                 progress_owner;
+  logic [SLICES-1:0][SLICES-1:0]          progress_owner;  // one-hot, zero without a packet in progress
   logic [SLICES-1:0][8:0]                 remaining;
 
   // OWNER STATE
@@ -103,7 +103,7 @@ module dpx_router
   logic [SLICES-1:0]                 discard_ready;  // discard_credits != 0
   logic [SLICES-1:0][1:0]            rotate;         // round-robin start
   logic [SLICES-1:0]                 held;
-  logic [SLICES-1:0]                 owner_free;
+  logic [SLICES-1:0]                 owner_free;     // lane idle and no packet in progress, registered
 
   // PER EGRESS CHOICE
   logic [SLICES-1:0][WINDOW-1:0]      pick;
@@ -111,20 +111,22 @@ module dpx_router
   logic [SLICES-1:0]                  use_resume;
   logic [SLICES-1:0][CREDIT_BITS-1:0] resume_chunk;
   logic [SLICES-1:0]                  resume_last;
-  logic [SLICES-1:0][CREDIT_BITS-1:0] resume_rest;     // free tags after the resume chunk
+  logic [SLICES-1:0][CREDIT_BITS-1:0] resume_rest;     // free tags after the resume chunk, returned credit added
+  logic [SLICES-1:0]                  resume_some;     // resume_rest != 0
   logic [SLICES-1:0][BUSY_BITS-1:0]   resume_hold;
   logic [SLICES-1:0][8:0]             resume_left;
   logic [SLICES-1:0][BUSY_BITS-1:0]   hold_value;      // busy count of the chunk granted
   logic [SLICES-1:0]                  hold_single;
   logic [SLICES-1:0][CREDIT_BITS-1:0] pick_chunk;
-  logic [SLICES-1:0][CREDIT_BITS-1:0] pick_rest;       // free tags after the start chunk
+  logic [SLICES-1:0][CREDIT_BITS-1:0] pick_rest;       // free tags after the start chunk, returned credit added
+  logic [SLICES-1:0]                  pick_some;       // pick_rest != 0
   logic [SLICES-1:0][BUSY_BITS-1:0]   pick_hold;       // lane and input busy count for the chunk
   logic [SLICES-1:0]                  pick_single;
   logic [SLICES-1:0][TAG_INDEX-1:0]   pick_tag;        // next tag after the start chunk
   logic [SLICES-1:0][8:0]             pick_left;       // beats after the start chunk
   logic [SLICES-1:0]                  pick_walked;     // the packet has a next pair to walk to
   logic [SLICES-1:0]                  pick_last;
-  logic [SLICES-1:0][1:0]             pick_owner;
+  logic [SLICES-1:0][SLICES-1:0]      pick_owner;      // one-hot
   logic [SLICES-1:0][8:0]             pick_whole;      // whole payload beats, length[13:5]
   logic [SLICES-1:0][1:0]             pick_carry;
   logic [SLICES-1:0][4:0]             pick_tail;       // bytes of the last beat, 0 for 32
@@ -141,6 +143,8 @@ module dpx_router
   logic [SLICES-1:0]                  go_discard;
   logic [SLICES-1:0]                  go_reject;
   logic [SLICES-1:0]                  go_chunk;
+  logic [SLICES-1:0]                  takes_tags;      // a won grant would be a chunk
+  logic [SLICES-1:0]                  frees_owner;     // the chunk leaves its owner free after the edge
   logic [SLICES-1:0][CREDIT_BITS-1:0] chunk;
 
   // TEMPLATE COMMAND
@@ -148,21 +152,29 @@ module dpx_router
   // template command. That cycle grants nothing, so a packet granted in an
   // earlier cycle used the old count and one granted later uses the new.
   assign template_issue = tpl_req_seen && !tpl_ack;
-  assign quiet = !template_issue;
 
   always_ff @(posedge clk) begin
+    logic ack_next;
+    ack_next = template_issue || (tpl_req_seen && tpl_ack);
     if (!rst_n) begin
       tpl_req_seen <= 1'b0;
       tpl_ack <= 1'b0;
+      quiet <= 1'b1;
       count_copy <= '0;
     end else begin
       tpl_req_seen <= tpl_req;
+      tpl_ack <= ack_next;
+      quiet <= !(tpl_req && !ack_next);
       if (template_issue) begin
-        tpl_ack <= 1'b1;
         count_copy[tpl_template] <= tpl_count;
-      end else if (!tpl_req_seen) begin
-        tpl_ack <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (quiet == !template_issue)
+        else $error("template flag differs from its copy");
     end
   end
 
@@ -171,11 +183,10 @@ module dpx_router
     logic [SLICES-1:0] holds;
 
     for (genvar e = 0; e < SLICES; e++) begin : g_hold
-      assign holds[e] = progress[e] && progress_owner[e] == 2'(o);
+      assign holds[e] = progress_owner[e][o];
     end
 
     assign held[o] = holds != '0;
-    assign owner_free[o] = !held[o] && lane_idle[o];
   end
 
   // EGRESS CHOICE
@@ -183,20 +194,20 @@ module dpx_router
   // few gates at most between, and is registered before the command is
   // formed from it. A descriptor takes part once its claim is stored.
   for (genvar e = 0; e < SLICES; e++) begin : g_egress
-    logic [WINDOW-1:0]                  live;      // positions open to the choice
-    logic [WINDOW-1:0]                  below;     // the removal lies below the position
+    logic [WINDOW-1:0]                  live;        // positions open to the choice
+    logic [WINDOW-1:0]                  below;       // the removal lies below the position
+    logic [WINDOW-1:0]                  shift;       // the removal lies at or below the position, registered with taken
     logic                               input_free;
-    logic [WINDOW-1:0][SLICES-1:0]      owner_hot;
+    logic [CREDIT_BITS-1:0]             free_idle;   // free tags with the returned credit
+    logic [BUSY_BITS-1:0]               free_less;
+    logic [TAG_INDEX-1:0]               tag_free;    // next tag after a chunk of all free tags
     logic [WINDOW-1:0][CREDIT_BITS-1:0] size;
     logic [WINDOW-1:0][CREDIT_BITS-1:0] rest;
+    logic [WINDOW-1:0]                  rest_some;
     logic [WINDOW-1:0][BUSY_BITS-1:0]   hold;
-    logic [WINDOW-1:0]                  single;    // a chunk of one beat
+    logic [WINDOW-1:0]                  single;      // a chunk of one beat
     logic [WINDOW-1:0][8:0]             left;
-    logic [WINDOW-1:0][1:0]             beat_carry;
-    logic [WINDOW-1:0][4:0]             tail;
     logic [WINDOW-1:0][TAG_INDEX-1:0]   tag_after;
-    logic [TAG_INDEX-1:0]               tag_free;  // next tag after a chunk of all free tags
-    logic [WINDOW-1:0]                  walked;
     logic [WINDOW-1:0]                  last;
     logic [WINDOW-1:0]                  reject;
     logic [WINDOW-1:0]                  discard;
@@ -204,6 +215,20 @@ module dpx_router
     logic [WINDOW-1:0]                  act;
     logic [WINDOW-1:0]                  choice;
     logic [SLICES-1:0]                  asks;
+
+    // Position fields, formed a cycle ahead
+    logic [WINDOW-1:0][1:0]             owner_after; // owner after the next edge
+    logic [WINDOW-1:0][9:0]             total;       // the packet's beats
+    logic [WINDOW-1:0]                  short_total; // total below 32
+    logic [WINDOW-1:0][BUSY_BITS-1:0]   total_less;  // total - 1, low bits
+    logic [WINDOW-1:0]                  total_one;
+    logic [WINDOW-1:0][1:0]             beat_carry;
+    logic [WINDOW-1:0][4:0]             tail;        // bytes of the last beat, 0 for 32
+    logic [WINDOW-1:0]                  walked;      // the packet has a next pair to walk to
+    logic [WINDOW-1:0]                  drop;
+    logic [WINDOW-1:0][SLICES-1:0]      owner_hot;
+    logic [WINDOW-1:0][WINDOW-1:0]      same_owner;  // [j][i] for i below j
+    logic [WINDOW-1:0][8:0]             whole;       // whole payload beats, length[13:5]
 
     assign input_free = input_idle[e] != 2'b00;
     assign input_choice[e] = !input_idle[e][0];
@@ -219,12 +244,6 @@ module dpx_router
       end else begin : g_standin
         assign live[j] = window_valid[e][j] && taken[e] != 4'd0;
       end
-    end
-
-    always_comb begin
-      logic [TAG_INDEX+1:0] sum;
-      sum = (TAG_INDEX+2)'(next_tag[e]) + (TAG_INDEX+2)'(free_tags[e]);
-      tag_free = sum >= (TAG_INDEX+2)'(TRACKER_ENTRIES) ? TAG_INDEX'(sum - (TAG_INDEX+2)'(TRACKER_ENTRIES)) : TAG_INDEX'(sum);
     end
 
     // CLAIM
@@ -246,67 +265,101 @@ module dpx_router
       arrival_alloc[e] = arrival_alloc[e] && !taken_lower;
     end
 
+    // POSITION FIELDS
+    // Every figure of a window entry that does not depend on the router's
+    // counters is formed in the cycle before, from the entry that the
+    // position holds after the link's shift and from the count copy after
+    // the edge. A position loaded from the pins at that edge is not valid
+    // in the next cycle, so its fields are never read before they are
+    // formed again.
+    for (genvar j = 0; j < WINDOW; j++) begin : g_field
+      logic [13:0]               length;
+      logic [2:0]                entry_template;
+      logic                      entry_discard;
+      logic [5:0]                containers;
+      logic [6:0]                head_sum;     // header bytes and the payload bytes past its whole beats
+      logic [1:0]                carry;        // beats that head_sum adds, 0 to 3
+      logic [3:0][9:0]           plus;         // whole beats plus 0 to 3
+      logic [3:0]                plus_short;
+      logic [3:0][BUSY_BITS-1:0] plus_less;
+      logic [3:0]                plus_one;
+
+      assign owner_after[j] = shift[j] ? window_owner[e][j + 1] : window_owner[e][j];
+      assign length = shift[j] ? window_length[e][j + 1] : window_length[e][j];
+      assign entry_template = shift[j] ? window_template[e][j + 1] : window_template[e][j];
+      assign entry_discard = shift[j] ? window_discard[e][j + 1] : window_discard[e][j];
+
+      // A count written at this edge is taken from the template command.
+      assign containers = template_issue && tpl_template == entry_template ? tpl_count : count_copy[entry_template];
+      assign head_sum = {containers, 1'b0} + 7'(length[4:0]);
+      assign carry = head_sum[6:5] + 2'(head_sum[4:0] != 5'd0);
+
+      // The carry comes late, from the template count, so every figure is
+      // formed for each carry value and the carry selects one.
+      always_comb begin
+        for (int k = 0; k < 4; k++) begin
+          plus[k] = 10'(length[13:5]) + 10'(k);
+          plus_short[k] = plus[k] < 10'd32;
+          plus_less[k] = BUSY_BITS'(plus[k] - 10'd1);
+          plus_one[k] = plus[k] == 10'd1;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        total[j] <= plus[carry];
+        short_total[j] <= plus_short[carry];
+        total_less[j] <= plus_less[carry];
+        total_one[j] <= plus_one[carry];
+        beat_carry[j] <= carry;
+        tail[j] <= head_sum[4:0];
+        walked[j] <= length > 14'd64;
+        drop[j] <= entry_discard || (containers == 6'd0 && length == 14'd0);
+        owner_hot[j] <= SLICES'(1) << owner_after[j];
+      end
+    end
+
+    for (genvar j = 0; j < WINDOW; j++) begin : g_same
+      for (genvar i = 0; i < WINDOW; i++) begin : g_older
+        always_ff @(posedge clk) begin
+          same_owner[j][i] <= i < j && owner_after[i] == owner_after[j];
+        end
+      end
+    end
+
+    // COUNTER TERMS
+    assign free_idle = free_tags[e] + CREDIT_BITS'(crd[e]);
+    assign free_less = BUSY_BITS'(free_tags[e] - 1'b1);
+    assign tag_free = TAG_INDEX'(next_tag[e] + TAG_INDEX'(free_tags[e]));
+
     // CANDIDATES
     // An entry without a claim is rejected with no other condition. A
     // discard needs a discard credit of its owner. A start needs its owner
     // free, a walk credit if it has a pair to walk to, a tag, a free input
-    // and no packet in progress on this egress.
+    // and no packet in progress on this egress. The tag counter wraps at
+    // TRACKER_ENTRIES, a power of two, so the next tag is a plain low-bit sum.
     for (genvar j = 0; j < WINDOW; j++) begin : g_candidate
-      logic [13:0]       length;
-      logic [5:0]        containers;
-      logic [6:0]        head_sum;     // header bytes and the payload bytes past its whole beats
-      logic [1:0]        carry;        // beats that head_sum adds, 0 to 3
-      logic [4:0]        count;        // the packet's beats, exact whenever it fits the free tags
-      logic [9:0]        spare;        // free tags less the payload's whole beats
-      logic [9:0]        whole_less;   // whole beats less one
-      logic [TAG_INDEX+1:0] tag_base;
-      logic [TAG_INDEX+1:0] tag_sum;
-      logic              drop;
-      logic              ready;        // in the window, oldest of its owner, no template command
-      logic [WINDOW-1:0] older;
+      logic ready;        // in the window, oldest of its owner, no template command
+      logic owner_fit;    // owner free, with a walk credit where one is needed
+      logic discard_fit;
 
-      assign length = window_length[e][j];
-      assign containers = count_copy[window_template[e][j]];
-      // The beat count is length[13:5] plus a carry of 0 to 3 from a 7-bit
-      // sum, so the template lookup only meets small adders.
-      assign head_sum = {containers, 1'b0} + 7'(length[4:0]);
-      assign carry = head_sum[6:5] + 2'(head_sum[4:0] != 5'd0);
-      assign count = 5'(length[9:5]) + 5'(carry);
-      assign spare = 10'(free_tags[e]) - 10'(length[13:5]);
-      assign whole_less = 10'(length[13:5]) - 10'd1;
-      assign owner_hot[j] = SLICES'(1) << window_owner[e][j];
-      assign last[j] = !spare[9] && spare >= 10'(carry);
-      assign size[j] = last[j] ? CREDIT_BITS'(count) : free_tags[e];
-      assign rest[j] = last[j] ? CREDIT_BITS'(spare - 10'(carry)) : '0;
-      assign hold[j] = last[j] ? BUSY_BITS'(whole_less + 10'(carry)) : BUSY_BITS'(free_tags[e] - 1'b1);
-      assign single[j] = last[j] ? (whole_less + 10'(carry)) == 10'd0 : free_tags[e] == CREDIT_BITS'(1);
-      assign beat_carry[j] = carry;
-      assign tail[j] = head_sum[4:0];
+      assign whole[j] = window_length[e][j][13:5];
 
-      // The tag sum is formed from the whole beats ahead of the carry, and
-      // length[4:0] is enough because a last chunk is at most TRACKER_ENTRIES.
-      assign tag_base = (TAG_INDEX+2)'(next_tag[e]) + (TAG_INDEX+2)'(length[13:5] & 9'h1f);
-      assign tag_sum = tag_base + (TAG_INDEX+2)'(carry);
-      assign tag_after[j] = !last[j] ? tag_free
-                            : tag_sum >= (TAG_INDEX+2)'(TRACKER_ENTRIES) ? TAG_INDEX'(tag_sum - (TAG_INDEX+2)'(TRACKER_ENTRIES))
-                            : TAG_INDEX'(tag_sum);
-      assign left[j] = last[j] ? 9'd0 : 9'(10'(carry) - spare);
-      assign walked[j] = length > 14'd64;
-      assign drop = window_discard[e][j] || (containers == 6'd0 && length == 14'd0);
+      assign last[j] = short_total[j] && total[j][4:0] <= free_tags[e];
+      assign size[j] = last[j] ? total[j][4:0] : free_tags[e];
+      assign rest[j] = last[j] ? CREDIT_BITS'(free_idle - total[j][4:0]) : CREDIT_BITS'(crd[e]);
+      assign rest_some[j] = last[j] ? free_idle != total[j][4:0] : crd[e];
+      assign hold[j] = last[j] ? total_less[j] : free_less;
+      assign single[j] = last[j] ? total_one[j] : free_tags[e] == CREDIT_BITS'(1);
+      assign tag_after[j] = last[j] ? TAG_INDEX'(next_tag[e] + total[j][TAG_INDEX-1:0]) : tag_free;
+      assign left[j] = last[j] ? 9'd0 : 9'(total[j] - 10'(free_tags[e]));
 
-      for (genvar i = 0; i < WINDOW; i++) begin : g_older
-        if (i < j) begin : g_before
-          assign older[i] = live[i] && window_owner[e][i] == window_owner[e][j];
-        end else begin : g_after
-          assign older[i] = 1'b0;
-        end
-      end
-
-      assign ready = live[j] && older == '0 && quiet;
+      assign owner_fit = (owner_hot[j] & owner_free & (walk_ready | {SLICES{!walked[j]}})) != '0;
+      assign discard_fit = (owner_hot[j] & discard_ready) != '0;
+      assign ready = live[j] && (live & same_owner[j]) == '0 && quiet;
       assign reject[j] = live[j] && !window_claim[e][j];
-      assign discard[j] = ready && window_claim[e][j] && drop && discard_ready[window_owner[e][j]];
-      assign start[j] = ready && window_claim[e][j] && !drop && owner_free[window_owner[e][j]]
-                        && (walk_ready[window_owner[e][j]] || !walked[j]) && tags_free[e] && input_free && !progress[e];
+      assign discard[j] = ready && window_claim[e][j] && drop[j] && discard_fit;
+      assign start[j] = ready && window_claim[e][j] && !drop[j] && owner_fit
+                        && tags_free[e] && input_free && !progress[e];
       assign act[j] = reject[j] || discard[j] || start[j];
     end
 
@@ -335,6 +388,7 @@ module dpx_router
     always_comb begin
       pick_chunk[e] = '0;
       pick_rest[e] = '0;
+      pick_some[e] = 1'b0;
       pick_hold[e] = '0;
       pick_single[e] = 1'b0;
       pick_tag[e] = '0;
@@ -352,14 +406,15 @@ module dpx_router
         if (choice[j]) begin
           pick_chunk[e] = pick_chunk[e] | size[j];
           pick_rest[e] = pick_rest[e] | rest[j];
+          pick_some[e] = pick_some[e] | rest_some[j];
           pick_hold[e] = pick_hold[e] | hold[j];
           pick_single[e] = pick_single[e] | single[j];
           pick_tag[e] = pick_tag[e] | tag_after[j];
           pick_left[e] = pick_left[e] | left[j];
           pick_walked[e] = pick_walked[e] | walked[j];
           pick_last[e] = pick_last[e] | last[j];
-          pick_owner[e] = pick_owner[e] | window_owner[e][j];
-          pick_whole[e] = pick_whole[e] | window_length[e][j][13:5];
+          pick_owner[e] = pick_owner[e] | owner_hot[j];
+          pick_whole[e] = pick_whole[e] | whole[j];
           pick_carry[e] = pick_carry[e] | beat_carry[j];
           pick_tail[e] = pick_tail[e] | tail[j];
           pick_reject[e] = pick_reject[e] | reject[j];
@@ -373,16 +428,17 @@ module dpx_router
     // The next chunk of the packet in progress goes ahead of the window.
     assign resume_last[e] = remaining[e] <= 9'(free_tags[e]);
     assign resume_chunk[e] = resume_last[e] ? CREDIT_BITS'(remaining[e]) : free_tags[e];
-    assign resume_rest[e] = resume_last[e] ? CREDIT_BITS'(9'(free_tags[e]) - remaining[e]) : '0;
+    assign resume_rest[e] = resume_last[e] ? CREDIT_BITS'(free_idle - CREDIT_BITS'(remaining[e])) : CREDIT_BITS'(crd[e]);
+    assign resume_some[e] = resume_last[e] ? free_idle != CREDIT_BITS'(remaining[e]) : crd[e];
     assign resume_hold[e] = BUSY_BITS'(resume_chunk[e] - 1'b1);
     assign resume_left[e] = resume_last[e] ? 9'd0 : remaining[e] - 9'(free_tags[e]);
-    assign use_resume[e] = progress[e] && lane_idle[progress_owner[e]] && tags_free[e] && input_free && quiet;
+    assign use_resume[e] = (progress_owner[e] & lane_idle) != '0 && tags_free[e] && input_free && quiet;
 
     // REQUEST
     // The egress asks the owner of its chosen entry, or the owner of its
     // packet in progress.
     for (genvar o = 0; o < SLICES; o++) begin : g_request
-      assign request[o][e] = use_resume[e] ? progress_owner[e] == 2'(o) : asks[o];
+      assign request[o][e] = use_resume[e] ? progress_owner[e][o] : asks[o];
     end
 
     // OUTCOME
@@ -392,24 +448,47 @@ module dpx_router
     assign go_discard[e] = !use_resume[e] && pick_discard[e] && won[e];
     assign go_reject[e] = !use_resume[e] && pick_reject[e];
     assign go_chunk[e] = go_resume[e] || go_start[e];
+    assign takes_tags[e] = use_resume[e] || pick_start[e];
+    assign frees_owner[e] = hold_single[e] && (use_resume[e] ? resume_last[e] : pick_last[e]);
     assign chunk[e] = use_resume[e] ? resume_chunk[e] : pick_chunk[e];
     assign hold_value[e] = use_resume[e] ? resume_hold[e] : pick_hold[e];
     assign hold_single[e] = use_resume[e] ? resume_chunk[e] == CREDIT_BITS'(1) : pick_single[e];
 
     // EGRESS STATE
-    // Every next value is formed ahead of the grant, which only selects it.
+    // Each next value is formed for a won grant before the grant is known,
+    // so won only selects between it and the value without one. Without a
+    // resume the egress asks only for a start or a discard, so won alone
+    // marks a removal that is not a reject.
     always_ff @(posedge clk) begin
-      logic [CREDIT_BITS-1:0] free_granted;
-      logic [CREDIT_BITS-1:0] free_idle;
-      logic [TAG_INDEX+1:0]   resume_sum;
       logic [TAG_INDEX-1:0]   resume_tag;
-      free_granted = (use_resume[e] ? resume_rest[e] : pick_rest[e]) + CREDIT_BITS'(crd[e]);
-      free_idle = free_tags[e] + CREDIT_BITS'(crd[e]);
-      resume_sum = (TAG_INDEX+2)'(next_tag[e]) + (TAG_INDEX+2)'(resume_chunk[e]);
-      if (resume_sum >= (TAG_INDEX+2)'(TRACKER_ENTRIES)) begin
-        resume_tag = TAG_INDEX'(resume_sum - (TAG_INDEX+2)'(TRACKER_ENTRIES));
+      logic [CREDIT_BITS-1:0] free_won;
+      logic                   some_won;
+      logic [TAG_INDEX-1:0]   tag_won;
+      logic                   progress_won;
+      logic [SLICES-1:0]      owner_won;
+      logic [8:0]             left_won;
+      resume_tag = resume_last[e] ? TAG_INDEX'(next_tag[e] + TAG_INDEX'(remaining[e])) : tag_free;
+      if (use_resume[e]) begin
+        free_won = resume_rest[e];
+        some_won = resume_some[e];
+        tag_won = resume_tag;
+        progress_won = !resume_last[e];
+        owner_won = resume_last[e] ? '0 : progress_owner[e];
+        left_won = resume_left[e];
+      end else if (pick_start[e]) begin
+        free_won = pick_rest[e];
+        some_won = pick_some[e];
+        tag_won = pick_tag[e];
+        progress_won = !pick_last[e];
+        owner_won = pick_last[e] ? '0 : pick_owner[e];
+        left_won = pick_left[e];
       end else begin
-        resume_tag = TAG_INDEX'(resume_sum);
+        free_won = free_idle;
+        some_won = free_idle != '0;
+        tag_won = next_tag[e];
+        progress_won = progress[e];
+        owner_won = progress_owner[e];
+        left_won = remaining[e];
       end
       if (!rst_n) begin
         free_tags[e] <= CREDIT_BITS'(TRACKER_ENTRIES);
@@ -421,37 +500,41 @@ module dpx_router
         progress_owner[e] <= '0;
         remaining[e] <= '0;
         taken[e] <= '0;
+        shift <= '0;
       end else begin
-        free_tags[e] <= go_chunk[e] ? free_granted : free_idle;
-        tags_free[e] <= go_chunk[e] ? free_granted != '0 : free_idle != '0;
-        if (go_resume[e]) begin
-          next_tag[e] <= resume_tag;
-        end else if (go_start[e]) begin
-          next_tag[e] <= pick_tag[e];
+        free_tags[e] <= won[e] ? free_won : free_idle;
+        tags_free[e] <= won[e] ? some_won : free_idle != '0;
+        if (won[e]) begin
+          next_tag[e] <= tag_won;
+          progress[e] <= progress_won;
+          progress_owner[e] <= owner_won;
+          remaining[e] <= left_won;
         end
+        // A chunk books only an idle input, so an idle counter loads the
+        // chunk's count or stays at zero.
         for (int k = 0; k < 2; k++) begin
-          if (go_chunk[e] && input_choice[e] == 1'(k)) begin
-            input_busy[e][k] <= hold_value[e];
-            input_idle[e][k] <= hold_single[e];
-          end else if (!input_idle[e][k]) begin
+          logic book;
+          book = won[e] && takes_tags[e] && input_choice[e] == 1'(k);
+          if (input_idle[e][k]) begin
+            input_busy[e][k] <= {BUSY_BITS{book}} & hold_value[e];
+            input_idle[e][k] <= !book || hold_single[e];
+          end else begin
             input_busy[e][k] <= input_busy[e][k] - 1'b1;
             input_idle[e][k] <= input_busy[e][k] == BUSY_BITS'(1);
           end
         end
-        if (go_start[e]) begin
-          progress[e] <= !pick_last[e];
-          progress_owner[e] <= pick_owner[e];
-          remaining[e] <= pick_left[e];
-        end else if (go_resume[e]) begin
-          progress[e] <= !resume_last[e];
-          remaining[e] <= resume_left[e];
-        end
         // The removal is stored in the positions the queue has after this
         // edge, when the entries above the last removal have moved down one.
+        // The shift select of the position fields is a separate register, so
+        // the fields' muxes do not load taken. Position 4 can be chosen only
+        // while a removal lies below it.
         for (int k = 0; k < 4; k++) begin
-          taken[e][k] <= (go_start[e] || go_discard[e] || go_reject[e])
+          taken[e][k] <= !use_resume[e] && (pick_reject[e] || won[e])
                          && ((pick[e][k] && !below[k]) || (pick[e][k + 1] && below[k + 1]));
+          shift[k] <= !use_resume[e] && (pick_reject[e] || won[e])
+                      && ((pick[e] & WINDOW'((2 << k) - 1)) != '0 || (pick[e][k + 1] && below[k + 1]));
         end
+        shift[4] <= !use_resume[e] && (pick_reject[e] || won[e]) && pick[e] != '0;
       end
     end
 
@@ -467,6 +550,10 @@ module dpx_router
         assert (tags_free[e] == (free_tags[e] != '0) && input_idle[e][0] == (input_busy[e][0] == '0)
                 && input_idle[e][1] == (input_busy[e][1] == '0))
           else $error("egress idle flag differs from its counter");
+        assert (progress[e] == (progress_owner[e] != '0) && (progress_owner[e] & (progress_owner[e] - 1'b1)) == '0)
+          else $error("packet in progress without exactly one owner");
+        assert (shift == {taken[e] != 4'd0, taken[e] != 4'd0, taken[e][2:0] != 3'd0, taken[e][1:0] != 2'd0, taken[e][0]})
+          else $error("field shift differs from the removal");
       end
     end
   end
@@ -475,6 +562,7 @@ module dpx_router
   for (genvar o = 0; o < SLICES; o++) begin : g_owner
     logic                 lane_set;
     logic                 lane_single;
+    logic                 lane_frees;
     logic                 walk_taken;
     logic                 discard_taken;
     logic [BUSY_BITS-1:0] lane_value;
@@ -505,22 +593,25 @@ module dpx_router
     end
 
     // GRANTED EGRESS
+    // A grant implies the egress won, so won is left out of these terms.
     always_comb begin
       lane_set = 1'b0;
       lane_single = 1'b0;
+      lane_frees = 1'b0;
       walk_taken = 1'b0;
       discard_taken = 1'b0;
       lane_value = '0;
       for (int e = 0; e < SLICES; e++) begin
-        if (grant[o][e] && go_chunk[e]) begin
+        if (grant[o][e] && takes_tags[e]) begin
           lane_set = 1'b1;
           lane_single = lane_single | hold_single[e];
+          lane_frees = lane_frees | frees_owner[e];
           lane_value = lane_value | hold_value[e];
         end
-        if (grant[o][e] && go_start[e] && pick_walked[e]) begin
+        if (grant[o][e] && !use_resume[e] && pick_start[e] && pick_walked[e]) begin
           walk_taken = 1'b1;
         end
-        if (grant[o][e] && go_discard[e]) begin
+        if (grant[o][e] && !use_resume[e] && pick_discard[e]) begin
           discard_taken = 1'b1;
         end
       end
@@ -555,6 +646,7 @@ module dpx_router
         allocated[o*SLOTS +: SLOTS] <= '0;
         lane_busy[o] <= '0;
         lane_idle[o] <= 1'b1;
+        owner_free[o] <= 1'b1;
         walk_credits[o] <= 2'(WALK_QUEUE_DEPTH);
         walk_ready[o] <= 1'b1;
         discard_credits[o] <= 2'(DISCARD_QUEUE_DEPTH);
@@ -566,10 +658,16 @@ module dpx_router
         walk_ready[o] <= walk_next != 2'd0;
         discard_credits[o] <= discard_next;
         discard_ready[o] <= discard_next != 2'd0;
-        if (lane_set) begin
+        // Only a chunk's grant changes whether the owner is held, because a
+        // start needs a free owner and a resume is for the one packet that
+        // holds it, so without one the flag follows the lane's countdown.
+        owner_free[o] <= lane_set ? lane_frees : (lane_idle[o] || lane_busy[o] == BUSY_BITS'(1)) && !held[o];
+
+        // A grant books only an idle lane, and lane_value is zero without one.
+        if (lane_idle[o]) begin
           lane_busy[o] <= lane_value;
-          lane_idle[o] <= lane_single;
-        end else if (!lane_idle[o]) begin
+          lane_idle[o] <= !lane_set || lane_single;
+        end else begin
           lane_busy[o] <= lane_busy[o] - 1'b1;
           lane_idle[o] <= lane_busy[o] == BUSY_BITS'(1);
         end
@@ -592,6 +690,8 @@ module dpx_router
           else $error("allocated bit set twice");
         assert (lane_idle[o] == (lane_busy[o] == '0))
           else $error("owner idle flag differs from its counter");
+        assert (owner_free[o] == (lane_idle[o] && !held[o]))
+          else $error("owner free flag differs from its lane and packets");
         assert (walk_credits[o] + 2'(walk_done[o]) <= 2'(WALK_QUEUE_DEPTH)
                 && discard_credits[o] + 2'(discard_done[o]) <= 2'(DISCARD_QUEUE_DEPTH))
           else $error("walk credit beyond the buffer manager's queue");

@@ -30,10 +30,10 @@ module dpx_tm_link
   // DEQUEUE, ROUTER SIDE
   output logic [4:0]        window_valid,     // filled positions, less the arrival
   output logic [4:0]        window_claim,
-  output logic [4:0][1:0]   window_owner,
-  output logic [4:0][13:0]  window_length,
-  output logic [4:0][2:0]   window_template,
-  output logic [4:0]        window_discard,
+  output logic [5:0][1:0]   window_owner,     // the position above the window too
+  output logic [5:0][13:0]  window_length,
+  output logic [5:0][2:0]   window_template,
+  output logic [5:0]        window_discard,
   output logic              arrival_valid,    // a descriptor was taken at the last edge
   output logic [3:0]        arrival_owner,    // its owner, one-hot
   output logic [63:0]       arrival_slot,     // its slot, one-hot
@@ -275,8 +275,12 @@ module dpx_tm_link
     end
   end
 
-  for (genvar j = 0; j < SPAN; j++) begin : g_window
-    assign window_claim[j] = deq_flag[j];
+  // The router forms each position's fields from the entry it holds after
+  // the next shift, so the entry above the window is shown as well.
+  for (genvar j = 0; j <= SPAN; j++) begin : g_window
+    if (j < SPAN) begin : g_open
+      assign window_claim[j] = deq_flag[j];
+    end
     assign window_owner[j] = deq_entry[j][DESC_OWNER +: 2];
     assign window_length[j] = deq_entry[j][DESC_LENGTH +: 14];
     assign window_template[j] = deq_entry[j][DEQ_TEMPLATE +: 3];

@@ -214,10 +214,10 @@ module dpx_top
   logic [SLICES-1:0][5:0]         bus_last_bytes;
   logic [SLICES-1:0][4:0]         window_valid;
   logic [SLICES-1:0][4:0]         window_claim;
-  logic [SLICES-1:0][4:0][1:0]    window_owner;
-  logic [SLICES-1:0][4:0][13:0]   window_length;
-  logic [SLICES-1:0][4:0][2:0]    window_template;
-  logic [SLICES-1:0][4:0]         window_discard;
+  logic [SLICES-1:0][5:0][1:0]    window_owner;
+  logic [SLICES-1:0][5:0][13:0]   window_length;
+  logic [SLICES-1:0][5:0][2:0]    window_template;
+  logic [SLICES-1:0][5:0]         window_discard;
   logic [SLICES-1:0]              arrival_valid;
   logic [SLICES-1:0][3:0]         arrival_owner;
   logic [SLICES-1:0][63:0]        arrival_slot;
