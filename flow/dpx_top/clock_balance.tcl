@@ -47,8 +47,85 @@ if {[llength $slice_pins] != 4 || ![llength $sram_pins] || ![llength $flop_pins]
 }
 lassign [arrival_stats $flop_pins] flop_count flop_min flop_mean flop_max
 
+# AXI CLOCK
+# axi_clk is timed with clk, but its tree is two buffers deep, while the
+# register tree of clk carries the slices' insertion delay. A chain of root
+# buffers at the axi_clk pin delays the register block's flops until their
+# mean arrival is within half a buffer of the core flops' mean. Without it
+# every path from axi_clk to clk misses hold by the whole difference.
+proc axi_flop_pins {} {
+  return [all_registers -clock axi_clk -clock_pins]
+}
+
+proc insert_axi_delay {count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::cts_root_buffer]
+  set port_net [[$block findBTerm axi_clk] getNet]
+  set pin_box [[$block findBTerm axi_clk] getBBox]
+  for {set index 0} {$index < $count} {incr index} {
+    set number [incr ::axi_delay_count]
+    set buffer [odb::dbInst_create $block $master axi_delaybuf_$number]
+    set net [odb::dbNet_create $block axi_delaynet_$number]
+    $net setSigType CLOCK
+    foreach load [$port_net getITerms] {
+      $load disconnect
+      $load connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+# The buffer at the pin is the last one inserted.
+proc remove_axi_delay {} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm axi_clk] getNet]
+  set buffer [[lindex [$port_net getITerms] 0] getInst]
+  set net [[$buffer findITerm Y] getNet]
+  foreach load [$net getITerms] {
+    if {[$load getInst] eq $buffer} {
+      continue
+    }
+    $load disconnect
+    $load connect $port_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  incr ::axi_delay_count -1
+}
+
+proc axi_mean {} {
+  detailed_placement
+  estimate_parasitics -placement
+  return [lindex [arrival_stats [axi_flop_pins]] 2]
+}
+
+set axi_delay_count 0
+set axi_step 30.0
+set axi_mean [axi_mean]
+for {set round 0} {$round < 8 && $flop_mean - $axi_mean > $axi_step / 2} {incr round} {
+  set count [expr {max(1, int(0.8 * ($flop_mean - $axi_mean) / $axi_step))}]
+  insert_axi_delay $count
+  set next [axi_mean]
+  set axi_step [expr {max(5.0, ($next - $axi_mean) / $count)}]
+  set axi_mean $next
+}
+while {$axi_delay_count > 0 && $axi_mean - $flop_mean > $axi_step / 2} {
+  remove_axi_delay
+  set axi_mean [axi_mean]
+}
+lassign [arrival_stats [axi_flop_pins]] axi_count axi_min axi_mean axi_max
+set_dont_touch [get_cells -quiet axi_delaybuf_*]
+puts [format "FLOW INFO clock_balance: %d root buffers on axi_clk, %.1f ps each" $axi_delay_count $axi_step]
+if {abs($axi_mean - $flop_mean) > $axi_step} {
+  flow_fail clock_balance [list [format "axi_clk flops at %.1f ps against %.1f ps for clk" $axi_mean $flop_mean]]
+}
+
 set lines [list [format "%-24s %8s %8s %8s %8s" sinks count min mean max]]
 lappend lines [format "%-24s %8d %8.1f %8.1f %8.1f" "top flops" $flop_count $flop_min $flop_mean $flop_max]
+lappend lines [format "%-24s %8d %8.1f %8.1f %8.1f" "axi_clk flops" $axi_count $axi_min $axi_mean $axi_max]
 lassign [arrival_stats $sram_pins] count low mean high
 lappend lines [format "%-24s %8d %8.1f %8.1f %8.1f" "band SRAM pins" $count $low $mean $high]
 foreach pin $slice_pins {
