@@ -38,8 +38,9 @@ repair_tie_fanout -separation 2 [get_lib_pins TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 2 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
 write_db $results/3_2_place_repaired.odb
 
-# The top has no setup repair here. With ideal clocks its worst paths are
-# long band wires, which are repaired once the tree and the routes exist.
+# SETUP REPAIR
+# Ideal clocks, and the band's long nets estimated on M4 to M7.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -max_passes 4
 
 # DETAILED PLACEMENT
 # The router knows none of the repair's new nets, so the routes are made
