@@ -112,7 +112,7 @@ module dpx_splitter
   logic [6:0]         packet_strip;
   logic [7:0]         packet_pair;       // first pair
   logic [7:0]         current_pair;      // pair of the last cell
-  logic [2:0]         skip;              // beats left before the first full cell
+  logic [1:0]         skip;              // beats left before the first full cell
   logic [8:0]         cells;             // cells produced so far
   logic signed [15:0] payload;           // payload bytes so far, negative inside the header
   logic               over;              // payload beyond the longest stored
@@ -138,7 +138,7 @@ module dpx_splitter
   logic               tail_new_pair;
   logic [7:0]         merge_pair;
   logic [7:0]         tail_pair;
-  logic [31:0]        mask;
+  logic [31:1]        mask;              // byte 0 always comes from the older beat
   logic signed [15:0] payload_now;
   logic signed [15:0] payload_sum;
   logic               over_before;
@@ -155,7 +155,7 @@ module dpx_splitter
   // c + S + 1, so beats 0 to S give no full cell and the packet's last beat
   // can give two. Byte j of a merged cell comes from the older beat while
   // j + s < 32.
-  assign skip_now = start ? {1'b0, strip_now[6:5]} + 3'd1 : skip;
+  assign skip_now = start ? {1'b0, strip_now[6:5]} + 3'd1 : {1'b0, skip};
   assign cells_now = start ? 9'd0 : cells;
   assign pair_now = start ? alloc_head : current_pair;
   assign bytes_used = !beat_eop ? 6'd32 : (beat_bytes > 6'd32 ? 6'd32 : beat_bytes);
@@ -171,7 +171,7 @@ module dpx_splitter
   assign tail_pair = (merge_new_pair || tail_new_pair) ? alloc_head : pair_now;
 
   always_comb begin
-    for (int j = 0; j < 32; j++) begin
+    for (int j = 1; j < 32; j++) begin
       mask[j] = 6'(j) + {1'b0, shift} < 6'd32;
     end
   end
@@ -238,7 +238,7 @@ module dpx_splitter
         packet_strip <= next_strip;
         packet_pair <= alloc_head;
       end
-      skip <= skip_now == 3'd0 ? 3'd0 : skip_now - 3'd1;
+      skip <= skip_now == 3'd0 ? 2'd0 : 2'(skip_now - 3'd1);
       cells <= cells_now + {8'd0, merge};
       current_pair <= merge_pair;
       error <= error_sum;
@@ -249,7 +249,7 @@ module dpx_splitter
 
   // ROTATE STAGE
   logic [255:0] p1_data;
-  logic [31:0]  p1_mask;
+  logic [31:1]  p1_mask;
   logic         p1_merge;
   logic         p1_tail;
   logic         p1_marker;
@@ -318,7 +318,8 @@ module dpx_splitter
   assign cell_valid = tail_go || p1_go;
 
   always_comb begin
-    for (int j = 0; j < 32; j++) begin
+    cell_data[7:0] = (tail_pending || p1_merge) ? previous[7:0] : p1_data[7:0];
+    for (int j = 1; j < 32; j++) begin
       cell_data[8*j +: 8] = (tail_pending || (p1_merge && p1_mask[j])) ? previous[8*j +: 8] : p1_data[8*j +: 8];
     end
   end
