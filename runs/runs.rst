@@ -261,9 +261,87 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 81,907
      - 58.7%
      - slice_route_r2.rst
+   * - P5
+     - ``dpx_slice``
+     - routability-driven global placement (adjustment 0.25 in the placer), repair, detailed placement
+     - -34.6
+     - -514.3
+     - -8.4
+     - not run
+     - not run
+     - 74,101
+     - 55.9%
+     - slice_route_r4.rst
+   * - C12
+     - ``dpx_slice``
+     - clock tree of P5, hold repair with HB cells, then a second pass with plain buffers
+     - -21.6
+     - -283.7
+     - -5.0
+     - not run
+     - not run
+     - 83,886
+     - 59.2%
+     - slice_route_r4.rst
+   * - G8
+     - ``dpx_slice``
+     - global route of C12 at 0.15 and repair
+     - -483.8
+     - -90,818
+     - -134.2
+     - 0
+     - not run
+     - 84,153
+     - 59.3%
+     - slice_route_r4.rst
+   * - R4
+     - ``dpx_slice``
+     - detailed route of G8 ended after three iterations (DROUTE_END_ITER=2), fill, GDS, views, sign-off run; slack extracted
+     - -540.2
+     - -102,849
+     - -131.3
+     - 
+     - 20,999
+     - 84,153
+     - 59.3%
+     - slice_route_r4.rst
+   * - T7
+     - ``dpx_top``
+     - placement of commit cdb9d8e on the R3 views, then its clock tree; global route stopped
+     - -785.0
+     - -1,041,619
+     - -15.2
+     - 
+     - not run
+     - 125,699
+     - 69.5%
+     - top_cts_t7.rst
+   * - T8
+     - ``dpx_top``
+     - placement of commit 6ae9866 with setup repair, on the R3 views
+     - -555.0
+     - -480,711
+     - -14.1
+     - 5,222
+     - not run
+     - 126,962
+     - 69.7%
+     - top_cts_t7.rst
+   * - S2
+     - ``dpx_slice``
+     - probe: outline 259.2 x 164.16 um, RTL fb711e9, through global route and repair
+     - -283.2
+     - -25,588
+     - -2.8
+     - 0
+     - not run
+     - 84,039
+     - 50.2%
+     - slice_route_r4.rst
 
-The slice reached GDS and views with R3, whose detailed routing was ended
-after three iterations with 30,746 violations, and its first sign-off run
-reads setup -878.8 ps at SS on the extracted layout. The top has not reached
-a clock tree (run T4). The slack of G3 to G7 is on global-route parasitics,
-the others on placement estimates.
+The slice reached GDS, views and a sign-off run with R3 and again with R4,
+whose detailed routing was also ended after three iterations (20,999
+violations) and whose extracted setup slack is -540.2 ps at SS. The top has
+a placement with setup repair (T8, -555.0 ps) and a clock tree (T7), and no
+route yet. The slack of G3 to G8 is on global-route parasitics, that of R4
+on the extracted layout, the others on placement estimates.

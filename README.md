@@ -11,21 +11,23 @@ the top to the egress slice. The top holds the cell lists, the request router,
 the return crossbar and the AXI4-Lite registers. `dpx_slice` is hardened once
 and placed four times in `dpx_top`.
 
-![dpx_slice after detailed routing, run R3](runs/dpx_slice_route.png)
+![dpx_slice after detailed routing, run R4](runs/dpx_slice_route.png)
 
 The design is **not signed off**. Both levels are synthesized at full size and
-placed. The slice has a clock tree, a global route without overflow and a
-first detailed route that was ended after three iterations (R3), so its layout
-still holds routing violations; the top has no clock tree yet. RTL is not
-frozen.
+placed. The slice has been routed to GDS twice; its latest layout (R4) was
+routed for three detailed-route iterations only and still holds about 21,000
+routing violations. The top has a placement with setup repair (T8) and a
+clock tree (T7), and no route. RTL is not frozen: the top's return crossbar
+still crosses the band in one cycle (T8), and the slice's outline may grow
+(probe S2), so the outline is not fixed either.
 
 ## Targets and results
 
-Figures come from the runs named: P4, C10, G7, R2 and R3 on the slice RTL of
-commit f537b31 (unchanged since) with the flow of commit 802bdec, T4 on the
-top RTL of commit c43803a (the router change of cdb9d8e is synthesized but
-not yet placed), the bench and mutant
-figures on commit cdb9d8e and coverage on db06c0b. Slack is at SS with the
+Figures come from the runs named: P5, C12, G8 and R4 on the slice RTL of
+commit f537b31 with the flow of commit 62ef180 (the splitter change of fb711e9
+is not yet routed), S2 on fb711e9 with a larger outline, T7 on the top RTL of
+commit cdb9d8e and T8 on 6ae9866 with the placement of 85e57f7, the bench,
+coverage and mutant figures on commit fb711e9. Slack is at SS with the
 derates. It rests on typical-only SRAM views scaled by the measured SS/TT
 ratio and, before routing, on placement or global-route parasitics, so it is
 an estimate.
@@ -36,25 +38,27 @@ an estimate.
 | Line rate at 97 bytes, random destinations | 188 bits/cycle | 168 bits/cycle (miss) | `make rates` |
 | Line rate at 9,000 bytes, random destinations | 188 bits/cycle | 165 bits/cycle (miss) | `make rates` |
 | Dequeue to first egress byte | 14 cycles | 14 cycles | bench `+test=idle` |
-| Slice setup WNS after placement, ideal clock | -47 ps or better | -16.5 ps | P4 |
-| Slice setup / hold WNS after the clock tree and repair | 0 ps | -43.0 / -15.2 ps (misses) | C10 |
-| Slice setup / hold WNS at global route | 0 ps | -903.6 / -316.7 ps (misses) | G7 |
-| Slice global-route overflow | 0 | 0 | G7 |
-| Slice detailed-route violations | 0 | 30,746 (miss, router ended after three iterations) | R3 |
-| Slice clock slew at SS | 60 ps | 652.3 ps (miss, not yet read on G7) | G5, `clock_check.tcl` |
-| Slice clock trunk share | 90% | 100% (not yet read on G7) | G5, `clock_check.tcl` |
-| Top setup WNS after placement | -47 ps or better | -1,034.7 ps (miss) | T4 |
-| Slice utilization | 52% | 55.5% placed, 58.7% at global route | P4, G7 |
-| SLVT share, slice / top | 35% at most | 28.6% / 22.3% | P4, T4 |
-| Slice instances | 26,000 planned | 73,122 placed, 81,907 at global route | P4, G7 |
-| Top cells at synthesis | 32,000 (locked) | 79,279 (miss) | synthesis of cdb9d8e |
+| Slice setup WNS after placement, ideal clock | -47 ps or better | -34.6 ps | P5 |
+| Slice setup / hold WNS after the clock tree and repair | 0 ps | -21.6 / -5.0 ps (misses) | C12 |
+| Slice setup / hold WNS at global route | 0 ps | -483.8 / -134.2 ps (misses); -283.2 / -2.8 ps with a larger outline | G8; probe S2 |
+| Slice global-route overflow | 0 | 0 | G8 |
+| Slice detailed-route violations | 0 | 20,999 (miss, router ended after three iterations) | R4 |
+| Slice setup / hold WNS, extracted | 0 ps | -540.2 / -131.3 ps (misses) | R4 |
+| Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 323 / 79.5 ps (misses) | R4, `signoff` clocks |
+| Slice clock trunk share | 90% | 100% (not yet read on G8) | G5, `clock_check.tcl` |
+| Top setup WNS after placement | -47 ps or better | -555.0 ps (miss) | T8 |
+| Top axi_clk flops against core flops, mean clock arrival | balanced | 1,024.4 against 1,013.7 ps (T7 without the axi_clk chain: about 90 against 1,017 ps) | tree of T8 |
+| Slice utilization | 52% | 55.9% placed, 59.3% at global route | P5, G8 |
+| SLVT share, slice / top | 35% at most | 27.7% / 22.3% | P5, T8 |
+| Slice instances | 26,000 planned | 74,101 placed, 84,153 at global route | P5, G8 |
+| Top cells at synthesis | 32,000 (locked) | 80,085 (miss) | T8 |
 | Scan shift, every chain of both levels | pass | pass (slice 4 x 3,170; top 20 chains, 4,983 shift cycles) | `make checks-scan` on P3, T3 |
-| Four-state reset, control outputs known | none unknown | none (slice 16, top 35 outputs) | `make checks-fourstate` on P3, T3 |
+| Four-state reset, control outputs known | none unknown | none (slice 16, top 35 outputs) | `make checks-fourstate` (the top's again on 6ae9866, where an Icarus build error of cdb9d8e is gone) |
 | Gate-level bench, synthesized slice | pass | pass, three random starts and all ones | `signoff --only gatesim` |
 | RTL coverage, lines and branches | 90% | slice 100% / 99.6%, top 99.9% / 99.3% | `signoff --only coverage` |
-| Mutants, slice | 85% of the draw, 70% of control | 30 of 30, 15 of 20 | `signoff --only mutants` |
+| Mutants, slice | 85% of the draw, 70% of control | 30 of 30, 15 of 20 (the same five survivors on fb711e9) | `signoff --only mutants` |
 | Mutants, top | 85% of the draw, 70% of control | 30 of 30, 20 of 20 | `signoff --only mutants` |
-| Sign-off run on the routed slice | SIGNOFF PASS | not signed off: setup -878.8 ps, hold -291 ps, 8,949 slew misses, 1,618 shorts (the items stand in `signoff/pending`) | `make signoff-slice` on R3 |
+| Sign-off run on the routed slice | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass, ir fails (1.18% against 1%), eight are open (setup -540.2 ps, hold -131.3 ps, 6,330 slew misses, 1,615 shorts, 15 of 17 DRC items, 24 unmatched registers) | `signoff run` on R4 |
 | Flat timing, IR drop with layout, top layout | see the plan | not reached | |
 
 The two rate misses come from the protocol rate model (see the protocol
@@ -68,12 +72,18 @@ mutants that survive, four (94, 104, 105, 107) are argued equivalent at the
 top's ports and one (92, the cell writer's skid case) only moves the timing
 of ``ing<i>_ready`` within what the interface allows.
 
-The slice's scan chains are reordered by clock path once the tree exists,
-which took its hold buffers from 15,203 (C8) to 57 (C10 and G7). Its timing
-at global route is set by wire resistance that the placement estimate does
-not see: gated-tree leaves routed on M2 and M3, and long splitter-to-payload
-nets. The top's worst paths (T4) are the router's decision logic and the
-band wire behind it. The run records give the paths.
+The slice's timing after routing is set by congestion. The global router
+clears its overflow only by detouring nets around full gcells, and the
+detailed router leaves nets as staircases of vias, so stages of 20 to 40 um
+read 200 to 350 ps on the extracted layout. Routability-driven placement
+(P5) took the extracted setup miss from -878.8 to -540.2 ps. A probe with
+17.8% more area (S2) reads -283.2 / -2.8 ps at global route, against
+-483.8 / -134.2 ps, which points at the slice's outline. At the top, the
+router's decision logic no longer limits (T8); the worst paths are the scan
+ports, timed at the core clock in functional mode, and the return crossbar,
+which crosses the band in one cycle. The top's first clock tree (T7) clocked
+the AXI4-Lite block about 930 ps ahead of the core; a chain of root buffers
+on axi_clk now balances the two. The run records give the paths.
 Open items stand in `signoff/pending`.
 
 ## Layout of the repository
@@ -113,7 +123,10 @@ and the sign-off command `signoff`, which is the project's sign-off.
 A stage is rebuilt only when the content of its inputs changes. `build/` may be
 a link to a cache folder; a fresh checkout rebuilds everything from committed
 files. `make slice-route DROUTE_END_ITER=2` ends the slice's detailed routing
-after three iterations, as run R3 did, and every later make of the slice must
-then name the same value. The slice's GDS and views (R3) hold its routing
+after three iterations, as runs R3 and R4 did, and every later make of the
+slice must then name the same value. For the top, `TOP_GRT_ALLOW_OVERFLOW=1`
+hands a congested global route to the detailed router and
+`TOP_DROUTE_END_ITER` ends detailed routing early; both are part of the
+stamps in the same way. The slice's GDS and views (R4) hold its routing
 violations, and the top has no routed layout yet, so `make signoff` has not
 been run to its end.
