@@ -893,7 +893,12 @@ the container crossbar and the band pin registers. ``TRACKER_ENTRIES`` stays
 at 16, since a tag is held 14 cycles and 0.97 beats a cycle needs 14 tags
 (section Tag budget). The size target of 26,000 instances cannot be
 met without cutting function.
-The outline is fixed with these figures at RTL freeze.
+The outline is fixed with these figures at RTL freeze. Routing at this
+outline is short of tracks on M2 to M6: the global router clears its
+overflow only by long detours, and the detailed router ends with about
+21,000 violations after three iterations (run R4). A probe with a slice of
+259.2 x 164.16 um (run S2, 17.8% more area) halved the setup miss at global
+route and removed its hold miss, so the outline is still open.
 
 Slice pins
 ~~~~~~~~~~
@@ -1002,6 +1007,14 @@ The top's clock spine runs from the ``clk`` pin at the centre of the south
 edge along the band, and drops to each slice's clock pin and to the top's
 register groups. ``axi_clk`` enters at the west edge next to the register
 block, which it alone clocks.
+
+The top's flops are clocked late, because the tree balances them with the
+slices, whose own tree adds about 690 ps at SS behind their clock pins (view
+of the routed slice R3). ``axi_clk`` is timed with ``clk``, so its short tree
+is delayed by a chain of root buffers at its pin until the register block's
+flops arrive within half a buffer of the core flops' mean (35 BUFx24 on
+T8's tree). Without the chain every path from the register block into the
+core domain would need about 930 ps of hold delay.
 
 .. list-table::
    :header-rows: 1
