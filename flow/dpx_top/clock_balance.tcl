@@ -123,6 +123,48 @@ if {abs($axi_mean - $flop_mean) > $axi_step} {
   flow_fail clock_balance [list [format "axi_clk flops at %.1f ps against %.1f ps for clk" $axi_mean $flop_mean]]
 }
 
+# SLICE CLOCK PINS
+# A slice whose flops are clocked ahead of the top's by more than half a
+# buffer gets root buffers in front of its clock pin, in the band just below
+# the pin. Its outputs into the return crossbar would otherwise need hold
+# delay on every bit (T8 before this step: slices 1 and 2 at -88 ps).
+proc insert_slice_delay {pin count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::cts_root_buffer]
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set pin_box [$iterm getBBox]
+  set y [expr {[[$inst getBBox] yMin] - 2 * [[ord::get_db_block] getDefUnits]}]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$iterm getNet]
+    set number [incr ::slice_delay_count]
+    set buffer [odb::dbInst_create $block $master slice_delaybuf_$number]
+    set buffer_net [odb::dbNet_create $block slice_delaynet_$number]
+    $buffer_net setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    $iterm connect $buffer_net
+    $buffer setLocation [$pin_box xCenter] $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+set slice_delay_count 0
+foreach pin $slice_pins {
+  set offset [expr {[get_property $pin arrival_max_rise] + $slice_insertion - $flop_mean}]
+  set count [expr {int(floor(-$offset / $axi_step + 0.5))}]
+  if {$count > 0} {
+    insert_slice_delay $pin $count
+  }
+}
+if {$slice_delay_count > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+set_dont_touch [get_cells -quiet slice_delaybuf_*]
+puts "FLOW INFO clock_balance: $slice_delay_count root buffers on the slices' clock pins"
+
 set lines [list [format "%-24s %8s %8s %8s %8s" sinks count min mean max]]
 lappend lines [format "%-24s %8d %8.1f %8.1f %8.1f" "top flops" $flop_count $flop_min $flop_mean $flop_max]
 lappend lines [format "%-24s %8d %8.1f %8.1f %8.1f" "axi_clk flops" $axi_count $axi_min $axi_mean $axi_max]

@@ -157,8 +157,8 @@ if {[regexp {ERROR|violation} $legality]} {
   flow_fail placement [split $legality "\n"]
 }
 puts "FLOW PASS placement: check_placement clean"
-# global_connect skips cells under dont_touch, so the axi_clk chain is freed first.
-unset_dont_touch [get_cells -quiet axi_delaybuf_*]
+# global_connect skips cells under dont_touch, so the delay chains are freed first.
+unset_dont_touch [get_cells -quiet {axi_delaybuf_* slice_delaybuf_*}]
 global_connect
 flow_check_supplies {VDD VSS}
 
