@@ -327,6 +327,17 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 126,962
      - 69.7%
      - top_cts_t7.rst
+   * - T8, tree
+     - ``dpx_top``
+     - clock tree of T8 with the axi_clk and slice clock-pin chains, hold repair (commit 9e9d23c)
+     - -2,773.0
+     - -1,244,951
+     - -128.6
+     - not run
+     - not run
+     - 144,263
+     - 70.2%
+     - top_cts_t7.rst
    * - S2
      - ``dpx_slice``
      - probe: outline 259.2 x 164.16 um, RTL fb711e9, through global route and repair
@@ -342,6 +353,6 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
 The slice reached GDS, views and a sign-off run with R3 and again with R4,
 whose detailed routing was also ended after three iterations (20,999
 violations) and whose extracted setup slack is -540.2 ps at SS. The top has
-a placement with setup repair (T8, -555.0 ps) and a clock tree (T7), and no
-route yet. The slack of G3 to G8 is on global-route parasitics, that of R4
+a placement with setup repair (T8, -555.0 ps) and a clock tree (T8, hold
+-128.6 ps at FF after repair), and no route yet. The slack of G3 to G8 is on global-route parasitics, that of R4
 on the extracted layout, the others on placement estimates.

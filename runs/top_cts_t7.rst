@@ -147,3 +147,66 @@ not allow today, or those nets must be routed on M6 and M7 with stronger
 repeaters than the slew repair picks. The scan ports are timed at the core
 period in the functional mode although they carry data only in shift mode;
 a functional-mode exception for them needs its proof first.
+
+Clock tree of T8
+----------------
+
+The tree of T8 was built twice. The first build added the axi_clk chain
+(commit 3b818c5) and stopped after hold repair, in the supply check, because
+``global_connect`` skips cells under ``dont_touch`` and left the chain's
+supply pins open (fixed in 12c9601). The second build (commit 9e9d23c) also
+puts root buffers in front of the slices' clock pins, and is the stage's
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, placement parasitics
+     - T7
+     - T8, axi_clk chain
+     - T8, axi_clk and slice chains
+   * - axi_clk flops / core flops, mean arrival at SS
+     - about 90 / 1,016.8 ps
+     - 1,024.4 / 1,013.7 ps
+     - 1,024.4 / 1,013.7 ps
+   * - slice clock pins plus view, offset from the flops' mean
+     - -91 to -19 ps
+     - -88 to -16 ps
+     - -16 to +3 ps
+   * - hold WNS at FF before repair
+     - -436.6 ps
+     - -247.0 ps
+     - -214.0 ps
+   * - endpoints to repair / hold buffers added
+     - 11,567 / 10,659
+     - 9,434 / 17,420
+     - 9,211 / 16,302
+   * - hold WNS at FF / SS after repair
+     - -275.7 / -365.8 ps
+     - -128.4 / -166.2 ps
+     - -128.6 / -166.4 ps
+   * - instances after repair
+     - 138,276
+     - 145,373
+     - 144,263
+
+The hold misses left after repair are at the input ports. The TM link
+inputs' budgets refer to a register whose clock path shares only the root
+with the capturing flops, so the early and late derates over about 700 ps
+of tree open more than 100 ps, with no reconvergence credit, and two repair
+buffers (``load_slew46725``, ``wire46724``) sit on the capturing flop's
+clock leaf::
+
+   tm1_deq_desc[78] (reference u_tm_link0/enq_entry[13]/CLK at 530.5 ps)
+   u_tm_link1/g_entry[6].above_entry[73]/D   arrival    595.3
+   .../CLK                                            702.7
+   slack (hold, FF)                                   -128.6
+
+The hold repair adds more than 16,000 buffers because the top's flops sit
+about 1 ns down their tree, behind 18 delay buffers that match the slices'
+687.5 ps of internal insertion delay (slow view of R3). A slice with a
+shorter tree, or slice views taken from a better-routed slice, would take
+most of that away. The setup figure after the tree (-2,773 ps) is that of
+the scan reorder's unbuffered chain ends and of the shift paths timed at the
+core period, which the global-route stage repairs; the global route of T8
+has not been run.

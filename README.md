@@ -16,8 +16,8 @@ and placed four times in `dpx_top`.
 The design is **not signed off**. Both levels are synthesized at full size and
 placed. The slice has been routed to GDS twice; its latest layout (R4) was
 routed for three detailed-route iterations only and still holds about 21,000
-routing violations. The top has a placement with setup repair (T8) and a
-clock tree (T7), and no route. RTL is not frozen: the top's return crossbar
+routing violations. The top has a placement with setup repair and a clock
+tree (T8), and no route. RTL is not frozen: the top's return crossbar
 still crosses the band in one cycle (T8), and the slice's outline may grow
 (probe S2), so the outline is not fixed either.
 
@@ -47,6 +47,7 @@ an estimate.
 | Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 323 / 79.5 ps (misses) | R4, `signoff` clocks |
 | Slice clock trunk share | 90% | 100% (not yet read on G8) | G5, `clock_check.tcl` |
 | Top setup WNS after placement | -47 ps or better | -555.0 ps (miss) | T8 |
+| Top hold WNS after the clock tree and repair, FF | 0 ps | -128.6 ps (miss, TM link input ports) | tree of T8 |
 | Top axi_clk flops against core flops, mean clock arrival | balanced | 1,024.4 against 1,013.7 ps (T7 without the axi_clk chain: about 90 against 1,017 ps) | tree of T8 |
 | Slice utilization | 52% | 55.9% placed, 59.3% at global route | P5, G8 |
 | SLVT share, slice / top | 35% at most | 27.7% / 22.3% | P5, T8 |
@@ -82,8 +83,11 @@ read 200 to 350 ps on the extracted layout. Routability-driven placement
 router's decision logic no longer limits (T8); the worst paths are the scan
 ports, timed at the core clock in functional mode, and the return crossbar,
 which crosses the band in one cycle. The top's first clock tree (T7) clocked
-the AXI4-Lite block about 930 ps ahead of the core; a chain of root buffers
-on axi_clk now balances the two. The run records give the paths.
+the AXI4-Lite block about 930 ps ahead of the core; chains of root buffers
+on axi_clk and in front of the early slice clock pins now balance them
+(T8). The top's flops sit about 1 ns down the tree to match the slices'
+internal insertion delay, so hold repair still adds some 16,000 buffers. The
+run records give the paths.
 Open items stand in `signoff/pending`.
 
 ## Layout of the repository
