@@ -338,6 +338,39 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 144,263
      - 70.2%
      - top_cts_t7.rst
+   * - P6
+     - ``dpx_slice``
+     - placement of commit fb711e9 (splitter registers removed), flow as P5
+     - -44.0
+     - -619.6
+     - -9.8
+     - not run
+     - not run
+     - 74,417
+     - 56.0%
+     - slice_route_r4.rst
+   * - C13
+     - ``dpx_slice``
+     - clock tree of P6
+     - -114.7
+     - -1,051.6
+     - 8.3
+     - not run
+     - not run
+     - 86,368
+     - 60.0%
+     - slice_route_r4.rst
+   * - G9
+     - ``dpx_slice``
+     - global route of C13 at 0.15 and repair
+     - -564.4
+     - -174,181
+     - -299.3
+     - 0 (28 before repair)
+     - not run
+     - 86,577
+     - 60.0%
+     - slice_route_r4.rst
    * - S2
      - ``dpx_slice``
      - probe: outline 259.2 x 164.16 um, RTL fb711e9, through global route and repair

@@ -162,3 +162,33 @@ and egr_ready into the egress stage behind two HB hold cells (-191.3 ps). The
 outline is not changed in the flow: it moves every slice origin and the die
 of the top, and the setup figure after the tree (-238.3 ps) is worse than
 C12's. S2 has not been routed in detail.
+
+P6, C13 and G9: the splitter change at the present outline
+-----------------------------------------------------------
+
+The same flow on the RTL of fb711e9 (mask bit 0 and skip bit 2 removed),
+at the present outline and 8 threads, through global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P5 / C12 / G8
+     - P6 / C13 / G9
+   * - placed instances, setup WNS ideal
+     - 74,101, -34.6 ps
+     - 74,417, -44.0 ps
+   * - after the tree: setup / hold WNS
+     - -21.6 / -5.0 ps
+     - -114.7 / 8.3 ps
+   * - first global route: overflow, setup / hold WNS
+     - 0, -683.9 / -267.8 ps
+     - 28, -676.0 / -293.7 ps
+   * - after repair: overflow, setup / hold WNS
+     - 0, -483.8 / -134.2 ps
+     - 0, -564.4 / -299.3 ps
+
+G9 lands where G8 did, within the spread that a small netlist change gives
+this congested placement, so the outline, not the RTL change, sets these
+figures. G9 is the slice's global-route database in the build cache; it has
+not been routed in detail, and the project's clock check was not run on it.

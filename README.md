@@ -40,7 +40,7 @@ an estimate.
 | Dequeue to first egress byte | 14 cycles | 14 cycles | bench `+test=idle` |
 | Slice setup WNS after placement, ideal clock | -47 ps or better | -34.6 ps | P5 |
 | Slice setup / hold WNS after the clock tree and repair | 0 ps | -21.6 / -5.0 ps (misses) | C12 |
-| Slice setup / hold WNS at global route | 0 ps | -483.8 / -134.2 ps (misses); -283.2 / -2.8 ps with a larger outline | G8; probe S2 |
+| Slice setup / hold WNS at global route | 0 ps | -483.8 / -134.2 ps (misses; -564.4 / -299.3 ps on the RTL of fb711e9); -283.2 / -2.8 ps with a larger outline | G8, G9; probe S2 |
 | Slice global-route overflow | 0 | 0 | G8 |
 | Slice detailed-route violations | 0 | 20,999 (miss, router ended after three iterations) | R4 |
 | Slice setup / hold WNS, extracted | 0 ps | -540.2 / -131.3 ps (misses) | R4 |
