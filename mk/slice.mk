@@ -47,7 +47,7 @@ slice-cts: slice-place
 
 slice-grt: slice-cts
 	@$(STAGE) $(SLICE)/5_1_grt.stamp --log $(SLICE)/logs/5_1_grt.log \
-	  --inputs $(SLICE)/4_cts.stamp $(SLICE_BACKEND_SCRIPTS) flow/scripts/grt.tcl flow/dpx_slice $(SLICE_SDC) $(KIT) \
+	  --inputs $(SLICE)/4_cts.stamp $(SLICE_BACKEND_SCRIPTS) flow/scripts/grt.tcl flow/scripts/grt_unguided.tcl flow/dpx_slice $(SLICE_SDC) $(KIT) \
 	  --text "$(TOOL_VERSIONS)" --outputs $(SLICE)/5_1_grt.odb \
 	  -- env $(SLICE_ENV) $(OPENROAD_RUN) flow/scripts/grt.tcl
 

@@ -133,7 +133,12 @@ flow_read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 source $flow_dir/$design/clock_balance.tcl
-source $flow_dir/scripts/scan_reorder.tcl
+# SCAN ORDER
+# The top keeps the order that stitching gave its chains: each runs from the
+# west edge through 10 um columns of flops and back. Ordering them by clock
+# path (flow/scripts/scan_reorder.tcl, as in the slice) took the ends of
+# chains 16 to 18 far from their ports (scan_out[17] at -3,122.8 ps after
+# T10's tree), so the shift paths here are left to hold repair.
 estimate_parasitics -placement
 write_db $results/4_2_cts_sram.odb
 report_clock_skew -setup -scenes slow > $reports/4_1_cts_skew.rpt

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] .. scripts load.tcl]
 source $flow_dir/$design/backend.tcl
 source $flow_dir/$design/layer_report.tcl
 source $flow_dir/scripts/stage_report.tcl
+source $flow_dir/scripts/grt_unguided.tcl
 
 # The SDC holds scan_en by case analysis, so free it for the shift paths.
 unset_case_analysis [get_ports scan_en]
@@ -83,6 +84,7 @@ if {[regexp {ERROR|violation} $legality]} {
 }
 global_route -end_incremental -resistance_aware -allow_congestion \
   -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
+reroute_unguided [ord::get_db_block]
 global_connect
 flow_check_supplies {VDD VSS}
 

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/$design/backend.tcl
 source $flow_dir/$design/routing.tcl
 source $flow_dir/scripts/stage_report.tcl
+source $flow_dir/scripts/grt_unguided.tcl
 
 proc overflow_count {path} {
   if {![file exists $path]} {
@@ -69,6 +70,7 @@ if {$overflow > 0} {
   set overflow [overflow_count $reports/5_1_grt_congestion_rerouted.rpt]
   puts "FLOW INFO grt: overflow $overflow after a full route"
 }
+reroute_unguided [ord::get_db_block]
 
 # REPORTS
 estimate_parasitics -global_routing
