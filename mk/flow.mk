@@ -19,7 +19,7 @@ PLACE_SCRIPTS := $(addprefix flow/scripts/,load.tcl checks.tcl place.tcl stitch.
 ABSTRACT_SCRIPTS := $(addprefix flow/scripts/,load.tcl checks.tcl abstract.tcl)
 CHECK := flow/check_floorplan.tcl
 
-.PHONY: flow-ci flow-check-test
+.PHONY: flow-ci flow-check-test flow-grt-test
 
 include mk/slice.mk
 include mk/top.mk
@@ -27,7 +27,7 @@ include mk/top.mk
 # CI
 # The flow through placement of the slice, with the floorplan check, and the
 # check seen to fail on a database broken on purpose.
-flow-ci: slice-check flow-check-test
+flow-ci: slice-check flow-check-test flow-grt-test
 
 flow-check-test: slice-place
 	@mkdir -p $(SLICE)/check_test
@@ -40,3 +40,10 @@ flow-check-test: slice-place
 	  grep -q "^FAIL $$item" $(SLICE)/check_test/check.log || { echo "check_floorplan missed: $$item"; exit 1; }; done
 	@grep "^FAIL" $(SLICE)/check_test/check.log
 	@echo "check_floorplan failed on the broken database, as it must"
+
+# The global-route stages' overflow reader, seen to fail on a damaged table.
+flow-grt-test:
+	@$(OPENROAD_RUN) tests/cases/grt/router_overflow.tcl > $(BUILD)/grt_overflow_test.log 2>&1; rc=$$?; cat $(BUILD)/grt_overflow_test.log; \
+	  if [ $$rc -ne 1 ] || ! grep -q "^FLOW FAIL global_route" $(BUILD)/grt_overflow_test.log; then \
+	    echo "router_overflow did not fail on the damaged table"; exit 1; fi
+	@echo "router_overflow failed on the damaged table, as it must"

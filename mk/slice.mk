@@ -45,11 +45,15 @@ slice-cts: slice-place
 	  --text "$(TOOL_VERSIONS)" --outputs $(SLICE)/4_cts.odb \
 	  -- env $(SLICE_ENV) $(OPENROAD_RUN) flow/scripts/cts.tcl
 
+# GRT_ALLOW_OVERFLOW=1 lets a congested global route through to detailed
+# routing. It is in the stamp, so every later make must repeat it.
+GRT_ALLOW_OVERFLOW ?=
+
 slice-grt: slice-cts
 	@$(STAGE) $(SLICE)/5_1_grt.stamp --log $(SLICE)/logs/5_1_grt.log \
-	  --inputs $(SLICE)/4_cts.stamp $(SLICE_BACKEND_SCRIPTS) flow/scripts/grt.tcl flow/scripts/grt_unguided.tcl flow/dpx_slice $(SLICE_SDC) $(KIT) \
-	  --text "$(TOOL_VERSIONS)" --outputs $(SLICE)/5_1_grt.odb \
-	  -- env $(SLICE_ENV) $(OPENROAD_RUN) flow/scripts/grt.tcl
+	  --inputs $(SLICE)/4_cts.stamp $(SLICE_BACKEND_SCRIPTS) flow/scripts/grt.tcl flow/scripts/grt_checks.tcl flow/dpx_slice $(SLICE_SDC) $(KIT) \
+	  --text "$(TOOL_VERSIONS) allow overflow $(GRT_ALLOW_OVERFLOW)" --outputs $(SLICE)/5_1_grt.odb \
+	  -- env $(SLICE_ENV) FLOW_GRT_ALLOW_OVERFLOW=$(GRT_ALLOW_OVERFLOW) $(OPENROAD_RUN) flow/scripts/grt.tcl
 
 # DROUTE_END_ITER ends detailed routing early (empty: the setting's 64).
 DROUTE_END_ITER ?=

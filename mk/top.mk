@@ -36,7 +36,7 @@ TOP_PLACE_SCRIPTS := $(TOP_COMMON_SCRIPTS) flow/scripts/report.tcl \
   $(addprefix flow/dpx_top/,place.tcl stitch.tcl sections.tcl layer_report.tcl regions.tcl)
 TOP_BACKEND_SCRIPTS := $(TOP_COMMON_SCRIPTS) flow/scripts/stage_report.tcl flow/dpx_top/backend.tcl
 TOP_CTS_SCRIPTS := $(TOP_BACKEND_SCRIPTS) flow/dpx_top/cts.tcl flow/dpx_top/clock_balance.tcl
-TOP_GRT_SCRIPTS := $(TOP_BACKEND_SCRIPTS) flow/dpx_top/grt.tcl flow/scripts/grt_unguided.tcl flow/dpx_top/layer_report.tcl
+TOP_GRT_SCRIPTS := $(TOP_BACKEND_SCRIPTS) flow/dpx_top/grt.tcl flow/scripts/grt_checks.tcl flow/dpx_top/layer_report.tcl
 TOP_ROUTE_SCRIPTS := $(TOP_BACKEND_SCRIPTS) flow/dpx_top/route.tcl
 TOP_FINAL_SCRIPTS := $(TOP_BACKEND_SCRIPTS) flow/dpx_top/final.tcl
 

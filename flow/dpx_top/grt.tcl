@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] .. scripts load.tcl]
 source $flow_dir/$design/backend.tcl
 source $flow_dir/$design/layer_report.tcl
 source $flow_dir/scripts/stage_report.tcl
-source $flow_dir/scripts/grt_unguided.tcl
+source $flow_dir/scripts/grt_checks.tcl
 
 # The SDC holds scan_en by case analysis, so free it for the shift paths.
 unset_case_analysis [get_ports scan_en]
@@ -42,11 +42,12 @@ if {$allow_overflow} {
   }
   puts "FLOW INFO grt: non-default rules taken off $ndr_nets clock nets"
 }
-if {[catch {global_route -congestion_iterations $grt_iterations -critical_nets_percentage $grt_critical_percent -resistance_aware \
-    {*}$grt_congestion_flag -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose} message]} {
+if {[catch {route_with_overflow -congestion_iterations $grt_iterations -critical_nets_percentage $grt_critical_percent -resistance_aware \
+    {*}$grt_congestion_flag -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose} first_overflow]} {
   write_db $results/5_1_grt_failed.odb
-  flow_fail global_route [list $message "congestion map in $reports/5_1_grt_congestion.rpt"]
+  flow_fail global_route [list $first_overflow "congestion map in $reports/5_1_grt_congestion.rpt"]
 }
+puts "FLOW INFO grt: overflow [overflow_text $first_overflow] after the first global route"
 write_db $results/5_1_grt_initial.odb
 write_guides $results/5_1_grt_initial.guide
 long_net_layers $results/5_1_grt_initial.guide $long_net_length $reports/5_1_grt_initial_layers.txt
@@ -82,8 +83,7 @@ set legality [utl::teeStringEnd]
 if {[regexp {ERROR|violation} $legality]} {
   flow_fail placement [split $legality "\n"]
 }
-global_route -end_incremental -resistance_aware -allow_congestion \
-  -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
+set overflow [route_with_overflow -end_incremental -resistance_aware -allow_congestion]
 reroute_unguided [ord::get_db_block]
 global_connect
 flow_check_supplies {VDD VSS}
@@ -103,22 +103,16 @@ flow_stage_summary 5_1_grt global_routing
 write_db $results/$output_db
 
 # OVERFLOW AFTER REPAIR
-set overflow 0
-set report [open $reports/5_1_grt_congestion_repaired.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[regexp {overflow:(\d+)} $line -> count]} {
-    incr overflow $count
-  }
-}
-close $report
-puts "FLOW INFO grt: overflow $overflow after repair"
+# The incremental route after repair reports only whether overflow is left
+# (route_with_overflow), so a count stands only for the first route.
+puts "FLOW INFO grt: overflow [overflow_text $overflow] after repair"
 # FLOW_GRT_ALLOW_OVERFLOW=1 hands a congested route to the detailed router,
 # so that a first layout exists for the sign-off checks. Its violations then
 # stand in the route stage's DRC report.
-if {$overflow > 0} {
+if {$overflow != 0} {
   if {$allow_overflow} {
-    puts "FLOW WARN grt: $overflow gcell overflows left to the detailed router"
+    puts "FLOW WARN grt: overflow [overflow_text $overflow] handed to the detailed router ($first_overflow after the first route)"
   } else {
-    flow_fail global_route [list "$overflow gcell overflows remain, see $reports/5_1_grt_congestion_repaired.rpt"]
+    flow_fail global_route [list "overflow [overflow_text $overflow] after repair"]
   }
 }

@@ -5,22 +5,7 @@ source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/$design/backend.tcl
 source $flow_dir/$design/routing.tcl
 source $flow_dir/scripts/stage_report.tcl
-source $flow_dir/scripts/grt_unguided.tcl
-
-proc overflow_count {path} {
-  if {![file exists $path]} {
-    return 0
-  }
-  set count 0
-  set report [open $path]
-  foreach line [split [read $report] "\n"] {
-    if {[regexp {overflow:(\d+)} $line -> overflow]} {
-      incr count $overflow
-    }
-  }
-  close $report
-  return $count
-}
+source $flow_dir/scripts/grt_checks.tcl
 
 # The SDC holds scan_en by case analysis, so free it for the shift paths.
 unset_case_analysis [get_ports scan_en]
@@ -30,9 +15,10 @@ unset_case_analysis [get_ports scan_en]
 # in the channels at the SRAM pin edges, so no macro extension is set there.
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $signal_layers $grt_adjustment
-global_route -congestion_iterations $grt_congestion_iterations -allow_congestion -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+set overflow [route_with_overflow -congestion_iterations $grt_congestion_iterations -allow_congestion \
+  -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose]
 write_db $results/5_1_grt_initial.odb
-puts "FLOW INFO grt: overflow [overflow_count $reports/5_1_grt_congestion.rpt] after the first global route"
+puts "FLOW INFO grt: overflow [overflow_text $overflow] after the first global route"
 
 # TIMING AT GLOBAL ROUTE
 estimate_parasitics -global_routing
@@ -57,18 +43,16 @@ set legality [utl::teeStringEnd]
 if {[regexp {ERROR|violation} $legality]} {
   flow_fail placement [split $legality "\n"]
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
+set overflow [route_with_overflow -end_incremental -allow_congestion]
 global_connect
-set overflow [overflow_count $reports/5_1_grt_congestion_repaired.rpt]
-puts "FLOW INFO grt: overflow $overflow after repair"
+puts "FLOW INFO grt: overflow [overflow_text $overflow] after repair"
 
 # The incremental route rips nothing up, so any overflow that the repair
-# buffers bring gets a full route of its own.
-if {$overflow > 0} {
-  global_route -congestion_iterations $grt_congestion_iterations -allow_congestion \
-    -congestion_report_file $reports/5_1_grt_congestion_rerouted.rpt
-  set overflow [overflow_count $reports/5_1_grt_congestion_rerouted.rpt]
-  puts "FLOW INFO grt: overflow $overflow after a full route"
+# buffers bring gets a full route of its own, which counts it.
+if {$overflow != 0} {
+  set overflow [route_with_overflow -congestion_iterations $grt_congestion_iterations -allow_congestion \
+    -congestion_report_file $reports/5_1_grt_congestion_rerouted.rpt -verbose]
+  puts "FLOW INFO grt: overflow [overflow_text $overflow] after a full route"
 }
 reroute_unguided [ord::get_db_block]
 
@@ -78,6 +62,12 @@ report_clock_skew -setup -scenes slow > $reports/5_1_grt_skew.rpt
 report_clock_skew -hold -scenes fast >> $reports/5_1_grt_skew.rpt
 flow_stage_summary 5_1_grt global_routing
 write_db $results/$output_db
-if {$overflow > 0} {
-  flow_fail grt [list "$overflow gcell overflows remain, see $reports/5_1_grt_congestion_repaired.rpt"]
+# FLOW_GRT_ALLOW_OVERFLOW=1 hands a congested route to the detailed router,
+# so that a layout exists for the sign-off checks.
+if {$overflow != 0} {
+  if {[info exists ::env(FLOW_GRT_ALLOW_OVERFLOW)] && $::env(FLOW_GRT_ALLOW_OVERFLOW) eq "1"} {
+    puts "FLOW WARN grt: overflow [overflow_text $overflow] handed to the detailed router"
+  } else {
+    flow_fail grt [list "overflow [overflow_text $overflow] remains, see $reports/5_1_grt_congestion_rerouted.rpt"]
+  }
 }

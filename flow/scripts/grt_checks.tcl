@@ -53,3 +53,39 @@ proc reroute_unguided {block} {
   }
   puts "FLOW PASS global_route: every signal net has a global route"
 }
+
+# OVERFLOW OF A ROUTE
+# Runs one global_route call and returns the overflow that the router itself
+# reports: the total of its final congestion table for a full route. An
+# incremental route prints no table and writes no congestion report, only
+# GRT-0115 when overflow is left, so it returns -1 (overflow left, count not
+# reported) in that case and 0 without the warning. The congestion report
+# file is no count: it holds at most 20,000 gcells (68,401 of T11's 326,369).
+# A table whose total line cannot be read fails the stage.
+proc route_with_overflow {args} {
+  utl::teeStringBegin
+  set failed [catch {global_route {*}$args} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    return -code error $message
+  }
+  return [router_overflow $log]
+}
+
+proc router_overflow {log} {
+  if {[string first "GRT-0096" $log] >= 0} {
+    set table [string range $log [string last "Final congestion report:" $log] end]
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $table -> overflow]} {
+      flow_fail global_route [list "the router's congestion table has no total line that could be read"]
+    }
+    return $overflow
+  }
+  if {[string first "GRT-0115" $log] >= 0} {
+    return -1
+  }
+  return 0
+}
+
+proc overflow_text {overflow} {
+  return [expr {$overflow < 0 ? "left (count not reported by the incremental route)" : $overflow}]
+}
