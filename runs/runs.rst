@@ -459,6 +459,61 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 140,212
      - 70.1%
      - top_place_t10.rst
+   * - C15
+     - ``dpx_slice``
+     - clock tree of P6 again (scan reorder of 36194c6), the same figures as C13
+     - -114.7
+     - -1,051.6
+     - 8.3
+     - not run
+     - not run
+     - 86,368
+     - 60.0%
+     - slice_route_r6.rst
+   * - G11
+     - ``dpx_slice``
+     - global route of C15 and repair; the two unguided nets replaced (d62cb54); overflow left after repair, then read as 0 from a missing report
+     - -564.4
+     - -174,603
+     - -299.3
+     - 207 first (router's table), left after repair
+     - not run
+     - 86,577
+     - 60.0%
+     - slice_route_r6.rst
+   * - R6
+     - ``dpx_slice``
+     - detailed route of G11 (RTL fb711e9) ended after two iterations, extracted, GDS, views and a sign-off run
+     - -656.1
+     - -218,706
+     - -278.6
+     - 
+     - 27,855, no net without wires
+     - 86,577
+     - 60.0%
+     - slice_route_r6.rst
+   * - T11, tree
+     - ``dpx_top``
+     - clock tree of T10's placement with the stitched scan order kept (d62cb54), hold repair
+     - -361.9
+     - -1,195,258
+     - -186.9
+     - not run
+     - not run
+     - 145,997
+     - 70.4%
+     - top_route_t11.rst
+   * - T11
+     - ``dpx_top``
+     - global route of T11's tree, ten congestion iterations, overflow allowed, repair; the stage stopped on its overflow count after writing its database
+     - -629.6
+     - -2,462,697
+     - -233.1
+     - 326,369 first (router's table), left after repair
+     - not run
+     - 156,785
+     - 70.9%
+     - top_route_t11.rst
 
 The slice reached GDS, views and a sign-off run with R3 and again with R4,
 whose detailed routing was also ended after three iterations (20,999

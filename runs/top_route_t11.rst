@@ -1,0 +1,126 @@
+Top clock tree, global route and first detailed route T11
+=========================================================
+
+T11 starts from T10's placement (top RTL 6ae9866, the scan chains and grid of
+c8b9f49, the slice views of R4, 6 threads). Its tree stage keeps the
+stitched scan order (commit d62cb54), and its global route runs with overflow
+allowed and ten congestion iterations
+(``TOP_GRT_ALLOW_OVERFLOW=1 TOP_GRT_ITERATIONS=10``), so that the top reaches
+detailed routing and the sign-off checks get a first layout. Slack is at SS
+with the end-of-life derates; it rests on the slices' abstract views and the
+typical-only SRAM views, so every figure here is an estimate.
+
+Clock tree
+----------
+
+T10's tree ordered chains 16 to 18 by clock path and hung their ports on far
+flops (``scan_out[17]`` at -3,122.8 ps). With the stitched order kept, the
+worst setup after the tree is -361.9 ps, at the slices' inputs
+(``u_slice1/egr_ready`` and ``ing_hv_valid``), with placement parasitics and
+before any setup repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T10's tree
+     - T11's tree
+   * - setup WNS / TNS after the tree
+     - -3,122.8 / -1,211,077 ps
+     - -361.9 / -1,195,258 ps
+   * - hold WNS at FF / SS after repair
+     - -186.8 ps / not recorded
+     - -186.9 / -286.6 ps
+   * - endpoints with hold misses before repair
+     - 10,265
+     - 15,727
+   * - hold buffers
+     - 11,865
+     - 17,152
+   * - instances
+     - 140,212
+     - 145,997
+
+T11 has 5,462 more endpoints with hold misses before repair than T10, and
+5,287 more hold buffers. The two tree stages differ only in the order of
+chains 16 to 18 (10,326 flops).
+
+Hold at the slice outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst hold path at FF runs from ``u_slice2/enq_pair[4]`` into
+``enq_band_pair[20]`` (a sta probe on T11's tree database, placement
+parasitics):
+
+- The slice's clock pin is reached at 162.8 ps and its view gives 289.0 ps
+  from clock to ``enq_pair[4]`` (the view's table: 299.7 ps at FF, 364 ps at
+  TT, 474 ps at SS), so the data arrives at 470.4 ps.
+- The band register is clocked at 640.2 ps, through the delay chain in front
+  of the register tree and 16 levels of that tree.
+- The two clock paths part at the ``clk`` port, so no reconvergence credit
+  applies, and the late derate (1.11) against the early one (0.95) acts on
+  the whole of each path.
+
+The same path has 852.1 ps of setup slack at SS, so its hold can be repaired
+with delay. Repair stopped with RSZ-0064 after one round at -291.8 ps worst
+(over both corners), with 17,152 of the 20% of instances allowed.
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T9 (T8's tree, three iterations)
+     - T11 (ten iterations)
+   * - overflow after the first route (router's total)
+     - 535,016
+     - 326,369
+   * - M2 / M3 / M4 overflow
+     - 152,641 / not recorded / not recorded
+     - 89,050 / 75,736 / 58,285
+   * - usage
+     - 42.4%
+     - 43.3%
+   * - first route's time
+     - about 5 minutes
+     - 39 minutes
+   * - setup / hold WNS on the first route
+     - -1,163.7 / -211.9 ps
+     - -606.8 / -336.1 ps
+   * - after repair: setup / hold WNS, global-route parasitics
+     - stopped in repair
+     - -629.6 / -233.1 ps (SS hold -188.3 ps)
+   * - instances after repair
+     - not reached
+     - 156,785
+
+The 20,000 gcells that the congestion report holds (68,401 of the
+overflow) lie at y = 40 to 80 um, the band's top rows under the slices'
+south pin rows, between x = 350 and 850 um. 8,689 of them have no capacity
+at all.
+
+The repair inserted 3,002 buffers for slew (3,334 misses), left setup at
+-376.2 ps on its placement estimate, and added 7,597 hold buffers, ending at
+-158.0 ps (``u_axi_sync.first``, the reset input of the AXI synchronizer).
+
+The stage then stopped on its own overflow count::
+
+  Error: grt.tcl, 107 couldn't open "build/dpx_top/reports/5_1_grt_congestion_repaired.rpt"
+
+The incremental route after repair writes no congestion report. It only
+warns that congestion is left (GRT-0115). The slice's stage read the missing
+file as no overflow: the "overflow 0 after repair" of G8, G9 and G11 came
+from that. The router's table shows 207 overflows after G11's first route,
+where the report file gave 28. Both stages now read the router's own table
+(commit 1f1bae9). An incremental route that warns counts as overflow left,
+and a table that cannot be read fails the stage. The database had been
+written before the stop, so the first detailed route below runs from a copy
+outside the stamps, while the stage runs again under the fixed script.
+
+Detailed route
+--------------
+
+The copy of T11's global route (build/dpx_top_t11) goes to detailed routing
+for one iteration (``TOP_DROUTE_END_ITER=0``).
