@@ -51,10 +51,10 @@ parasitics, so it is an estimate.
 | Slice setup WNS after placement, ideal clock | -47 ps or better | -34.6 ps | P5 |
 | Slice setup / hold WNS after the clock tree and repair | 0 ps | -21.6 / -5.0 ps (misses) | C12 |
 | Slice setup / hold WNS at global route | 0 ps | -483.8 / -134.2 ps (misses; -564.4 / -299.3 ps on the RTL of fb711e9); -283.2 / -2.8 ps with a larger outline | G8, G9; probe S2 |
-| Slice global-route overflow | 0 | 0 | G8 |
-| Slice detailed-route violations | 0 | 20,999 (miss, router ended after three iterations) | R4 |
-| Slice setup / hold WNS, extracted | 0 ps | -540.2 / -131.3 ps (misses; R5 on fb711e9: -675.3 / -274.7 ps) | R4, R5 |
-| Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 323 / 79.5 ps (misses) | R4, `signoff` clocks |
+| Slice global-route overflow | 0 | 207 after the first route by the router's table, left after repair (miss; the 0 recorded for G8 to G10 was read from a report that the route after repair never writes) | G11 |
+| Slice detailed-route violations | 0 | 27,855 (miss, router ended after two iterations; R4: 20,999 after three) | R6, R4 |
+| Slice setup / hold WNS, extracted | 0 ps | -656.1 / -278.6 ps (misses; R4 on f537b31: -540.2 / -131.3 ps) | R6, R4 |
+| Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 667.7 / 150.2 ps (misses; R4: 323 / 79.5 ps) | R6, `signoff` clocks |
 | Slice clock slew at SS, every clock pin | 60 ps | 334.4 ps (miss, 391 of 15,201 pins over) | R4, `clock_check.tcl` |
 | Slice clock trunk share | 90% | 87.2% (miss; the root's first level runs on M4) | R4, `clock_check.tcl` |
 | Top setup WNS after placement | -47 ps or better | -528.1 ps (miss, return crossbar; T8 -555.0 ps at the scan ports) | T10, T8 |
@@ -73,7 +73,7 @@ parasitics, so it is an estimate.
 | RTL coverage, lines and branches | 90% | slice 100% / 99.6%, top 99.9% / 99.3% | `signoff --only coverage` |
 | Mutants, slice | 85% of the draw, 70% of control | 30 of 30, 15 of 20 (the same five survivors on fb711e9) | `signoff --only mutants` |
 | Mutants, top | 85% of the draw, 70% of control | 30 of 30, 20 of 20 | `signoff --only mutants` |
-| Sign-off run on the routed slice | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass, ir fails (1.18% against 1%), eight are open (setup -540.2 ps, hold -131.3 ps, 6,330 slew misses, 1,615 shorts, 15 of 17 DRC items, 24 unmatched registers) | `signoff run` on R4 |
+| Sign-off run on the routed slice | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; rtl failed only on its pending row, whose items all pass now (the row is removed); eight are open (setup -656.1 ps, hold -278.6 ps, 6,984 slew misses, IR drop 1.29%, 1,859 shorts, 17 of 19 DRC items, 38 of 41 routing rule items, no recorded run) | `signoff run` on R6 |
 | Flat timing, IR drop with layout, top layout | see the plan | not reached | |
 
 The two rate misses come from the protocol rate model (see the protocol
