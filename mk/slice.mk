@@ -66,7 +66,7 @@ slice-route: slice-grt
 
 slice-final: slice-route
 	@$(STAGE) $(SLICE)/6_final.stamp --log $(SLICE)/logs/6_final.log \
-	  --inputs $(SLICE)/5_route.stamp $(SLICE_BACKEND_SCRIPTS) flow/scripts/final.tcl flow/dpx_slice $(SLICE_SDC) $(KIT) \
+	  --inputs $(SLICE)/5_route.stamp $(SLICE_BACKEND_SCRIPTS) flow/scripts/final.tcl flow/scripts/fill.tcl flow/dpx_slice $(SLICE_SDC) $(KIT) \
 	  --text "$(TOOL_VERSIONS)" \
 	  --outputs $(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.spef $(SLICE)/6_final.v \
 	  -- env $(SLICE_ENV) $(OPENROAD_RUN) flow/scripts/final.tcl

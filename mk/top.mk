@@ -38,7 +38,7 @@ TOP_BACKEND_SCRIPTS := $(TOP_COMMON_SCRIPTS) flow/scripts/stage_report.tcl flow/
 TOP_CTS_SCRIPTS := $(TOP_BACKEND_SCRIPTS) flow/dpx_top/cts.tcl flow/dpx_top/clock_balance.tcl
 TOP_GRT_SCRIPTS := $(TOP_BACKEND_SCRIPTS) flow/dpx_top/grt.tcl flow/scripts/grt_checks.tcl flow/dpx_top/layer_report.tcl
 TOP_ROUTE_SCRIPTS := $(TOP_BACKEND_SCRIPTS) flow/dpx_top/route.tcl
-TOP_FINAL_SCRIPTS := $(TOP_BACKEND_SCRIPTS) flow/dpx_top/final.tcl
+TOP_FINAL_SCRIPTS := $(TOP_BACKEND_SCRIPTS) flow/dpx_top/final.tcl flow/scripts/fill.tcl
 
 top-synth: kit $(TOP_SLICE_PREREQ)
 	@$(STAGE) $(TOP)/1_synth.stamp --log $(TOP)/logs/1_synth.log \

@@ -7,7 +7,9 @@ source $flow_dir/scripts/stage_report.tcl
 unset_case_analysis [get_ports scan_en]
 
 # FILL
-filler_placement $fill_cells
+source $flow_dir/scripts/fill.tcl
+set fill_masters [fill_masters $fill_cells]
+filler_placement $fill_masters
 global_connect
 utl::teeStringBegin
 check_placement -verbose
@@ -37,5 +39,5 @@ flow_stage_summary 6_final extracted
 # OUTPUTS
 write_db $results/$output_db
 write_def $results/6_final.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $results/6_final.v
+write_verilog -remove_cells [concat $fill_masters $tap_cell] $results/6_final.v
 write_sdc -no_timestamp $results/6_final.sdc

@@ -8,17 +8,8 @@ source $flow_dir/scripts/stage_report.tcl
 unset_case_analysis [get_ports scan_en]
 
 # FILL
-# Each implant takes fillers of its own flavour (DPL-0050 with LVT fillers
-# alone), so every listed filler comes in each flavour that the kit has.
-set fill_masters {}
-foreach cell $fill_cells {
-  foreach flavour {L R SL} {
-    set name [regsub {_[A-Z]+$} $cell "_$flavour"]
-    if {[[ord::get_db] findMaster $name] ne "NULL" && $name ni $fill_masters} {
-      lappend fill_masters $name
-    }
-  }
-}
+source $flow_dir/scripts/fill.tcl
+set fill_masters [fill_masters $fill_cells]
 filler_placement $fill_masters
 global_connect
 utl::teeStringBegin
@@ -48,5 +39,5 @@ flow_stage_summary 6_final extracted
 # OUTPUTS
 write_db $results/$output_db
 write_def $results/6_final.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $results/6_final.v
+write_verilog -remove_cells [concat $fill_masters $tap_cell] $results/6_final.v
 write_sdc -no_timestamp $results/6_final.sdc
