@@ -33,7 +33,9 @@ foreach corner $corners {
 # REPORTS
 report_clock_skew -setup -scenes slow > $reports/6_final_skew.rpt
 report_clock_skew -hold -scenes fast >> $reports/6_final_skew.rpt
-source $flow_dir/$design/clock_balance.tcl
+# The tree's balance is set at the tree stage. Its script places cells and
+# estimates placement parasitics, so it has no place on a routed database
+# (T11's final ran it, over the extracted parasitics).
 flow_stage_summary 6_final extracted
 
 # OUTPUTS
