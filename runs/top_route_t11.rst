@@ -122,5 +122,69 @@ outside the stamps, while the stage runs again under the fixed script.
 Detailed route
 --------------
 
-The copy of T11's global route (build/dpx_top_t11) goes to detailed routing
-for one iteration (``TOP_DROUTE_END_ITER=0``).
+The copy of T11's global route (build/dpx_top_t11) went to detailed routing
+for one iteration, as ``TOP_DROUTE_END_ITER=0`` would, at 6 threads. The
+stage under the stamps ran again at the same time and ended with the same
+figures (326,369 overflows after the first route, setup -629.6 ps and hold
+-233.1 ps after repair), so its stamp is valid for those variables; its own
+detailed route has not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T11
+   * - time of the one iteration, peak memory
+     - 2 h 4 min (11 h 52 min of CPU), 34.6 GB
+   * - violations at 10%, 50% and 100% of the iteration
+     - 26,931 / 697,707 / 1,353,203
+   * - violations at the end of the iteration
+     - 1,383,646
+   * - markers in the stage's DRC report
+     - 70,067 (at most 10,000 of a kind: shorts, metal spacing, cut shorts,
+       cut spacing, end-of-line rules and rechecks all reach it)
+   * - nets without wires
+     - 0
+
+A layout with a million violations is no route:
+it exists so that the sign-off checks have a top to judge.
+
+Final stage
+~~~~~~~~~~~
+
+The first final stage stopped at once::
+
+  [ERROR DPL-0050] No fillers found for RVTN.
+
+The top's fill list named only the LVT fillers; the slice's stage already
+takes each filler in every flavour. Both stages now share that list
+(flow/scripts/fill.tcl).
+
+The second try placed 286,840 fillers and extracted 162,642 nets, and then
+ran the tree-balance script of the tree stage, which the final stage sourced
+for its report: it legalized the filled placement (DPL-0037) and put
+placement parasitics over the extracted ones before it compares arrivals,
+and it may insert root buffers. That run was stopped before it wrote
+anything, and the final stage no longer sources the script. The third try is
+the one that the sign-off run below reads.
+
+The third try wrote the final database, SPEF, DEF and netlist in 14
+minutes, and the GDS (with R4's slice layout merged, the views the top was
+built on) passed the via check. On the extracted layout, with the slices'
+abstract views, the stage reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T11, final
+   * - setup WNS / TNS at SS
+     - -926.5 / -3,928,916 ps
+   * - hold WNS at FF / SS
+     - -313.2 / -318.2 ps
+   * - instances (no taps, fill), utilization
+     - 156,785, 70.9%
+   * - fillers
+     - 286,840
+
+The picture runs/dpx_top_route.png is drawn from this DEF.

@@ -14,11 +14,13 @@ and placed four times in `dpx_top`.
 ![dpx_slice after detailed routing, run R4](runs/dpx_slice_route.png)
 
 The design is **not signed off**. Both levels are synthesized at full size and
-placed. The slice has been routed to GDS twice; its latest layout
-(R4) was routed for three detailed-route iterations only and still holds
-about 21,000 routing violations. The top has a placement and a clock tree
-(T8), and its first global route (T9) did not reach detailed routing, so the
-top has no layout yet.
+laid out, however dirty. The slice's latest layout (R6, on the frozen RTL)
+was routed for two detailed-route iterations and still holds about 28,000
+routing violations; its GDS, views and sign-off run stand. The top has its
+first layout (T11): a global route that leaves 326,369 overflows in the band
+under the slices' pin rows, one detailed-route iteration with about 1.4
+million violations, extraction and GDS, made from a copy of the stamped
+global route. Neither level routes clean at the fixed outline.
 
 ## RTL freeze and outline
 
@@ -34,7 +36,10 @@ S2) routed better but starts at 43.7% utilization against the required 52%.
 
 Figures come from the runs named: P5, C12, G8 and R4 on the slice RTL of
 commit f537b31 with the flow of commit 62ef180; R5 on the frozen slice RTL of
-fb711e9, routed outside the stamps with no GDS; S2 on fb711e9 with a larger
+fb711e9, routed outside the stamps with no GDS; C15, G11 and R6 on fb711e9
+with the flow of d62cb54; T11 on the top RTL of 6ae9866 with T10's placement
+and the flow of 1f1bae9 (final stage of the commit after it), detailed-routed
+outside the stamps; S2 on fb711e9 with a larger
 outline; T7 on the top RTL of commit cdb9d8e; T8 and T9 on 6ae9866 with the
 placement of 85e57f7; T10 on 6ae9866 with the scan chains and grid of
 c8b9f49; the bench, coverage and mutant figures on commit fb711e9. Slack is
@@ -59,8 +64,9 @@ parasitics, so it is an estimate.
 | Slice clock trunk share | 90% | 87.2% (miss; the root's first level runs on M4) | R4, `clock_check.tcl` |
 | Top setup WNS after placement | -47 ps or better | -528.1 ps (miss, return crossbar; T8 -555.0 ps at the scan ports) | T10, T8 |
 | Top scan chains, longest hop between neighbours | short | 132.2 um (T8: 1,060.8 um from a chain's last flop to its port) | T10, `check_floorplan.tcl` |
-| Top hold WNS after the clock tree and repair, FF | 0 ps | -186.8 ps (miss, slice outputs into band registers; T8 -128.6 ps) | tree of T10 |
-| Top global-route overflow | 0 | 535,016 after three congestion iterations (miss, route stopped) | T9 |
+| Top hold WNS after the clock tree and repair, FF / SS | 0 ps | -186.9 / -286.6 ps (miss, slice outputs into band registers, whose clock paths part at the port) | tree of T11 |
+| Top global-route overflow | 0 | 326,369 after ten congestion iterations by the router's table, left after repair (miss; T9: 535,016 after three) | T11 |
+| Top detailed-route violations | 0 | 1,383,646 after one iteration of 2 h 4 min (miss) | T11 |
 | Top static IR drop, estimate on placement | 2% | 2.243% / 2.314% on VDD / VSS (miss; 23.14% / 12.33% with the old grid on T8) | T10, `make signoff-ir-estimate-top` |
 | Top axi_clk flops against core flops, mean clock arrival | balanced | 1,024.4 against 1,013.7 ps (T7 without the axi_clk chain: about 90 against 1,017 ps) | tree of T8 |
 | Slice utilization | 52% | 55.9% placed, 59.3% at global route | P5, G8 |
@@ -100,7 +106,9 @@ which took the scan ports out of the worst paths, and the return crossbar,
 which crosses the band in one cycle, leads at -528.1 ps. The top's first
 global route (T9) met two faults of the router, a repeat of all its
 iterations after each clock rule it drops and a crash in buffer removal, and
-was stopped. The top's first clock tree (T7) clocked
+was stopped. T11 routed with both avoided; its band is short of tracks for
+some 157,000 instances, and one detailed-route iteration left about 1.4
+million violations. The top's first clock tree (T7) clocked
 the AXI4-Lite block about 930 ps ahead of the core; chains of root buffers
 on axi_clk and in front of the early slice clock pins now balance them
 (T8). The top's flops sit about 1 ns down the tree to match the slices'
@@ -150,6 +158,8 @@ slice must then name the same value. For the top, `TOP_GRT_ALLOW_OVERFLOW=1`
 hands a congested global route to the detailed router,
 `TOP_GRT_ITERATIONS` bounds its congestion iterations and
 `TOP_DROUTE_END_ITER` ends detailed routing early; all are part of the
-stamps in the same way. Three iterations leave far too much overflow (T9). The slice's GDS and views (R4) hold its routing
-violations, and the top has no routed layout yet, so `make signoff` has not
-been run to its end.
+stamps in the same way. Three iterations leave far too much overflow (T9), ten still 326,369 (T11).
+`GRT_ALLOW_OVERFLOW=1` does the same for the slice, whose global route also
+leaves overflow after repair. The slice's GDS and views (R6) hold its
+routing violations, and the top's only layout (T11) was routed outside the
+stamps, so `make signoff` has not been run to its end.
