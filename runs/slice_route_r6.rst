@@ -95,3 +95,5 @@ the pending rows) reads:
 R6 is no better than R4. The slice has too few tracks for its logic at the
 fixed outline, and the router detours its way out of the congestion, as the
 record of R4 describes.
+
+The picture runs/dpx_slice_route.png is drawn from R6's final DEF.

@@ -11,7 +11,9 @@ the top to the egress slice. The top holds the cell lists, the request router,
 the return crossbar and the AXI4-Lite registers. `dpx_slice` is hardened once
 and placed four times in `dpx_top`.
 
-![dpx_slice after detailed routing, run R4](runs/dpx_slice_route.png)
+![dpx_slice after detailed routing, run R6](runs/dpx_slice_route.png)
+
+![dpx_top's first layout, run T11 (fill over the band)](runs/dpx_top_route.png)
 
 The design is **not signed off**. Both levels are synthesized at full size and
 laid out, however dirty. The slice's latest layout (R6, on the frozen RTL)
