@@ -1,5 +1,5 @@
 Slice clock tree C10, global route G7 and detailed route R2
-==========================================================
+===========================================================
 
 These runs rebuilt the slice from placement on commit 7bb34f1 (slice RTL
 unchanged since f537b31) at 8 threads. Placement P4 repeats P3 with the

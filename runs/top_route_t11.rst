@@ -188,3 +188,27 @@ abstract views, the stage reads:
      - 286,840
 
 The picture runs/dpx_top_route.png is drawn from this DEF.
+
+Sign-off
+--------
+
+``signoff run`` on T11's final database and GDS, with a copy of the
+configuration that points at build/dpx_top_t11 and with ``--only``. It left
+out drc, lvs, routing, bench, coverage, mutants and goals for time, and it
+was stopped before clocks, ir, sdc, constrained, exceptions and levels had
+reported. Of the checks that reported:
+
+- pass: lock, gatesim, grid, placement, macros, power, parasitics and corners
+  (each failed only on its pending row, which is now removed);
+- size: 71,596 cells in the final netlist, buffers and ties aside, against
+  at most 48,000;
+- structure: 102 constant outputs and 20 unread inputs not yet listed under
+  [[allow]];
+- equiv and rtl: the 16 slice scan_in pins, which the chains drive, differ
+  from the netlist and the RTL;
+- crossings: the two reset inputs match no [[crossing]] entry that an earlier
+  one has not taken;
+- slack: setup -910.1 ps at SS (14,106 of 36,474 endpoints, in the router's
+  rewrite path to the buffer managers), hold -331.9 ps at SS and -354.4 ps at
+  FF (slice return data into the return crossbar), output setup -436.0 ps;
+- electrical: 30,572 pins over the 90 ps slew limit at SS.

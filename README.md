@@ -82,7 +82,9 @@ parasitics, so it is an estimate.
 | Mutants, slice | 85% of the draw, 70% of control | 30 of 30, 15 of 20 (the same five survivors on fb711e9) | `signoff --only mutants` |
 | Mutants, top | 85% of the draw, 70% of control | 30 of 30, 20 of 20 | `signoff --only mutants` |
 | Sign-off run on the routed slice | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; rtl failed only on its pending row, whose items all pass now (the row is removed); eight are open (setup -656.1 ps, hold -278.6 ps, 6,984 slew misses, IR drop 1.29%, 1,859 shorts, 17 of 19 DRC items, 38 of 41 routing rule items, no recorded run) | `signoff run` on R6 |
-| Flat timing, IR drop with layout, top layout | see the plan | not reached | |
+| Sign-off run on the top's layout | SIGNOFF PASS | not a whole run: of the checks run, lock, gatesim, grid, placement, macros, power, parasitics and corners pass; setup -910.1 ps, hold -354.4 ps at FF, 30,572 slew misses, size 71,596 cells; drc, lvs and routing not run; clocks and ir stopped before they reported | `signoff run --only` on T11 |
+| Top setup / hold WNS, extracted, slice views | 0 ps | -926.5 / -313.2 ps at FF (misses) | T11, final stage |
+| Flat timing, IR drop with layout | see the plan | not reached: flat timing stopped at its first session (Error 2204, not diagnosed) | T11 with R6 |
 
 The two rate misses come from the protocol rate model (see the protocol
 notes). The bench's workload sends each owner's packets to the egress port
