@@ -113,7 +113,13 @@ foreach line [split $annotation "\n"] {
     } else {
       set net [get_nets -quiet $driver]
     }
-    if {$net eq ""} {
+    # An output left open (the tree's dummy loads, clkload*) gives the net NULL
+    # and drives nothing.
+    if {$pin ne "" && $net eq "NULL"} {
+      incr unloaded
+      continue
+    }
+    if {$net eq "" || $net eq "NULL"} {
       flat_fail "annotation report names $driver, which has no net"
     }
     sta::redirect_string_begin
