@@ -86,22 +86,42 @@ model = ["models/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
-# RESETS
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "In shift mode scan_en selects the scan input of every synchronizer stage, so neither reset pin is sampled while the chains shift."
+# RESERVED PORT BITS
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "The register slave answers only OKAY or SLVERR (Polder-DPX interface, Registers), so bit 0 of both response codes is always 0."
 
+[[allow]]
+what = "constant_output"
+names = [
+  "tm*_enq_desc[39]", "tm*_enq_desc[40]", "tm*_enq_desc[41]", "tm*_enq_desc[42]", "tm*_enq_desc[43]",
+  "tm*_enq_desc[44]", "tm*_enq_desc[45]", "tm*_enq_desc[46]", "tm*_enq_desc[47]", "tm*_enq_desc[48]",
+  "tm*_enq_desc[49]", "tm*_enq_desc[50]", "tm*_enq_desc[51]", "tm*_enq_desc[52]", "tm*_enq_desc[53]",
+  "tm*_enq_desc[54]", "tm*_enq_desc[55]", "tm*_enq_desc[56]", "tm*_enq_desc[57]", "tm*_enq_desc[58]",
+  "tm*_enq_desc[59]", "tm*_enq_desc[60]", "tm*_enq_desc[61]", "tm*_enq_desc[62]", "tm*_enq_desc[63]",
+]
+reason = "Bits 63:39 of the enqueue descriptor are zero (Polder-DPX interface, Enqueue link)."
+
+[[allow]]
+what = "unread_input"
+names = [
+  "tm*_deq_desc[35]", "tm*_deq_desc[36]", "tm*_deq_desc[37]", "tm*_deq_desc[38]", "tm*_deq_desc[39]",
+]
+reason = "Bits 39:35 of the dequeue descriptor are zero (Polder-DPX interface, Dequeue link), and the dequeue queue does not store them."
+
+# RESETS
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+to = ["u_core_sync.first"]
 modes = ["func"]
 reason = "The core reset is asynchronous at its pin and enters a two-flop synchronizer on clk."
 
 [[crossing]]
 scheme = "reset"
 from = ["axi_rst_n"]
+to = ["u_axi_sync.first"]
 modes = ["func"]
 reason = "The register reset is asynchronous at its pin and enters a two-flop synchronizer on axi_clk."
 
@@ -114,7 +134,7 @@ to_ns = "window_end_ns"
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "The RTL ties scan_out low. Scan flops are swapped in after synthesis and the chains are stitched after placement."
+reason = "Scan flops are swapped in after synthesis and the chains are stitched after placement. The RTL wires scan bits 0 to 15 straight to the slices and ties bits 16 to 19 low. Each stitched chain passes through top flops on both sides of its slice, so a top flop drives every slice scan_in pin. A slice reads scan_in only while scan_en is high, so the comparison holds those pins at 0."
