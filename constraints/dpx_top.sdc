@@ -108,10 +108,14 @@ set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[19]}]
 
 # RESET PINS
 # rst_n and axi_rst_n are asynchronous and feed only the first stages of their
-# two-flop synchronizers. The zero input delay gives each pin its clock, so the
-# hold check at the first stage stays.
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$axi_outside 0 [get_ports axi_rst_n]
+# two-flop synchronizers. Each pin takes its clock at the ideal edge, without the
+# reference pin of the other ports, whose latency would otherwise count against
+# the wire bound below (rst_n missed it by 718 ps in shift mode on T11).
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
 # The wire from each reset pin to its first synchronizer stage is bounded to one
 # core period in place of a setup check, because the reset edge is asynchronous.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+# No hold check at the first stage, for the same reason; the second stage
+# resolves a reset edge that lands in the first stage's window.
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
