@@ -54,4 +54,46 @@ place_macro -macro_name [lindex $header 1] -location [list $header_east_x $heade
 place_macro -macro_name [lindex $payload 2] -location [list [expr {$east - $pair_width}] $payload_y] -orientation MY
 place_macro -macro_name [lindex $payload 3] -location [list [expr {$east - $payload_width}] $payload_y] -orientation R0
 
-puts [format "FLOW INFO macros: bank channels %.3f um, crossbar channel %.3f um" $bank_channel $crossbar_channel]
+# HEADER PIN EDGES
+# Each header macro brings 523 pins out on one 46.8 um edge, and the repair
+# buffers fill the rows next to the halo. The rows are cut for a further
+# strip beyond the halo, from the macro's south halo up, so that the pins
+# can turn into the channel on M2 and M3. A placement blockage would not do,
+# because the detailed placer counts the row-end caps inside it as off-row.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set keepout [expr {round($header_pin_keepout / [ord::dbu_to_microns $site_width]) * $site_width}]
+set halo [ord::microns_to_dbu $macro_halo]
+foreach macro $header {
+  set box [[$block findInst $macro] getBBox]
+  if {[[$block findInst $macro] getOrient] eq "MY"} {
+    set cut_from [expr {[$box xMax] + $halo}]
+    set cut_to [expr {$cut_from + $keepout}]
+  } else {
+    set cut_to [expr {[$box xMin] - $halo}]
+    set cut_from [expr {$cut_to - $keepout}]
+  }
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= [$box yMin] - $halo || [$row_box xMax] <= $cut_from || [$row_box xMin] >= $cut_to} {
+      continue
+    }
+    lassign [$row getOrigin] row_x row_y
+    set spacing [$row getSpacing]
+    set sites [$row getSiteCount]
+    set west_sites [expr {($cut_from - $row_x) / $spacing}]
+    set east_start [expr {($cut_to - $row_x + $spacing - 1) / $spacing}]
+    set args [list [$row getSite] [$row getOrient] [$row getDirection]]
+    set name [$row getName]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west [lindex $args 0] $row_x $row_y [lindex $args 1] [lindex $args 2] $west_sites $spacing
+    }
+    if {$sites - $east_start > 0} {
+      odb::dbRow_create $block ${name}_east [lindex $args 0] [expr {$row_x + $east_start * $spacing}] $row_y \
+        [lindex $args 1] [lindex $args 2] [expr {$sites - $east_start}] $spacing
+    }
+  }
+}
+
+puts [format "FLOW INFO macros: bank channels %.3f um, crossbar channel %.3f um, header pin rows cut %.2f um beyond the halo" \
+  $bank_channel $crossbar_channel [ord::dbu_to_microns $keepout]]

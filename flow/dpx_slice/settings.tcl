@@ -10,6 +10,7 @@ set payload_master fakeram_256x128
 set header_master fakeram7_64x256
 set bank_channel 24.84           ;# between the pin edges of a payload pair
 set macro_halo 2.16              ;# rows cut on every side of a macro
+set header_pin_keepout 2.16      ;# rows cut beyond the halo on the header pin edges
 set macro_orients {R0 MY}
 
 # PIN EDGES
