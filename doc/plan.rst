@@ -902,6 +902,14 @@ however, and the requirements start a slice at 52% (the floorplan check
 allows 3 points either way), so the outline stays as built. The track
 shortage is left to placement and routing.
 
+Most of the detours started at the header macros, which bring 523 pins each
+out on a 46.8 um edge. The repair buffers filled the rows next to the halo
+there, and the read data left the pins on M3 and M5 for up to ten times
+their span. The rows along those two pin edges are therefore cut for
+another 2.16 um beyond the halo, from the macro's south halo up (212 um² of
+rows). With that strip free, the slice's global route ends without overflow
+(run G12, against 207 overflows at G11).
+
 Fixed outline
 ~~~~~~~~~~~~~
 

@@ -84,7 +84,8 @@ parasitics, so it is an estimate.
 | Sign-off run on the routed slice | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; rtl failed only on its pending row, whose items all pass now (the row is removed); eight are open (setup -656.1 ps, hold -278.6 ps, 6,984 slew misses, IR drop 1.29%, 1,859 shorts, 17 of 19 DRC items, 38 of 41 routing rule items, no recorded run) | `signoff run` on R6 |
 | Sign-off run on the top's layout | SIGNOFF PASS | not a whole run: of the checks run, lock, gatesim, grid, placement, macros, power, parasitics and corners pass; setup -910.1 ps, hold -354.4 ps at FF, 30,572 slew misses, size 71,596 cells; drc, lvs and routing not run; clocks and ir stopped before they reported | `signoff run --only` on T11 |
 | Top setup / hold WNS, extracted, slice views | 0 ps | -926.5 / -313.2 ps at FF (misses) | T11, final stage |
-| Flat timing, IR drop with layout | see the plan | not reached: flat timing stopped at its first session (Error 2204, not diagnosed) | T11 with R6 |
+| Flat timing across the hierarchy, setup / hold at SS in func mode | 0 ps | -936.4 / -667.2 ps (misses; FF -400.1 / -416.7 ps; shift mode meets setup, hold -343.7 ps) | sessions of `make signoff-flat` on T11 with R6 |
+| Static IR drop with layout, top / slice, estimate at default activity | 2% / 1% | 2.829% / 1.197% on VDD (misses) | `make signoff-ir` on T11 with R6 |
 
 The two rate misses come from the protocol rate model (see the protocol
 notes). The bench's workload sends each owner's packets to the egress port
