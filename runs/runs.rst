@@ -514,8 +514,53 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 156,785
      - 70.9%
      - top_route_t11.rst
+   * - P8
+     - ``dpx_slice``
+     - placement of the frozen RTL on the floorplan with 2.16 um more rows cut along the header macros' pin edges (53dcafd)
+     - -37.5
+     - -595.8
+     - -8.6
+     - not run
+     - not run
+     - 74,046
+     - 55.8%
+     - slice_route_r7.rst
+   * - C16
+     - ``dpx_slice``
+     - clock tree of P8
+     - -64.5
+     - -2,889.4
+     - 6.3
+     - not run
+     - not run
+     - 84,422
+     - 59.4%
+     - slice_route_r7.rst
+   * - G12
+     - ``dpx_slice``
+     - global route of C16 and repair
+     - -322.4
+     - -104,633.3
+     - -79.4
+     - 0 first (router's table), 0 after repair
+     - not run
+     - 84,797
+     - 59.6%
+     - slice_route_r7.rst
+   * - R7
+     - ``dpx_slice``
+     - detailed route of G12 ended after two iterations, extracted, GDS, views and a sign-off run
+     - -383.8
+     - -156,495
+     - -78.7
+     - 
+     - 25,615, no net without wires
+     - 84,797
+     - 59.6%
+     - slice_route_r7.rst
 
-The slice reached GDS, views and a sign-off run with R3 and again with R4,
+R7 is the first slice run whose global route ends without overflow, from a
+floorplan with more room at the header pin edges. The slice reached GDS, views and a sign-off run with R3 and again with R4,
 whose detailed routing was also ended after three iterations (20,999
 violations) and whose extracted setup slack is -540.2 ps at SS. The top has
 a placement with setup repair (T10, -528.1 ps) and a clock tree (T10, hold

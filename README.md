@@ -57,8 +57,8 @@ parasitics, so it is an estimate.
 | Dequeue to first egress byte | 14 cycles | 14 cycles | bench `+test=idle` |
 | Slice setup WNS after placement, ideal clock | -47 ps or better | -34.6 ps | P5 |
 | Slice setup / hold WNS after the clock tree and repair | 0 ps | -21.6 / -5.0 ps (misses) | C12 |
-| Slice setup / hold WNS at global route | 0 ps | -483.8 / -134.2 ps (misses; -564.4 / -299.3 ps on the RTL of fb711e9); -283.2 / -2.8 ps with a larger outline | G8, G9; probe S2 |
-| Slice global-route overflow | 0 | 207 after the first route by the router's table, left after repair (miss; the 0 recorded for G8 to G10 was read from a report that the route after repair never writes) | G11 |
+| Slice setup / hold WNS at global route | 0 ps | -322.4 / -79.4 ps after repair (misses; G11 on the same RTL: -564.4 / -299.3 ps) | G12, G11 |
+| Slice global-route overflow | 0 | 0 after the first route and after repair (G11: 207, left after repair) | G12 |
 | Slice detailed-route violations | 0 | 27,855 (miss, router ended after two iterations; R4: 20,999 after three) | R6, R4 |
 | Slice setup / hold WNS, extracted | 0 ps | -656.1 / -278.6 ps (misses; R4 on f537b31: -540.2 / -131.3 ps) | R6, R4 |
 | Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 667.7 / 150.2 ps (misses; R4: 323 / 79.5 ps) | R6, `signoff` clocks |
@@ -71,9 +71,9 @@ parasitics, so it is an estimate.
 | Top detailed-route violations | 0 | 1,383,646 after one iteration of 2 h 4 min (miss) | T11 |
 | Top static IR drop, estimate on placement | 2% | 2.243% / 2.314% on VDD / VSS (miss; 23.14% / 12.33% with the old grid on T8) | T10, `make signoff-ir-estimate-top` |
 | Top axi_clk flops against core flops, mean clock arrival | balanced | 1,024.4 against 1,013.7 ps (T7 without the axi_clk chain: about 90 against 1,017 ps) | tree of T8 |
-| Slice utilization | 52% | 55.9% placed, 59.3% at global route | P5, G8 |
+| Slice utilization | 52% | 51.5% at the floorplan, 55.8% placed, 59.6% at global route | P8, G12 |
 | SLVT share, slice / top | 35% at most | 27.7% / 22.3% | P5, T8 |
-| Slice instances | 26,000 planned | 74,101 placed, 84,153 at global route | P5, G8 |
+| Slice instances | 26,000 planned | 74,046 placed, 84,797 at global route | P8, G12 |
 | Top cells at synthesis | 32,000 (locked) | 80,085 (miss) | T8 |
 | Scan shift, every chain of both levels | pass | pass (slice 4 x 3,170; top 20 chains, 4,983 shift cycles) | `make checks-scan` on P3, T3 |
 | Four-state reset, control outputs known | none unknown | none (slice 16, top 35 outputs) | `make checks-fourstate` (the top's again on 6ae9866, where an Icarus build error of cdb9d8e is gone) |
@@ -82,7 +82,7 @@ parasitics, so it is an estimate.
 | Mutants, slice | 85% of the draw, 70% of control | 30 of 30, 15 of 20 (the same five survivors on fb711e9) | `signoff --only mutants` |
 | Mutants, top | 85% of the draw, 70% of control | 30 of 30, 20 of 20 | `signoff --only mutants` |
 | Sign-off run on the routed slice | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; rtl failed only on its pending row, whose items all pass now (the row is removed); eight are open (setup -656.1 ps, hold -278.6 ps, 6,984 slew misses, IR drop 1.29%, 1,859 shorts, 17 of 19 DRC items, 38 of 41 routing rule items, no recorded run) | `signoff run` on R6 |
-| Sign-off run on the top's layout | SIGNOFF PASS | not a whole run: of the checks run, lock, gatesim, grid, placement, macros, power, parasitics and corners pass; setup -910.1 ps, hold -354.4 ps at FF, 30,572 slew misses, size 71,596 cells; drc, lvs and routing not run; clocks and ir stopped before they reported | `signoff run --only` on T11 |
+| Sign-off run on the top's layout | SIGNOFF PASS | no whole run yet: a run of every check was stopped in drc after 14 checks passed (lock, structure, bench, design, placement, equiv, coverage, gatesim, rtl, mutants, grid, crossings, macros, power), with size 71,596 cells and lvs untraced (T11's GDS holds R4's slice); an earlier run with `--only` read setup -910.1 ps, hold -354.4 ps at FF and 30,572 slew misses | `signoff run` on T11 |
 | Top setup / hold WNS, extracted, slice views | 0 ps | -926.5 / -313.2 ps at FF (misses) | T11, final stage |
 | Flat timing across the hierarchy, setup / hold at SS in func mode | 0 ps | -936.4 / -667.2 ps (misses; FF -400.1 / -416.7 ps; shift mode meets setup, hold -343.7 ps) | sessions of `make signoff-flat` on T11 with R6 |
 | Static IR drop with layout, top / slice, estimate at default activity | 2% / 1% | 2.829% / 1.197% on VDD (misses) | `make signoff-ir` on T11 with R6 |
@@ -105,7 +105,12 @@ read 200 to 350 ps on the extracted layout. Routability-driven placement
 (P5) took the extracted setup miss from -878.8 to -540.2 ps. A probe with
 17.8% more area (S2) reads -283.2 / -2.8 ps at global route, against
 -483.8 / -134.2 ps, but the required starting utilization of 52% rules that
-outline out. At the top, the router's decision logic no longer limits (T8).
+outline out. Most of the detours began at the header macros' pin edges,
+where the repair buffers filled the rows next to 523 pins on 46.8 um. With
+another 2.16 um of rows cut there (G12), the global route has no overflow,
+and setup at global route moves from -564.4 to -322.4 ps. The ingress clock
+gate's enable and the cell writer's path across the slice into a payload
+SRAM's write data lead now. At the top, the router's decision logic no longer limits (T8).
 The scan chains now pass through top flops near every slice scan pin (T10),
 which took the scan ports out of the worst paths, and the return crossbar,
 which crosses the band in one cycle, leads at -528.1 ps. The top's first
@@ -113,7 +118,11 @@ global route (T9) met two faults of the router, a repeat of all its
 iterations after each clock rule it drops and a crash in buffer removal, and
 was stopped. T11 routed with both avoided; its band is short of tracks for
 some 157,000 instances, and one detailed-route iteration left about 1.4
-million violations. The top's first clock tree (T7) clocked
+million violations. The band holds 20,600 um² of cells at global route,
+40,245 repeaters and 24,749 hold buffers among them, where the plan counted
+6,000 um² for the flops and 11,000 repeaters. Flat timing shows the top's
+register tree slowed along the congested band, whose tree stages take 57 to
+97 ps each on the extracted layout against about 26 ps at the tree stage. The top's first clock tree (T7) clocked
 the AXI4-Lite block about 930 ps ahead of the core; chains of root buffers
 on axi_clk and in front of the early slice clock pins now balance them
 (T8). The top's flops sit about 1 ns down the tree to match the slices'
