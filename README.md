@@ -11,14 +11,16 @@ the top to the egress slice. The top holds the cell lists, the request router,
 the return crossbar and the AXI4-Lite registers. `dpx_slice` is hardened once
 and placed four times in `dpx_top`.
 
-![dpx_slice after detailed routing, run R6](runs/dpx_slice_route.png)
+![dpx_slice after detailed routing, run R7](runs/dpx_slice_route.png)
 
 ![dpx_top's first layout, run T11 (fill over the band)](runs/dpx_top_route.png)
 
 The design is **not signed off**. Both levels are synthesized at full size and
-laid out, however dirty. The slice's latest layout (R6, on the frozen RTL)
-was routed for two detailed-route iterations and still holds about 28,000
-routing violations; its GDS, views and sign-off run stand. The top has its
+laid out, however dirty. The slice's latest layout (R7, on the frozen RTL)
+comes from its first global route without overflow and reads -383.8 ps
+setup and -78.7 ps hold extracted. It was routed for two detailed-route
+iterations and still holds about 26,000 routing violations, mostly at the
+cells' pins on M2; its GDS, views and sign-off run stand. The top has its
 first layout (T11): a global route that leaves 326,369 overflows in the band
 under the slices' pin rows, one detailed-route iteration with about 1.4
 million violations, extraction and GDS, made from a copy of the stamped
@@ -39,7 +41,8 @@ S2) routed better but starts at 43.7% utilization against the required 52%.
 Figures come from the runs named: P5, C12, G8 and R4 on the slice RTL of
 commit f537b31 with the flow of commit 62ef180; R5 on the frozen slice RTL of
 fb711e9, routed outside the stamps with no GDS; C15, G11 and R6 on fb711e9
-with the flow of d62cb54; T11 on the top RTL of 6ae9866 with T10's placement
+with the flow of d62cb54; P8, C16, G12 and R7 on fb711e9 with the flow of
+53dcafd; T11 on the top RTL of 6ae9866 with T10's placement
 and the flow of 1f1bae9 (final stage of the commit after it), detailed-routed
 outside the stamps; S2 on fb711e9 with a larger
 outline; T7 on the top RTL of commit cdb9d8e; T8 and T9 on 6ae9866 with the
@@ -59,11 +62,11 @@ parasitics, so it is an estimate.
 | Slice setup / hold WNS after the clock tree and repair | 0 ps | -21.6 / -5.0 ps (misses) | C12 |
 | Slice setup / hold WNS at global route | 0 ps | -322.4 / -79.4 ps after repair (misses; G11 on the same RTL: -564.4 / -299.3 ps) | G12, G11 |
 | Slice global-route overflow | 0 | 0 after the first route and after repair (G11: 207, left after repair) | G12 |
-| Slice detailed-route violations | 0 | 27,855 (miss, router ended after two iterations; R4: 20,999 after three) | R6, R4 |
-| Slice setup / hold WNS, extracted | 0 ps | -656.1 / -278.6 ps (misses; R4 on f537b31: -540.2 / -131.3 ps) | R6, R4 |
+| Slice detailed-route violations | 0 | 25,615 (miss, router ended after two iterations; R6: 27,855; R4: 20,999 after three) | R7, R6, R4 |
+| Slice setup / hold WNS, extracted | 0 ps | -383.8 / -78.7 ps (misses; R6: -656.1 / -278.6 ps) | R7, R6 |
 | Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 667.7 / 150.2 ps (misses; R4: 323 / 79.5 ps) | R6, `signoff` clocks |
-| Slice clock slew at SS, every clock pin | 60 ps | 334.4 ps (miss, 391 of 15,201 pins over) | R4, `clock_check.tcl` |
-| Slice clock trunk share | 90% | 87.2% (miss; the root's first level runs on M4) | R4, `clock_check.tcl` |
+| Slice clock slew at SS, every clock pin | 60 ps | 338.5 ps (miss, 469 of 15,154 tree pins over; R4: 334.4 ps) | R7, `make slice-clock-check` |
+| Slice clock trunk share | 90% | 86.0% (miss; 1,622.5 um of the wire above the leaves on M4) | R7, `make slice-clock-check` |
 | Top setup WNS after placement | -47 ps or better | -528.1 ps (miss, return crossbar; T8 -555.0 ps at the scan ports) | T10, T8 |
 | Top scan chains, longest hop between neighbours | short | 132.2 um (T8: 1,060.8 um from a chain's last flop to its port) | T10, `check_floorplan.tcl` |
 | Top hold WNS after the clock tree and repair, FF / SS | 0 ps | -186.9 / -286.6 ps (miss, slice outputs into band registers, whose clock paths part at the port) | tree of T11 |
@@ -173,7 +176,8 @@ hands a congested global route to the detailed router,
 `TOP_GRT_ITERATIONS` bounds its congestion iterations and
 `TOP_DROUTE_END_ITER` ends detailed routing early; all are part of the
 stamps in the same way. Three iterations leave far too much overflow (T9), ten still 326,369 (T11).
-`GRT_ALLOW_OVERFLOW=1` does the same for the slice, whose global route also
-leaves overflow after repair. The slice's GDS and views (R6) hold its
-routing violations, and the top's only layout (T11) was routed outside the
-stamps, so `make signoff` has not been run to its end.
+`GRT_ALLOW_OVERFLOW=1` does the same for the slice. The slice's stamps hold
+R7, made with `GRT_ALLOW_OVERFLOW=1 DROUTE_END_ITER=1 THREADS=8`, whose
+global route has no overflow but whose GDS and views hold its routing
+violations. The top's only layout (T11) was routed outside the stamps on
+R4's slice views, so `make signoff` has not been run to its end.
