@@ -14,7 +14,7 @@ G11's first global route (R6) had 207 overflows, and setup fell from
 -114.7 ps after the tree to -676.0 ps on the route. A list of every net's
 route length against its half-perimeter on G11 (global-route guides, nets
 over 5 um) found 963 of 39,330 nets routed over twice their span, nearly all
-under the macro row between y = 80 and 120 um. The worst were the header
+under the macro row between y = 80 and 120 um. Among the worst were the header
 store's read data:
 
 .. list-table::

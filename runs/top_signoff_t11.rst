@@ -23,8 +23,8 @@ which are left open. sta gives the net of an open pin as ``NULL``, and the
 script passed that to ``get_full_name`` inside a redirected report, so the
 script's own failure message went into the redirect and only sta's error
 reached the log. An open driver pin now counts as a driver without a load
-(commit 742d8a5). All 1,173 are such drivers, and no load lacks
-parasitics.
+(commit 742d8a5). All 1,173 drive no load (the open pins and the 20 unread
+input ports among them), and no load lacks parasitics.
 
 .. list-table:: Flat timing of T11 with R6 in each slice (worst slack, ps)
    :header-rows: 1
@@ -57,24 +57,24 @@ parasitics.
 
 Paths through the slices' pins at SS in func mode: setup -893.9, -704.3,
 -592.9 and -888.4 ps and hold -237.3, -343.7, -331.5 and -213.0 ps for
-slices 0 to 3. The worst hold through slices 1 and 2 is the same path as
-at the top with the slice views (``u_slice1/ret_data[147]`` into the return
-crossbar, -343.7 ps against -331.9 ps).
+slices 0 to 3. The worst hold through slice 1 is the path that leads the
+top's own sign-off with the slice views (``u_slice1/ret_data[147]`` into
+the return crossbar, -343.7 ps flat against -331.9 ps).
 
 The flat view shows what the abstract hides, the top's register tree on the
 routed layout. The port budgets count from the mean clock arrival, which
 flat timing takes over every register and SRAM clock pin, those of the four
-slices included. In
-func mode at SS its reference pin is clocked at 757.2 ps, while the
-``u_tm_link2`` entry flop of the worst hold path is clocked at 1,533.7 ps,
-through the 18 delay buffers in front of the register tree and 15 levels of
-that tree. At the tree stage the top's flops averaged 1,013.6 ps on
-placement parasitics. On the extracted layout the delay buffers still take
-about 27 ps each, but the tree's stages along the band take 57 to 97 ps
-each, against about 26 ps at the tree stage (a sta probe on T11's tree
-database), and the leaf 151.6 ps. The global-route stage takes the tree's double-spacing rule
-off every clock net when overflow is allowed (see T11), so the clock nets
-crossed the congested band like any other net.
+slices included. In func mode at SS its reference pin is clocked at
+757.2 ps, while the ``u_tm_link2`` entry flop of the worst hold path is
+clocked at 1,533.7 ps (late), through the 18 delay buffers in front of the
+register tree and 15 levels of that tree. At the tree stage the top's flops
+averaged 1,013.6 ps on placement parasitics. On the extracted layout the
+delay buffers still take about 27 ps each, but the tree's stages along the
+band take 57 to 97 ps each, against about 26 ps at the tree stage (early
+path, a sta probe on T11's tree database), and the leaf 151.6 ps. The
+global-route stage takes the tree's double-spacing rule off every clock net
+when overflow is allowed (see T11), so the clock nets crossed the congested
+band like any other net.
 
 Reset pins
 ~~~~~~~~~~
@@ -125,7 +125,7 @@ Sign-off run
 
 ``signoff run`` on T11 with every check, at ``-j 6``, from a copy of the
 configuration of commit c760bad that points at build/dpx_top_t11 and sets
-``patience = 4``. It did not reach its end. The first try was stopped by
+``patience = 4``, with the SDC of commit 2b5e8c4. It did not reach its end. The first try was stopped by
 the kernel's out-of-memory killer (its main process held 13.5 GB) while the
 flat timing, the IR drop and the slice's recorded run shared the machine.
 The second was stopped by hand after an hour, in drc, to leave the
@@ -176,7 +176,8 @@ now passes (``SIGNOFF PARTIAL``, 4 passed):
 Instances in the band
 ---------------------
 
-The band's cells by kind, counted by instance name on T11's databases:
+The band's cells by kind, counted by instance name on the stamped databases
+of T10's placement (from which T11 started) and of T11's global route:
 
 .. list-table::
    :header-rows: 1
