@@ -4,15 +4,15 @@ dpx_slice,bench_idle_deq_latency_cycles,14
 dpx_slice,bench_line_bits_per_cycle,194
 dpx_slice,bench_window_end_ns,3705.2
 dpx_slice,bench_window_start_ns,1823.2
-dpx_slice,cell_area_um2,12439.2
+dpx_slice,cell_area_um2,12282.1
 dpx_slice,core_area_um2,35279.4
 dpx_slice,die_area_um2,36120.1
 dpx_slice,excepted_endpoints,0
 dpx_slice,exceptions,2
-dpx_slice,hold_slack_ns,-0.278599
+dpx_slice,hold_slack_ns,-0.078668
 dpx_slice,period_ns,0.941
-dpx_slice,power_mw,89.6612
-dpx_slice,setup_slack_ns,-0.656088
+dpx_slice,power_mw,88.6014
+dpx_slice,setup_slack_ns,-0.38381
 dpx_slice,synth_cells,59624
 dpx_slice,timed_endpoints,54178
-dpx_slice,wire_length_um,1.16461e+06
+dpx_slice,wire_length_um,1.11292e+06

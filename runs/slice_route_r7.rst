@@ -143,6 +143,55 @@ So the slice's detailed routing is limited by pin access in the rows, not
 by the global congestion that G12 removed. The stage's DRC report keeps at
 most 10,000 markers of one kind, and the end-of-line keep-outs reach that.
 
+Sign-off
+--------
+
+``signoff run signoff/dpx_slice.toml --record -j 4`` on R7 ends in
+SIGNOFF OPEN: 20 checks pass, and every miss stands on a pending row. Its
+figures replace R6's in runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R6
+     - R7
+   * - slack: setup at SS
+     - -656.1 ps (1,573 endpoints)
+     - -383.8 ps (1,281 endpoints)
+   * - slack: hold at SS / FF
+     - -272.6 / -278.6 ps
+     - -62.9 / -78.7 ps (452 endpoints at FF)
+   * - slack: output setup, pulse width
+     - -156.3 ps at ``scan_out[3]``, -237.7 ps at 11 clock pins
+     - met
+   * - clocks: slew at TT, port-register skew at SS
+     - 667.7 ps, 150.2 ps
+     - 285.4 ps, 160.4 ps (144 of 3,068 port registers over)
+   * - electrical: pins over the slew limit at SS
+     - 6,984
+     - 6,625
+   * - ir: drop on VDD / VSS
+     - 1.29% / 1.23%
+     - 1.024% / within 1%
+   * - lvs: shorts, wires missing from the GDS
+     - 1,859, 9
+     - 1,918, 15
+   * - drc: V1 enclosure by M2, M3 corner spacing
+     - 21,290, 4,098
+     - 19,461, 3,684
+   * - routing rule items failing
+     - 38 of 41
+     - 38 of 41
+
+The project's own clock check (``make slice-clock-check``) reads a worst
+slew of 338.5 ps at SS (469 of 15,154 tree pins over 60 ps), flop arrivals
+spread over 271.9 ps, and 86.0% of the wire above the leaves on M5 and M6
+(R4: 334.4 ps, 87.2%).
+
+The slice views in build/dpx_slice are now R7's. The top's T11 was built on
+R4's, so a new top run must take these.
+
 The picture runs/dpx_slice_route.png is drawn from R7's final DEF.
 
 What was not run

@@ -64,7 +64,7 @@ parasitics, so it is an estimate.
 | Slice global-route overflow | 0 | 0 after the first route and after repair (G11: 207, left after repair) | G12 |
 | Slice detailed-route violations | 0 | 25,615 (miss, router ended after two iterations; R6: 27,855; R4: 20,999 after three) | R7, R6, R4 |
 | Slice setup / hold WNS, extracted | 0 ps | -383.8 / -78.7 ps (misses; R6: -656.1 / -278.6 ps) | R7, R6 |
-| Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 667.7 / 150.2 ps (misses; R4: 323 / 79.5 ps) | R6, `signoff` clocks |
+| Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 285.4 / 160.4 ps (misses; R6: 667.7 / 150.2 ps) | R7, `signoff` clocks |
 | Slice clock slew at SS, every clock pin | 60 ps | 338.5 ps (miss, 469 of 15,154 tree pins over; R4: 334.4 ps) | R7, `make slice-clock-check` |
 | Slice clock trunk share | 90% | 86.0% (miss; 1,622.5 um of the wire above the leaves on M4) | R7, `make slice-clock-check` |
 | Top setup WNS after placement | -47 ps or better | -528.1 ps (miss, return crossbar; T8 -555.0 ps at the scan ports) | T10, T8 |
@@ -84,7 +84,7 @@ parasitics, so it is an estimate.
 | RTL coverage, lines and branches | 90% | slice 100% / 99.6%, top 99.9% / 99.3% | `signoff --only coverage` |
 | Mutants, slice | 85% of the draw, 70% of control | 30 of 30, 15 of 20 (the same five survivors on fb711e9) | `signoff --only mutants` |
 | Mutants, top | 85% of the draw, 70% of control | 30 of 30, 20 of 20 | `signoff --only mutants` |
-| Sign-off run on the routed slice | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; rtl failed only on its pending row, whose items all pass now (the row is removed); eight are open (setup -656.1 ps, hold -278.6 ps, 6,984 slew misses, IR drop 1.29%, 1,859 shorts, 17 of 19 DRC items, 38 of 41 routing rule items, no recorded run) | `signoff run` on R6 |
+| Sign-off run on the routed slice | SIGNOFF PASS | SIGNOFF OPEN: 20 checks pass, and every miss is on a pending row (setup -383.8 ps, hold -78.7 ps at FF, 6,625 slew misses, port skew 160.4 ps, clock slew 285.4 ps at TT, IR drop 1.024% on VDD, 1,918 shorts, 17 of 19 DRC items, 38 of 41 routing rule items); figures recorded in runs/signoff.csv by `--record` | `signoff run` on R7 |
 | Sign-off run on the top's layout | SIGNOFF PASS | no whole run yet: a run of every check was stopped in drc after 14 checks passed (lock, structure, bench, design, placement, equiv, coverage, gatesim, rtl, mutants, grid, crossings, macros, power), with size 71,596 cells and lvs untraced (T11's GDS holds R4's slice); an earlier run with `--only` read setup -910.1 ps, hold -354.4 ps at FF and 30,572 slew misses | `signoff run` on T11 |
 | Top setup / hold WNS, extracted, slice views | 0 ps | -926.5 / -313.2 ps at FF (misses) | T11, final stage |
 | Flat timing across the hierarchy, setup / hold at SS in func mode | 0 ps | -936.4 / -667.2 ps (misses; FF -400.1 / -416.7 ps; shift mode meets setup, hold -343.7 ps) | sessions of `make signoff-flat` on T11 with R6 |
