@@ -20,11 +20,14 @@ laid out, however dirty. The slice's latest layout (R7, on the frozen RTL)
 comes from its first global route without overflow and reads -383.8 ps
 setup and -78.7 ps hold extracted. It was routed for two detailed-route
 iterations and still holds about 26,000 routing violations, mostly at the
-cells' pins on M2; its GDS, views and sign-off run stand. The top has its
-first layout (T11): a global route that leaves 326,369 overflows in the band
-under the slices' pin rows, one detailed-route iteration with about 1.4
-million violations, extraction and GDS, made from a copy of the stamped
-global route. Neither level routes clean at the fixed outline.
+cells' pins on M2. Its GDS and views stand, and its sign-off run ends
+SIGNOFF OPEN, every miss on a pending row. The top has its first layout
+(T11), built on R4's slice views: a global route that leaves 326,369
+overflows in the band under the slices' pin rows, one detailed-route
+iteration with about 1.4 million violations, extraction and GDS, made from
+a copy of the stamped global route. Flat timing and IR drop have run on it
+with R6 in each slice; its sign-off run has not reached its end. Neither
+level routes clean at the fixed outline.
 
 ## RTL freeze and outline
 
