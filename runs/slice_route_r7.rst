@@ -199,6 +199,17 @@ What was not run
 
 - Other strip widths, a strip along the payload pin edges, and a partial
   placement blockage were not tried.
+- A first try at the M2 violations, a global-route adjustment of 0.45 on M2
+  and 0.25 on M3 (0.15 elsewhere) from C16's database, outside the stamps,
+  left overflow after its 15 congestion iterations. The router then dropped
+  a clock net's double-spacing rule and began its iterations again (as on
+  T9), and the probe was stopped. The M2 violations need another remedy,
+  such as cell padding at the pins or a lower density in the rows.
+- A detailed route of up to 20 iterations (``DROUTE_END_ITER=19``) was begun
+  first and stopped 80% into its first iteration (49,811 violations, as in
+  R7's own first iteration at that point), because the iterations after it
+  would not have ended in the session's time. R7 then ran with two, as R6
+  did.
 - G12 went to detailed routing without its setup nearly met (-322.4 ps),
   because it is the slice's first global route without overflow and the
   sign-off checks and the top's views needed a cleaner routed slice.
