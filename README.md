@@ -149,7 +149,7 @@ Open items stand in `signoff/pending`.
 | `flow/` | ORFS synthesis settings and the stage scripts of both levels |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `doc/` | plan, interface, protocol notes, design review, integration notes |
-| `runs/` | run table and records |
+| `runs/` | run table and records; `signoff.csv` is written by `signoff run --record` |
 
 ## Building
 
