@@ -61,8 +61,8 @@ parasitics, so it is an estimate.
 | Line rate at 97 bytes, random destinations | 188 bits/cycle | 168 bits/cycle (miss) | `make rates` |
 | Line rate at 9,000 bytes, random destinations | 188 bits/cycle | 165 bits/cycle (miss) | `make rates` |
 | Dequeue to first egress byte | 14 cycles | 14 cycles | bench `+test=idle` |
-| Slice setup WNS after placement, ideal clock | -47 ps or better | -34.6 ps | P5 |
-| Slice setup / hold WNS after the clock tree and repair | 0 ps | -21.6 / -5.0 ps (misses) | C12 |
+| Slice setup WNS after placement, ideal clock | -47 ps or better | -37.5 ps (P5: -34.6 ps) | P8, P5 |
+| Slice setup / hold WNS after the clock tree and repair | 0 ps | -64.5 / 6.3 ps at FF (setup miss; C12 on f537b31: -21.6 / -5.0 ps) | C16, C12 |
 | Slice setup / hold WNS at global route | 0 ps | -322.4 / -79.4 ps after repair (misses; G11 on the same RTL: -564.4 / -299.3 ps) | G12, G11 |
 | Slice global-route overflow | 0 | 0 after the first route and after repair (G11: 207, left after repair) | G12 |
 | Slice detailed-route violations | 0 | 25,615 (miss, router ended after two iterations; R6: 27,855; R4: 20,999 after three) | R7, R6, R4 |
@@ -78,7 +78,7 @@ parasitics, so it is an estimate.
 | Top static IR drop, estimate on placement | 2% | 2.243% / 2.314% on VDD / VSS (miss; 23.14% / 12.33% with the old grid on T8) | T10, `make signoff-ir-estimate-top` |
 | Top axi_clk flops against core flops, mean clock arrival | balanced | 1,024.4 against 1,013.7 ps (T7 without the axi_clk chain: about 90 against 1,017 ps) | tree of T8 |
 | Slice utilization | 52% | 51.5% at the floorplan, 55.8% placed, 59.6% at global route | P8, G12 |
-| SLVT share, slice / top | 35% at most | 27.7% / 22.3% | P5, T8 |
+| SLVT share, slice / top | 35% at most | 30.4% / 22.3% | P8, T8 |
 | Slice instances | 26,000 planned | 74,046 placed, 84,797 at global route | P8, G12 |
 | Top cells at synthesis | 32,000 (locked) | 80,085 (miss) | T8 |
 | Scan shift, every chain of both levels | pass | pass (slice 4 x 3,170; top 20 chains, 4,983 shift cycles) | `make checks-scan` on P3, T3 |
