@@ -110,6 +110,13 @@ names = [
 ]
 reason = "Bits 39:35 of the dequeue descriptor are zero (Polder-DPX interface, Dequeue link), and the dequeue queue does not store them."
 
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+]
+reason = "No register keeps bits 7:5 of write-data bytes 2 and 3 (Polder-DPX interface, Registers): template entry bytes hold bits 4:0 and the error flags end at bit 19, so the slave does not store them."
+
 # RESETS
 [[crossing]]
 scheme = "reset"
