@@ -1841,6 +1841,61 @@ module dpx_tb;
     final_checks();
   endtask
 
+  // Oversize packets whose last beat holds no stored byte, because it starts
+  // a whole beat after the 9,216th payload byte. Another packet of the same
+  // owner is read out meanwhile to an egress that is ready half the time, so
+  // the payload banks are busy at irregular cycles while the oversize
+  // packet's last cells are written. Each oversize packet is then sent
+  // despite its error bit, and its stored bytes are checked on egress.
+  task automatic oversize_under_reads(int trials);
+    int gap = stream_gap_pct;
+    int ready[GROUPS] = ready_pct;
+    Packet filler;
+    Packet oversize;
+    DequeueEntry entry;
+    int lead;
+    int start;
+    stream_gap_pct = 0;
+    tm_park[0] = 1'b1;
+    for (int k = 0; k < trials; k++) begin
+      filler = scripted_packet(0, $urandom_range(3000, 2000), $urandom_range(64, 14), $urandom_range(2, 0),
+                               $urandom_range(GROUPS - 1, 0));
+      oversize = malformed_packet(0, OVERSIZE);
+      oversize.length = BEAT_BYTES * (oversize.strip / BEAT_BYTES + MAX_PAYLOAD / BEAT_BYTES + 1)
+                      + $urandom_range(BEAT_BYTES, 1);
+      oversize.form_beats();
+      oversize.expect_length = MAX_PAYLOAD;
+      oversize.expect_error = 1'b1;
+      oversize.send_despite_error = 1'b1;
+      scripted[0].push_back(oversize);
+      quota[0]++;
+
+      // filler read out over the oversize packet's last cells
+      lead = $urandom_range(80, 20);
+      wait_parked(0, 1, "packet read beside an oversize packet");
+      start = cycle;
+      while (!(stream_q[0].size() > 0 && stream_q[0][0] == oversize
+               && beat_index[0] >= oversize.beats() - lead)) begin
+        @(posedge clk);
+        if (cycle - start > 2000) begin
+          miss($sformatf("%s did not reach its last %0d beats", oversize.describe(), lead));
+          break;
+        end
+      end
+      ready_pct[filler.egress] = 50;
+      entry = dequeue_parked(filler, filler.egress, cycle);
+      wait_sent(entry, "packet read beside an oversize packet");
+
+      wait_parked(0, 1, "oversize packet");
+      ready_pct = ready;
+      entry = dequeue_parked(oversize, oversize.egress, cycle);
+      wait_egressed(oversize, "oversize packet sent despite its error");
+      settle("oversize packet sent despite its error");
+    end
+    tm_park[0] = 1'b0;
+    stream_gap_pct = gap;
+  endtask
+
   task automatic test_malformed();
     shape_e shapes[18] = '{WELL_FORMED, BAD_STRIP, WELL_FORMED, NO_PAYLOAD, WELL_FORMED, BAD_BYTES, SHORT_BEAT,
                            WELL_FORMED, INNER_SOP, STRAY, WELL_FORMED, BAD_STRIP, NO_PAYLOAD, BAD_BYTES, STRAY,
@@ -1872,6 +1927,8 @@ module dpx_tb;
       quota[g] = scripted[g].size();
     end
     drain(12000);
+    check_counters();
+    oversize_under_reads(8);
     check_counters();
 
     // link faults
