@@ -1,4 +1,4 @@
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-route-repair slice-eco slice-final slice-gds \
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-route-repair slice-eco slice-eco-grt slice-eco-route slice-final slice-gds \
   slice-abstract slice-views-place slice-check slice-image slice-route-image slice-clock-check slice-clock-check-grt \
   slice-clock-check-test slice-gds-test
 
@@ -79,6 +79,21 @@ slice-eco: slice-route-repair
 	  --inputs $(SLICE)/5_route_repair.stamp $(SLICE_BACKEND_SCRIPTS) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/extract.tcl flow/dpx_slice $(SLICE_SDC) $(KIT) \
 	  --text "$(TOOL_VERSIONS)" --outputs $(SLICE)/5_eco.odb \
 	  -- env $(SLICE_ENV) $(OPENROAD_RUN) flow/scripts/eco.tcl
+
+# A second ECO, not yet part of the flow to GDS: it adds and resizes cells
+# on the extracted wires, legalizes only those and routes their nets again
+# over the routed block, in a global-route and a detailed-route stage.
+slice-eco-grt: slice-eco
+	@$(STAGE) $(SLICE)/5_eco_grt.stamp --log $(SLICE)/logs/5_eco_grt.log \
+	  --inputs $(SLICE)/5_eco.stamp $(SLICE_BACKEND_SCRIPTS) flow/scripts/eco_route.tcl flow/scripts/extract.tcl flow/dpx_slice $(SLICE_SDC) $(KIT) \
+	  --text "$(TOOL_VERSIONS)" --outputs $(SLICE)/5_eco_grt.odb \
+	  -- env $(SLICE_ENV) $(OPENROAD_RUN) flow/scripts/eco_route.tcl
+
+slice-eco-route: slice-eco-grt
+	@$(STAGE) $(SLICE)/5_eco_route.stamp --log $(SLICE)/logs/5_eco_route.log \
+	  --inputs $(SLICE)/5_eco_grt.stamp $(SLICE_BACKEND_SCRIPTS) flow/scripts/eco_droute.tcl flow/dpx_slice $(SLICE_SDC) $(KIT) \
+	  --text "$(TOOL_VERSIONS)" --outputs $(SLICE)/5_eco_route.odb \
+	  -- env $(SLICE_ENV) $(OPENROAD_RUN) flow/scripts/eco_droute.tcl
 
 slice-final: slice-eco
 	@$(STAGE) $(SLICE)/6_final.stamp --log $(SLICE)/logs/6_final.log \
