@@ -1,6 +1,8 @@
 include = "signoff/dpx_top.limits.toml"
 design = "designs/dpx_top.json"
 related_clocks = [["clk", "axi_clk"]]
+# The timing audit of the whole top runs past an hour on T14.
+patience = 6
 
 [files]
 synth = "build/dpx_top/1_synth.v"

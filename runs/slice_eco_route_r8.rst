@@ -1,0 +1,107 @@
+Slice ECO with added cells on R8
+================================
+
+R8 with its Vt-swap ECO (runs/slice_eco_r8.rst) is open at sign-off on
+slack, clocks, electrical and IR drop. Each of those misses comes from a
+few local causes on the routed layout, and each fix needs cells added or
+moved, so the ECO now legalizes only the cells it changes and routes their
+nets again over the routed block. This record gives the causes, the new
+stages and their first runs. Figures inside the ECO session rest on the
+extracted wires of R8 for every routed net and on no wire at all for the
+nets that the session builds, so they are estimates.
+
+Causes
+------
+
+The figures are from sta probes on R8 with its ECO and its extracted SPEF
+at SS.
+
+- Clock skew at the ports and the 216 ps clock slew. The register tree's
+  16 branch buffers all lie in the lower half of the slice (y = 3 to
+  78 um). Two leaf buffers among the ingress registers at the top edge hang
+  on branches 124.3 and 149.7 um away (``clkbuf_leaf_4_clk_regs``,
+  ``clkbuf_leaf_5_clk_regs``). The 302.8 um branch net takes 124.8 ps to
+  the leaf's output, and its five flops (``u_ingress_stage/vector_valid``
+  among them) are clocked at 434.0 ps against the port registers' mean of
+  328.3 ps. Six more port registers (``beat_skid[25]``, ``[27]``, ``[31]``,
+  ``beat_main[58]``, ``[60]``, ``[114]``) hang on a chain of repair buffers
+  that detours 120 um along the pin rows and are clocked at 400 to 426 ps,
+  while leaves of their own clock gates run 1.6 to 4.5 um away at 330 ps.
+  The same branch buffer, ``clkbuf_4_13__f_clk_regs``, drives 68.1 fF and
+  is the worst point of the IR drop (8.84 mV).
+- Setup. The payload SRAMs' output delay does not depend on the load
+  (218 ps in the view), and the read data of bank 0 crosses a median of
+  215 um of unbuffered wire to the deparser. On the worst bit
+  (``rd_out[123]`` to ``u_deparser/window_new[123]``) the wire takes
+  395.9 ps of the path.
+- Electrical. 5,291 of the 5,917 pins over the 90 ps slew limit at SS read
+  90 to 110 ps, on nets that the placement estimates had put under 81 ps.
+  The scan-enable tree has 46 of them (25 clock-gate and flop enables and
+  21 leaf buffers).
+- Hold. The misses are port paths (``buf_ptr_pair``), -15.9 ps at FF.
+
+ECO stages
+----------
+
+``make slice-eco-grt`` (``flow/scripts/eco_route.tcl``) reads R8's ECO
+database with its extracted wires and, with the global router's incremental
+mode loaded:
+
+- moves a port register clocked more than 37.6 ps (0.8 of the limit) from
+  the mean to the nearest leaf net of its own clock gate whose flops are
+  clocked near the mean, within 25 um, and removes the buffers that are
+  then left without a load (6 registers, 3 buffers);
+- puts a repeater of the branch buffer's size halfway along each leaf
+  buffer's input wire that is over 100 um (the two leaves above);
+- puts a repeater halfway between each SRAM output pin and its loads where
+  the net spans more than 120 um (256 outputs of the payload banks);
+- runs ``repair_design``, setup repair without buffering and two hold
+  passes;
+- legalizes the new and resized cells with every other cell fixed, keeping
+  a site free on each side, removes the wires of every net on a new, resized
+  or moved cell and routes those nets globally.
+
+``make slice-eco-route`` (``flow/scripts/eco_droute.tcl``) then runs the
+detailed router on that database in a process of its own. Neither stage
+feeds the final stage yet, which still reads the Vt-swap ECO.
+
+First runs
+----------
+
+The first try, with far leaves taken at 60 um, gave 77 leaves of the gated
+trees a repeater and stopped at ``repair_design`` (EST-0104, placement
+estimates mixed with the SPEF). The second was stopped by the kernel's
+out-of-memory killer beside the top's sign-off run. The third ran the whole
+ECO in one session, detailed route included, at four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (third try)
+     - Result
+   * - port registers moved, buffers removed, leaf repeaters, SRAM repeaters
+     - 6, 3, 2, 256
+   * - ``repair_design``
+     - 2,230 slew violations, 1,139 cells resized, 2,092 buffers
+   * - setup repair (no wire on the new nets)
+     - -58.6 to +0.5 ps, 119 cells resized
+   * - hold repair at FF (no wire on the new nets)
+     - -21.6 to +4.7 ps, 381 buffers
+   * - legalization
+     - 3,959 cells placed, 0.1 um average and 51.0 um largest move
+   * - nets routed again
+     - 7,275
+   * - global route of those nets
+     - 25 minutes on one thread, congestion left (GRT-0115)
+   * - detailed route, iterations 0 / 1 / 2 (90%)
+     - 72,454 / 7,376 / 5,030 violations, 41.5 and 39.8 minutes for the first two, 36.4 GB
+   * - end
+     - the router stopped in its third iteration with DRT-1231, no access point for ``u_template_table/g_template[7].list_q[42]/D`` and ``u_splitter/alloc_pair[12]/SE``; no database was written
+
+Whether the ECO had changed those two cells or only placed cells against
+them was not traced, since no database was left. A cell placed against a
+routed one can take its pin access, so the stage now keeps a site free
+on each side of every cell it places, and runs the detailed router in its
+own process at the flow's eight threads, since the session with the timer
+and the global router held 36.4 GB at four. The fourth try, with both
+changes, is recorded in the run table.
