@@ -657,6 +657,28 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 119,022
      - 70.0%
      - top_route_t14.rst
+   * - T14, sign-off
+     - ``dpx_top``
+     - timing checks of the sign-off run on T14's extracted layout; the whole run was ended by the OOM killer in drc (47.4 GB)
+     - -1,267.0
+     - -3,195,000
+     - -450.5
+     - 
+     - not judged
+     - 119,022
+     - 70.0%
+     - top_signoff_t14.rst
+   * - R8, ECO 2
+     - ``dpx_slice``
+     - added-cell ECO on R8's Vt-swap ECO (third try): repairs on extracted wires, 3,959 cells placed, 7,275 nets routed again; the detailed route stopped in its third iteration (DRT-1231)
+     - +0.5 (in session, no wire on new nets)
+     - 0.0
+     - +4.7
+     - congestion left (GRT-0115)
+     - 5,030 at 90% of the third iteration
+     - 87,525
+     - not read
+     - slice_eco_route_r8.rst
 
 R7 is the first slice run whose global route ends without overflow, from a
 floorplan with more room at the header pin edges. The slice reached GDS, views and a sign-off run with R3 and again with R4,
