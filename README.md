@@ -22,13 +22,19 @@ iterations and the route repair stage, and its sign-off run passes routing,
 LVS and DRC. A Vt-swap ECO on the routed block, which leaves every wire in
 place, takes its extracted setup from -88.5 to -64.7 ps and hold from -20.5
 to -17.9 ps at FF, and its sign-off stays open on slack, clocks, electrical
-and IR drop. Its GDS and views stand. The top's storage
+and IR drop. Its GDS and views stand. The causes of those misses are traced
+to a few places on the layout (runs/slice_eco_route_r8.rst), and a second
+ECO that adds and moves cells there, legalizes only those and routes their
+nets again over the routed block exists as `make slice-eco-route`; its
+detailed route has not finished yet, so it does not feed the GDS. The top's storage
 was reworked after the freeze, and its synthesis now meets the size check
 (46,799 cells against 48,000). Its latest layout (T14, on that RTL with R7's
 slice views) has a clock tree that clocks the top's flops 430 ps earlier than
 before and a global route that still leaves 244,621 overflows in the band.
 One detailed-route iteration of T14 leaves 1,145,412 violations, so the top
-has a layout of its current RTL but no route. Neither level has a whole
+has a layout of its current RTL but no route. A whole sign-off run on T14
+passed twelve checks before the kernel's out-of-memory killer ended it in
+drc at 47.4 GB (runs/top_signoff_t14.rst). Neither level has a whole
 sign-off run that passes.
 
 ## RTL freeze and outline
@@ -100,10 +106,10 @@ parasitics, so it is an estimate.
 | Four-state reset, control outputs known | none unknown | none (slice 16, top 35 outputs) | `make checks-fourstate` (the top's again on 6ae9866, where an Icarus build error of cdb9d8e is gone) |
 | Gate-level bench, synthesized slice | pass | pass, three random starts and all ones | `signoff --only gatesim` |
 | RTL coverage, lines and branches | 90% | slice 100% / 99.6%, top 99.86% / 99.34% (ce8ba52) | `signoff --only coverage` |
-| Mutants, slice | 85% of the draw, 70% of control | 30 of 30, 15 of 20 (the same five survivors on fb711e9) | `signoff --only mutants` |
+| Mutants, slice | 85% of the draw, 70% of control | 30 of 30, 16 of 20 (mutant 104 now caught by the malformed run; 15 of 20 on fb711e9 with the earlier bench) | `signoff --only mutants` with the bench of e90b37b |
 | Mutants, top | 85% of the draw, 70% of control | 30 of 30, 20 of 20 (ce8ba52) | `signoff --only mutants` |
 | Sign-off run on the routed slice | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass, routing, lvs and drc (75 of 375 windows) among them; open on slack (setup -64.7 ps on 29 endpoints, hold -17.9 ps at FF), clocks (port skew 99.9 ps, clock slew 74.4 ps at TT on one pin), electrical (5,917 slew misses, worst on the scan enable) and ir (1.263% on VDD); figures in runs/signoff.csv by `--record` | `signoff run` on R8 with its ECO |
-| Sign-off run on the top's layout | SIGNOFF PASS | no whole run yet: a run of every check was stopped in drc after 14 checks passed (lock, structure, bench, design, placement, equiv, coverage, gatesim, rtl, mutants, grid, crossings, macros, power), with size 71,596 cells and lvs untraced (T11's GDS holds R4's slice); an earlier run with `--only` read setup -910.1 ps, hold -354.4 ps at FF and 30,572 slew misses | `signoff run` on T11 |
+| Sign-off run on the top's layout | SIGNOFF PASS | no whole run yet: the run of every check on T14 passed lock, size, design, equiv, placement, bench, coverage, gatesim, crossings, grid, rtl and power (structure after six unread AXI data bits were listed) and was ended by the OOM killer in drc at 47.4 GB; its timing checks read setup -1,267.0 ps, hold -450.5 ps at FF and 28,982 slew misses, and its timing audit ran past 60 minutes | `signoff run` on T14 |
 | Top setup / hold WNS, extracted, slice views | 0 ps | -1,280.4 / -450.5 ps at FF on a routing of 1.1 million violations (misses; T11: -926.5 / -313.2 ps) | T14, T11, final stage |
 | Flat timing across the hierarchy, setup / hold at SS in func mode | 0 ps | -936.4 / -667.2 ps (misses; FF -400.1 / -416.7 ps; shift mode meets setup, hold -343.7 ps) | sessions of `make signoff-flat` on T11 with R6 |
 | Static IR drop with layout, top / slice, estimate at default activity | 2% / 1% | 2.829% / 1.197% on VDD (misses) | `make signoff-ir` on T11 with R6 |
@@ -117,7 +123,8 @@ outputs took the dequeue latency to its limit of 14 cycles and the tag hold
 to 14, which lowered both rates by 4 to 6 bits per cycle. Of the five slice
 mutants that survive, `make formal-mutants` proves 94 equivalent and proves
 the facts from which 105 and 107 cannot reach the top's ports; 104 is not
-equivalent and still needs a test, and 92 (the cell writer's skid case) only
+equivalent and is now caught by the malformed run, which writes oversize
+packets while the owner's other packet is read to a half-ready egress, and 92 (the cell writer's skid case) only
 moves the timing of ``ing<i>_ready`` within what the interface allows.
 
 The slice's timing after routing is set by congestion. The global router
@@ -193,6 +200,7 @@ SymbiYosys with z3 (only for `make formal-mutants`) and the sign-off command
 | `make top-place` | top synthesis, floorplan and placement on the slice views |
 | `make bench` | `signoff` design and bench checks of the top |
 | `make slice-cts`, `make slice-route`, `make slice-route-repair`, `make slice-eco`, `make slice-gds` | slice clock tree, detailed routing, the router's repair pass on the routed database, the Vt-swap timing ECO, GDS |
+| `make slice-eco-grt`, `make slice-eco-route` | the ECO with added cells on the Vt-swap ECO's database, its global and its detailed route (not yet feeding the GDS) |
 | `make formal-mutants` | SBY proofs about the slice's surviving mutants, each with a control that must fail |
 | `make checks` | scan shift, four-state reset and SLVT share checks |
 | `make signoff` | every level to GDS, `signoff run` in each mode, and the project's own scripts |
