@@ -670,12 +670,12 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - top_signoff_t14.rst
    * - R8, ECO 2
      - ``dpx_slice``
-     - added-cell ECO on R8's Vt-swap ECO (third try): repairs on extracted wires, 3,959 cells placed, 7,275 nets routed again; the detailed route stopped in its third iteration (DRT-1231)
+     - added-cell ECO on R8's Vt-swap ECO (third and fourth tries): repairs on extracted wires, 3,959 cells placed, 7,275 nets routed again; both detailed routes stopped in their third iteration (DRT-1231 on two pins of untouched cells)
      - +0.5 (in session, no wire on new nets)
      - 0.0
      - +4.7
      - congestion left (GRT-0115)
-     - 5,030 at 90% of the third iteration
+     - 5,030 and 5,224 at 90% of the third iteration
      - 87,525
      - not read
      - slice_eco_route_r8.rst

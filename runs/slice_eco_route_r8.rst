@@ -98,10 +98,31 @@ ECO in one session, detailed route included, at four threads:
    * - end
      - the router stopped in its third iteration with DRT-1231, no access point for ``u_template_table/g_template[7].list_q[42]/D`` and ``u_splitter/alloc_pair[12]/SE``; no database was written
 
-Whether the ECO had changed those two cells or only placed cells against
-them was not traced, since no database was left. A cell placed against a
-routed one can take its pin access, so the stage now keeps a site free
-on each side of every cell it places, and runs the detailed router in its
-own process at the flow's eight threads, since the session with the timer
-and the global router held 36.4 GB at four. The fourth try, with both
-changes, is recorded in the run table.
+The fourth try kept a site free on each side of every cell that it placed
+and ran the detailed router in a process of its own at the flow's eight
+threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route, fourth try
+     - Iteration 0
+     - Iteration 1
+     - Iteration 2
+   * - violations
+     - 73,039
+     - 7,445
+     - 5,224 at 90%
+   * - time, peak memory
+     - 26.6 min, 34.7 GB
+     - 24.4 min, 36.6 GB
+     - stopped at 90%
+
+It stopped at the same point with DRT-1231 on the same two pins, and left
+no database. An odb probe on the ECO's input and on its global-route
+database finds both cells (``SDFHx1``) and their row neighbours with the
+same masters, places and orientations in both, so the ECO touched neither
+them nor the cells beside them, and the padding is no remedy. The router's
+pin access on a routed block finds no access point for these two pins, most
+likely because routed wires of other nets cover them, and the error comes
+when the third iteration rips their nets up. That was not traced further.

@@ -296,9 +296,8 @@ foreach inst [$block getInsts] {
     lappend fixed $inst
   }
 }
-# A site of space on each side keeps the pin access of the routed cells
-# beside them as it was. Without it the router lost the access points of two
-# neighbours' pins in its third iteration (DRT-1231) and stopped.
+# A site of space on each side of each placed cell leaves the routed cells
+# beside it their pin access.
 set moving {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
