@@ -74,3 +74,9 @@ band into the slices' return inputs, the nets that crowd the band's top
 rows at global route. The worst hold paths start in the configuration
 block (template entries) and at the AXI slave's ``req_write``; their clock
 paths were not traced.
+
+clocks, sdc, constrained and exceptions read one timing audit of the whole
+top in each mode and corner, which did not finish within its 60-minute
+limit (patience 3). A run of those four checks with ``patience = 6`` was
+stopped by hand after 2 h 28 min to land in time, while the audit of func
+mode at SS was still running (1 h 58 min in); none of the four reported.
