@@ -242,3 +242,48 @@ not tried. No global route or extraction has run on this tree, and the
 share of clock wire on the trunk layers was not measured. The stamps of
 build/dpx_top_t15 hold T15 with T14's tree stage, so the next make there
 builds this tree again.
+
+Global route of the gate tree
+-----------------------------
+
+The gate tree's database was copied into build/dpx_top_t15 and its stamp
+written to match, since the probe had run the committed tree stage on the
+same placement at the same thread count. The global route ran as before
+(ten congestion iterations, overflow allowed, four threads) and was stopped
+after its first route and timing summary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, first route
+     - T15, T14's tree stage
+     - T15, gate tree
+   * - overflow (router's table)
+     - 149,286
+     - 142,592
+   * - M2 / M3 / M4 / M5 / M6 / M7 overflow
+     - 32,333 / 46,553 / 21,492 / 22,208 / 13,537 / 13,163
+     - 31,213 / 43,777 / 21,289 / 21,034 / 13,137 / 12,142
+   * - setup WNS / TNS
+     - -952.2 / -1,788,559.5 ps
+     - -853.9 / -1,551,405.5 ps
+   * - hold WNS at FF / SS
+     - -468.5 / -503.6 ps
+     - -232.7 / -242.7 ps
+   * - router's runtime
+     - not recorded
+     - 53 min 38 s
+
+The tree halves the hold miss but hardly changes the overflow, so the
+tree's and the hold repair's cells are not what blocks the band. Of the
+listed overflow in the band, 35,610 is vertical and 15,989 horizontal, and
+the vertical part lies almost entirely at y = 45 to 60 um, just under the
+slices' south edge (23,546 at y = 50 to 55 um).
+
+The rows explain it. With T15's placement read by rows of 5 um, the band's
+cells fill 69% of the rows at y = 55 to 60 um and 38% at 60 to 65 um,
+against 4 to 13% below y = 45 um. After global placement alone the same
+rows hold 17% and 25%: the electrical and timing repair triples the return
+crossbar's share there (437 to 2,164 um2), because its repeaters and upsized
+lane gates land next to their drivers, the lane registers, which the placer
+keeps under each owner's pins.
