@@ -991,11 +991,11 @@ about three M5 tracks per pin (0.048 um pitch).
 Band
 ~~~~
 
-Under each slice the band holds that slice's link and free-list macros
-against the band's south edge, the walk engine between them and the egress
-select of the return crossbar. The lanes, commands and enqueue buses run
-above the macros on M2, M4 and M6. Its height is set by the signals that
-pass the link macros, not by its cells.
+The band holds the four pairs of link and free-list macros against its
+south edge, each with its walk engine between the two macros, and under each
+slice that slice's egress select of the return crossbar. The lanes, commands
+and enqueue buses run along the band on M2, M4 and M6. Its height is set by
+the signals that pass the link macros, not by its cells.
 
 .. list-table:: Signals crossing the middle of the band
    :header-rows: 1
@@ -1037,6 +1037,15 @@ commands to three slices raise the count to about 1,860, 90% of the tracks,
 so the band macros of slices 2 and 3 must stand where fewer signals pass,
 and the top's global route overflow and congestion map decide. The height
 cannot grow without shrinking the slices, since the die is fixed at 5:1.
+
+The placed top showed more than this count. Between x = 125 and 925 um,
+1,500 to 2,200 nets cross the band. On T15's floorplan, with a pair under
+each slice, a global route after global placement alone overflowed 21,181
+times, all at the pairs. We therefore place the pairs of slices 0 and 1 at
+the band's west end and those of slices 2 and 3 at its east end, where
+fewer than 1,300 nets pass, and the same route then overflows 5 times. The walk engines of slices 1 and 2 then lie 200
+to 450 um from their slices' pins, a registered hop like the router's
+commands.
 
 Top size
 ~~~~~~~~

@@ -42,6 +42,24 @@ write_db $results/3_2_place_repaired.odb
 # Ideal clocks, and the band's long nets estimated on M4 to M7.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -max_passes 4
 
+# SPREADING
+# The repair's repeaters and upsized gates land next to their drivers, and
+# on T15 they filled the band's rows under the slices' pins to 69%, against
+# 17% after global placement, so the route overflowed there. A global
+# placement that starts from the repaired positions spreads them back to the
+# target density. Port buffers keep their places at the pins.
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(input|output)[0-9]+$} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend port_buffers $inst
+  }
+}
+global_placement -skip_initial_place -density $place_density -pad_left 1 -pad_right 1
+foreach inst $port_buffers {
+  $inst setPlacementStatus PLACED
+}
+
 # DETAILED PLACEMENT
 # The router knows none of the repair's new nets, so the routes are made
 # again after legalization rather than updated.

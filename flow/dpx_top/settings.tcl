@@ -18,13 +18,14 @@ set slice_pitch 252.72
 # BAND MACROS
 # Each slice's link RAM and free list face each other across the walk
 # engine, against the band's south edge. A pair blocks M1 to M4 over 42 of
-# the band's 65.7 um, so only M6 crosses it there. Under slice 1, next to
-# the middle of the band where every lane and most commands pass, that left
-# 1,788 tracks for 2,041 wires, so slice 1's pair stands at the west end of
-# its section. The others stay under their slice's buffer ports.
+# the band's 65.7 um, so only M6 crosses it there. Between x = 125 and
+# 925 um, 1,500 to 2,200 nets cross the band, and a pair anywhere in that
+# span overflows the route, so the pairs stand at the band's two ends:
+# slices 0 and 1 at the west end, slices 2 and 3 at the east end. Each
+# fraction is of the slice width from that slice's origin.
 set band_master fakeram7_256x32
 set walk_channel 17.28             ;# between the pin edges of a pair, before snapping
-set band_pair_centers {0.87 0.13 0.87 0.87}   ;# by slice, as a fraction of the slice width
+set band_pair_centers {0.08 -0.80 1.99 1.115}
 set macro_halo 2.16
 set macro_orients {R0 MY}
 
