@@ -734,6 +734,17 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - not recorded
      - not recorded
      - top_route_t15.rst
+   * - T15, gate tree, global route
+     - ``dpx_top``
+     - first global route of the gate tree, ten congestion iterations with overflow allowed; stopped before its repair
+     - -853.9
+     - -1,551,405.5
+     - -232.7
+     - 142,592 first (router's table)
+     - not run
+     - 106,710
+     - 69.3%
+     - top_route_t15.rst
 
 R7 is the first slice run whose global route ends without overflow, from a
 floorplan with more room at the header pin edges. The slice reached GDS, views and a sign-off run with R3 and again with R4,
