@@ -1,0 +1,149 @@
+T16: band macros at the band's ends, spread placement
+=====================================================
+
+T16 is the top on commit 291bd40, built in its own folder
+(``TOP=build/dpx_top_t16``, four threads, ten congestion iterations with
+overflow allowed) and on the slice views of R8 with its Vt-swap ECO, where
+T15 used R7's. Two changes follow T15's congestion map. The band's macro
+pairs stand at the band's two ends, where few nets pass, and the placement
+stage ends with a global placement from the repaired positions, which
+spreads the repair's repeaters and upsized gates back to the target
+density. Slack is at SS with the end-of-life derates and rests on abstract
+slice views and typical-only SRAM views, so every figure is an estimate.
+
+Probes on T15's databases
+-------------------------
+
+Each change was first tried on T15's floorplan and placement, outside the
+stamps, with a global route of ten congestion iterations at the grid
+stage's layer adjustment (0.20) and the clock left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - overflow listed
+     - where
+   * - global placement only, pairs under slices 0 to 3 (T15)
+     - 21,181
+     - horizontal, x = 200 to 350 and 700 to 800 um, at the pairs
+   * - global placement only, pairs at the band's ends
+     - 5
+     - none to speak of
+   * - T15's placement after repair, as placed
+     - over 51,975 (20,000 gcells listed)
+     - vertical at y = 45 to 60 um under the slices' pins
+   * - the same, spread by a global placement from its positions
+     - 22,385
+     - horizontal at the pairs; the rows under the slices at 36% instead of 69%
+
+Routability-driven global placement was also tried. Its cell inflation
+stopped at once, because the strips that hold the slice pin registers
+(``slice_pins0`` to ``3``) were already at 67% and could not grow, and with
+taller strips its routes overflowed more (24,400 and 29,712 against
+21,181). Incremental placement of the repaired design moved nothing, since
+every cell was already placed.
+
+Floorplan and placement
+-----------------------
+
+The link RAM and free list of slices 0 and 1 stand at x = 22.7 and 60.5 um,
+those of slices 2 and 3 at x = 989.3 and 1,032.5 um, all on the band's
+south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T15
+     - T16
+   * - placement route after global placement
+     - congested (GRT-0115)
+     - no congestion
+   * - placement route after repair, listed overflow
+     - 1,804
+     - 1,990 (6 in the band, the rest over slices 2 and 3)
+   * - cells in rows at y = 55 to 60 um
+     - 3,725 um2, 69%
+     - 1,934 um2, 36%
+   * - setup WNS / TNS, ideal clocks
+     - -562.9 / -485,903.5 ps
+     - -567.0 / -661,658.5 ps
+   * - hold WNS at FF, ideal clocks
+     - -24.6 ps
+     - -21.2 ps
+   * - instances (no taps), utilization
+     - 92,112, 68.7%
+     - 92,367, 68.7%
+   * - nets spanning over 100 um
+     - 804
+     - 7,263
+
+The spread comes after the setup repair, so it stretches the nets that the
+repair had buffered. The worst placed paths show it: a NOR2 of
+``u_buffer1`` at 957.9 ps, and repeaters of a return lane at 320.8 and
+254.3 ps. A second electrical repair after the spread, tried on T16's
+placement, added 13,832 buffers and brought setup to -377.3 / -395,646.3
+ps, but its route overflowed 6,939 times, horizontally at x = 800 to 900 um.
+
+Clock tree
+----------
+
+The tree stage is the one with the clock gates on the register tree. It
+clocks the top's flops at 556.8 to 893.5 ps (mean 691.1 ps) at SS and adds
+7,664 hold buffers (RSZ-0064 again).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (placement parasitics)
+     - T15, gate tree
+     - T16
+   * - setup WNS / TNS after hold repair
+     - -379.0 / -625,142.2 ps
+     - -547.2 / -1,011,036.7 ps
+   * - hold WNS at FF / SS after repair
+     - -95.3 / -108.5 ps
+     - -119.0 / -145.6 ps
+   * - hold buffers
+     - 6,722
+     - 7,664
+   * - instances (no taps), utilization
+     - 106,710, 69.3%
+     - 105,811, 69.3%
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, first route
+     - T15, gate tree
+     - T16
+   * - overflow (router's table)
+     - 142,592
+     - 14,511
+   * - M2 / M3 / M4 / M5 / M6 / M7 overflow
+     - 31,213 / 43,777 / 21,289 / 21,034 / 13,137 / 12,142
+     - 4,346 / 300 / 4,697 / 829 / 3,405 / 934
+   * - usage
+     - 44.2%
+     - 38.1%
+   * - router's runtime
+     - 53 min 38 s
+     - about 15 min
+   * - setup WNS / TNS
+     - -853.9 / -1,551,405.5 ps
+     - -1,182.1 / -1,548,760.2 ps
+   * - hold WNS at FF / SS
+     - -232.7 / -242.7 ps
+     - -182.0 / -218.6 ps
+
+The overflow falls tenfold. What is left is horizontal and lies in the band
+at x = 800 to 900 um (9,517 of the 13,246 listed) and at x = 950 um
+(1,751), where the router's cells now spread. The router's median cell
+moved from x = 935 to 861 um and its westmost tenth from 872 to 781 um,
+because the pairs of slices 2 and 3 took the band's east end. The worse
+setup is the stretched nets of the spread, which the stage's repair after
+the first route buffers again.
