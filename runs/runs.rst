@@ -745,6 +745,39 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 106,710
      - 69.3%
      - top_route_t15.rst
+   * - T16
+     - ``dpx_top``
+     - placement with the band pairs at the band's ends and a spread after repair (commit 291bd40, R8's slice views, 4 threads)
+     - -567.0
+     - -661,658.5
+     - -21.2
+     - 1,990 (placement route, after repair)
+     - not run
+     - 92,367
+     - 68.7%
+     - top_route_t16.rst
+   * - T16, tree
+     - ``dpx_top``
+     - gate tree and hold repair (7,664 buffers)
+     - -547.2
+     - -1,011,036.7
+     - -119.0
+     - not run
+     - not run
+     - 105,811
+     - 69.3%
+     - top_route_t16.rst
+   * - T16, global route
+     - ``dpx_top``
+     - first global route, ten congestion iterations with overflow allowed
+     - -1,182.1
+     - -1,548,760.2
+     - -182.0
+     - 14,511 first (router's table)
+     - not run
+     - 105,811
+     - 69.3%
+     - top_route_t16.rst
 
 R7 is the first slice run whose global route ends without overflow, from a
 floorplan with more room at the header pin edges. The slice reached GDS, views and a sign-off run with R3 and again with R4,
