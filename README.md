@@ -36,7 +36,10 @@ before and a global route that still leaves 244,621 overflows in the band.
 Most of T14's worst window lies under slice 0's pins, where the tree's and
 the route's hold buffers filled the rows to 84%. T15, placed at a density
 of 0.45 in place of 0.60, leaves that window at 64% after the tree and
-149,286 overflows after its first global route.
+149,286 overflows after its first global route. T16 moves the band's macro
+pairs to the band's two ends and spreads the repaired placement, and its
+first global route leaves 14,511 overflows, at x = 800 to 950 um where the
+router's cells now spread (runs/top_route_t16.rst).
 One detailed-route iteration of T14 leaves 1,145,412 violations, so the top
 has a layout of its current RTL but no route. A whole sign-off run on T14
 passed twelve checks before the kernel's out-of-memory killer ended it in
@@ -68,7 +71,9 @@ fb711e9, routed outside the stamps with no GDS; C15, G11 and R6 on fb711e9
 with the flow of d62cb54; P8, C16, G12 and R7 on fb711e9 with the flow of
 53dcafd; G13 and R8 on fb711e9 with the flow of cd73fdc (R8's second
 sign-off run after the final stage of 29831cb), and R8's ECO with the flow of
-d0dabaf; T14 on the top RTL of ce8ba52 with T13's placement, R7's slice views
+d0dabaf; T16 on the top RTL of ce8ba52 with the flow of 291bd40 and R8's
+slice views; T15 on ce8ba52 with R7's slice views, its gate tree with the
+tree stage of b23a830; T14 on the top RTL of ce8ba52 with T13's placement, R7's slice views
 and the tree stage of ffc4866; T12 on the top RTL of
 876d97c and T13 on ce8ba52, both with R7's slice views; T11 on the top RTL of 6ae9866 with T10's placement
 and the flow of 1f1bae9 (final stage of the commit after it), detailed-routed
@@ -96,11 +101,11 @@ parasitics, so it is an estimate.
 | Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 74.4 / 99.9 ps (misses; R7: 285.4 / 160.4 ps) | R8, `signoff` clocks |
 | Slice clock slew at SS, every clock pin | 60 ps | 216.0 ps (miss, 523 of 15,154 tree pins over; R7: 338.5 ps) | R8, `make slice-clock-check` |
 | Slice clock trunk share | 90% | 94.6% (R7: 86.0%) | R8, `make slice-clock-check` |
-| Top setup WNS after placement | -47 ps or better | -562.9 ps at density 0.45 (miss, slice 0's enqueue port into the band register; T13 at 0.60: -675.2 ps, tracker credit across the band; T12 on 876d97c: -584.9 ps, return lanes) | T15, T13, T12 |
+| Top setup WNS after placement | -47 ps or better | -567.0 ps with the pairs at the band's ends (miss, u_buffer1's link RAM into run_pair over a net stretched by the final spread; T15: -562.9 ps, slice 0's enqueue port into the band register; T12 on 876d97c: -584.9 ps, return lanes) | T16, T15, T12 |
 | Top scan chains, longest hop between neighbours | short | 132.2 um (T8: 1,060.8 um from a chain's last flop to its port) | T10, `check_floorplan.tcl` |
-| Top hold WNS after the clock tree and repair, FF / SS | 0 ps | -95.3 / -108.5 ps with the clock gates on the register tree (miss; T15 with T14's stage: -162.6 / -229.1 ps; T14: -156.3 / -223.3 ps) | T15 gate tree, T15, T14 |
+| Top hold WNS after the clock tree and repair, FF / SS | 0 ps | -119.0 / -145.6 ps with the clock gates on the register tree (miss; the same stage on T15's placement: -95.3 / -108.5 ps; T14: -156.3 / -223.3 ps) | T16, T15 gate tree, T14 |
 | Top flops' mean clock arrival after the tree, SS | as low as the slices allow | 813.2 ps, slices' flops within 12.4 ps of it (T12: 1,242.2 ps) | tree of T14 |
-| Top global-route overflow | 0 | 149,286 after ten congestion iterations by the router's table, first route (miss; T14: 244,621, left after repair; T11: 326,369) | T15, T14, T11 |
+| Top global-route overflow | 0 | 14,511 after ten congestion iterations by the router's table, first route (miss; T15 with the same tree: 142,592; T14: 244,621, left after repair) | T16, T15, T14 |
 | Top detailed-route violations | 0 | 1,145,412 after one iteration of 2 h 5 min (miss; T11: 1,383,646) | T14, T11 |
 | Top static IR drop, estimate on placement | 2% | 2.243% / 2.314% on VDD / VSS (miss; 23.14% / 12.33% with the old grid on T8) | T10, `make signoff-ir-estimate-top` |
 | Top axi_clk flops against core flops, mean clock arrival | balanced | 1,024.4 against 1,013.7 ps (T7 without the axi_clk chain: about 90 against 1,017 ps) | tree of T8 |
@@ -168,7 +173,8 @@ delayed the top's flops to about 1.2 ns to match it. The slices now hang on
 their own repeater chains from the clk port (T14), which brings the flops'
 mean to 813 ps. The tree stage now also hangs the clock gates on the
 register tree, which on T15's placement cuts hold repair from 16,386 to
-6,722 buffers (runs/top_route_t15.rst); no global route has run on it. The
+6,722 buffers and halves the hold miss at the first global route
+(runs/top_route_t15.rst). The
 run records give the paths. The top's storage was then reworked (T12 on
 876d97c, and ce8ba52 after it): its synthesis fell from 80,085 to 46,799
 cells and its placed instances from 127,228 to 99,401. With one register per
@@ -231,5 +237,7 @@ iterations leave. The top's stamps hold T14 through detailed route, made with
 TOP_GRT_ALLOW_OVERFLOW=1 TOP_GRT_ITERATIONS=10 TOP_DROUTE_END_ITER=0`, where `build/dpx_top_views`
 holds a copy of R7's views. The placement density of T15 changes the top's
 settings, so those stamps no longer match; T15 was made in a folder of its
-own with `TOP=build/dpx_top_t15 THREADS=4` and the same other variables.
+own with `TOP=build/dpx_top_t15 THREADS=4` and the same other variables, and
+T16 with `TOP=build/dpx_top_t16 SLICE_VIEWS=build/dpx_top_views_r8`, a copy
+of R8's views with its Vt-swap ECO.
 `make signoff` has not been run to its end.
