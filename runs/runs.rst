@@ -778,6 +778,17 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 105,811
      - 69.3%
      - top_route_t16.rst
+   * - T16, global route repair
+     - ``dpx_top``
+     - repair after the first route and incremental route (overflow left, not counted)
+     - -882.2
+     - -1,979,773.1
+     - -164.6
+     - left, not counted
+     - not run
+     - 125,741
+     - 70.6%
+     - top_route_t16.rst
 
 R7 is the first slice run whose global route ends without overflow, from a
 floorplan with more room at the header pin edges. The slice reached GDS, views and a sign-off run with R3 and again with R4,

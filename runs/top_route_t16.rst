@@ -147,3 +147,34 @@ moved from x = 935 to 861 um and its westmost tenth from 872 to 781 um,
 because the pairs of slices 2 and 3 took the band's east end. The worse
 setup is the stretched nets of the spread, which the stage's repair after
 the first route buffers again.
+
+After the first route the stage repaired on placement estimates at the
+average of M4 to M7 and routed the changed nets incrementally. Overflow was
+left, but the incremental route does not count it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, after repair (global-route parasitics)
+     - T16
+   * - buffers added by repair_design / repair_timing / hold repair
+     - 17,394 / 366 / not counted in the stage's summary
+   * - setup WNS / TNS
+     - -882.2 / -1,979,773.1 ps
+   * - hold WNS at FF / SS
+     - -164.6 / -173.4 ps
+   * - slew violations listed (electrical report)
+     - 15,830, worst 509.0 ps at u_return_xbar/wire28393/A
+   * - instances (no taps), utilization
+     - 125,741, 70.6%
+   * - long nets on M6 / M7
+     - 30.0% / 31.6% of 1,055,794 um of guides
+
+The worst path is a return lane from owner 0 into slice 3: the lane register
+is clocked at 792.4 ps, and its net then passes 26 repeaters of about 50 ps
+each, 1,315 ps from the register's output to slice 3's pin, over the 700
+to 800 um between owner 0's lane registers and slice 3's strip. That is a
+repeater about every 30 um, set by the repair on placement estimates, where
+long nets on M6 and M7 could take fewer and stronger ones. The repeater
+plan of the band's lanes and buses is therefore the next step, beside the
+congestion left at x = 800 to 950 um.
