@@ -178,3 +178,38 @@ repeater about every 30 um, set by the repair on placement estimates, where
 long nets on M6 and M7 could take fewer and stronger ones. The repeater
 plan of the band's lanes and buses is therefore the next step, beside the
 congestion left at x = 800 to 950 um.
+
+East pairs above the band, a probe
+----------------------------------
+
+A probe outside the stamps placed T16's synthesized netlist with the pairs
+of slices 2 and 3 stacked in the east end above the band (y = 48.6 and
+96.1 um, x = 1,032.5 um), so that the band's east end is free for the
+router. The placement stage was the committed one. Its routes were then
+compared with the same route on T16's own placement, at the grid stage's
+layer adjustment (0.20), ten congestion iterations and the clock left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T16
+     - east pairs above the band
+   * - placement route after repair, listed overflow
+     - 1,990
+     - 261
+   * - route at the grid stage's adjustment, listed overflow
+     - 5,706 (4,213 at x = 800 to 900 um)
+     - 1,003 (1,001 at x = 800 to 900 um)
+   * - setup WNS / TNS after placement
+     - -567.0 / -661,658.5 ps
+     - -714.8 / -916,755.1 ps
+   * - instances (no taps)
+     - 92,367
+     - 92,991
+
+The overflow falls by more than five times, but setup is worse: the pairs
+now stand in front of the pins of TM links 1 and 2, and the worst paths are
+TM link 0's outputs (``tm0_enq_desc[25]``, -714.8 ps) and its entry
+registers. The probe was not taken through the tree and the global route,
+and the change is not in the flow.
