@@ -213,3 +213,54 @@ now stand in front of the pins of TM links 1 and 2, and the worst paths are
 TM link 0's outputs (``tm0_enq_desc[25]``, -714.8 ps) and its entry
 registers. The probe was not taken through the tree and the global route,
 and the change is not in the flow.
+
+Strong drivers on the long nets, a probe
+----------------------------------------
+
+The repair's repeaters on T16's return lanes stand about 47 um apart. The
+electrical repair spaces them by the slew of each segment as if the net's
+own driver still drove it, so a weak gate or flop at the start of a band
+net sets the spacing along the whole net. A probe outside the stamps, on
+T16's floorplan, therefore put a ``BUFx12f`` at the driver of every net
+whose pins span more than 100 um after global placement (3,346 nets), and
+then ran the committed placement stage at three threads. In variant A the spread moves the
+repeaters, as in T16. In variant B the spread holds them and the new
+drivers in place, with the port buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (placement stage)
+     - T16
+     - A
+     - B
+   * - buffers inserted by the electrical repair
+     - 34,952
+     - 20,491
+     - 20,491
+   * - instances (no taps), cell area
+     - 92,367, 15,012.4 um2
+     - 81,311, 16,045.4 um2
+     - 81,311, 16,045.4 um2
+   * - placement route after repair, listed overflow
+     - 1,990
+     - 685
+     - 522
+   * - route at the grid stage's adjustment, listed overflow
+     - 5,706
+     - 5,100
+     - 1,800 (1,239 at x = 800 to 900 um, 520 vertical over slice 3)
+   * - setup WNS / TNS, global-route parasitics
+     - -567.0 / -661,658.5 ps
+     - -894.6 / -835,670.1 ps
+     - -868.0 / -834,907.3 ps
+
+Fewer repeaters leave the band less crowded, and with the repeaters held
+the overflow of the route at the grid stage's adjustment falls to a third
+of T16's. Setup is worse in both. The repeaters that the repair now
+spaces for a ``BUFx16f`` take 100 to 120 ps a segment, and on the worst
+paths one segment reads 667 ps (A, a TM link 0 entry) or 746 ps (B, a
+return lane into slice 3) on the placement's global route, which detours
+it. A slew-driven spacing is therefore not a delay-optimal one with either
+driver, and the lanes need a repeater plan of their own. The probe was not
+taken through the tree, and the change is not in the flow.
