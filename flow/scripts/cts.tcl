@@ -359,7 +359,8 @@ report_arrivals "with register leaves"
 # over $clock_pin_slew ps gets a second driver of the same cell on the same
 # inputs. That takes the half of the sinks along the net's longer side, and
 # each driver then sits at the middle of its half. A net above the leaves
-# that is still over gets the strongest clock buffer as its driver.
+# that is over gets the strongest clock buffer as its driver, and is split
+# in the same way if it already has it.
 proc is_leaf_net {net} {
   foreach load [clock_net_loads $net] {
     set name [[$load getInst] getName]
@@ -387,16 +388,29 @@ proc over_slew {} {
   return $over
 }
 
+set strongest [[ord::get_db] findMaster $cts_root_buffer]
 set split_index 0
-for {set pass 0} {$pass < 4} {incr pass} {
+set resized 0
+for {set pass 0} {$pass < 6} {incr pass} {
   set over {}
+  set resized_before $resized
   foreach net [over_slew] {
+    set driver [[clock_net_driver $net] getInst]
     if {[is_leaf_net $net]} {
+      lappend over $net
+    } elseif {[string match BUF* [[$driver getMaster] getName]] && [$driver getMaster] ne $strongest} {
+      $driver swapMaster $strongest
+      incr resized
+    } else {
       lappend over $net
     }
   }
   if {![llength $over]} {
-    break
+    if {$resized == $resized_before} {
+      break
+    }
+    estimate_parasitics -placement
+    continue
   }
   foreach net $over {
     set driver [[clock_net_driver $net] getInst]
@@ -436,16 +450,6 @@ for {set pass 0} {$pass < 4} {incr pass} {
   estimate_parasitics -placement
 }
 
-set strongest [[ord::get_db] findMaster $cts_root_buffer]
-set resized 0
-foreach net [over_slew] {
-  set driver [[clock_net_driver $net] getInst]
-  if {[string match BUF* [[$driver getMaster] getName]] && [$driver getMaster] ne $strongest} {
-    $driver swapMaster $strongest
-    incr resized
-  }
-}
-estimate_parasitics -placement
 puts "FLOW INFO cts: $split_index clock nets split and $resized drivers resized for slew"
 report_arrivals "after the slew repair"
 
