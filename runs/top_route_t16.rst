@@ -262,5 +262,16 @@ spaces for a ``BUFx16f`` take 100 to 120 ps a segment, and on the worst
 paths one segment reads 667 ps (A, a TM link 0 entry) or 746 ps (B, a
 return lane into slice 3) on the placement's global route, which detours
 it. A slew-driven spacing is therefore not a delay-optimal one with either
-driver, and the lanes need a repeater plan of their own. The probe was not
-taken through the tree, and the change is not in the flow.
+driver, and the lanes need a repeater plan of their own.
+
+A third variant C kept B and capped the repair's wires at 100 um
+(``repair_design -max_wire_length 100``). It inserted 21,969 buffers
+(3,158 long wires) and reads -737.1 / -880,621.8 ps with 522 listed
+overflows on the placement route and 1,584 on the route at the grid stage's
+adjustment. Its worst path is again a return lane,
+into slice 0, in which two ``BUFx16f`` stages read 451.0 and 390.3 ps on
+the placement's global route. By the RC of the placement estimate a 100 um
+segment behind a ``BUFx16f`` takes about 40 ps (arithmetic, not a timing run),
+so the congested route most likely detours those two nets, but their
+routed length was not measured. None of the variants was taken through the
+tree, and none is in the flow.
