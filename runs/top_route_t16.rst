@@ -223,9 +223,11 @@ own driver still drove it, so a weak gate or flop at the start of a band
 net sets the spacing along the whole net. A probe outside the stamps, on
 T16's floorplan, therefore put a ``BUFx12f`` at the driver of every net
 whose pins span more than 100 um after global placement (3,346 nets), and
-then ran the committed placement stage at three threads. In variant A the spread moves the
-repeaters, as in T16. In variant B the spread holds them and the new
-drivers in place, with the port buffers.
+then ran the committed placement stage at three threads. In variant A the
+spread moves the repeaters, as in T16. In variant B the spread was meant to
+hold them and the new drivers in place, with the port buffers, but its name
+pattern matched only cells at the top of the hierarchy, so it held 6,863 of
+the 17,998 repeaters and 2,677 of the 3,344 drivers.
 
 .. list-table::
    :header-rows: 1
@@ -255,14 +257,14 @@ drivers in place, with the port buffers.
      - -894.6 / -835,670.1 ps
      - -868.0 / -834,907.3 ps
 
-Fewer repeaters leave the band less crowded, and with the repeaters held
-the overflow of the route at the grid stage's adjustment falls to a third
-of T16's. Setup is worse in both. The repeaters that the repair now
-spaces for a ``BUFx16f`` take 100 to 120 ps a segment, and on the worst
-paths one segment reads 667 ps (A, a TM link 0 entry) or 746 ps (B, a
-return lane into slice 3) on the placement's global route, which detours
-it. A slew-driven spacing is therefore not a delay-optimal one with either
-driver, and the lanes need a repeater plan of their own.
+Fewer repeaters leave the band less crowded, and with part of the
+repeaters held the overflow of the route at the grid stage's adjustment
+falls to a third of T16's. Setup is worse in both. The repair now spaces
+the repeaters for a ``BUFx16f``, and most stages on B's worst path take 38
+to 122 ps. One stage on each worst path reads far more on the placement's
+global route, 667 ps in A (into a TM link 0 entry) and 746 ps in B (a
+return lane into slice 3). The spread moves the repeaters inside modules
+in both variants, so most likely it pulled those apart.
 
 A third variant C kept B and capped the repair's wires at 100 um
 (``repair_design -max_wire_length 100``). It inserted 21,969 buffers
@@ -270,8 +272,29 @@ A third variant C kept B and capped the repair's wires at 100 um
 overflows on the placement route and 1,584 on the route at the grid stage's
 adjustment. Its worst path is again a return lane,
 into slice 0, in which two ``BUFx16f`` stages read 451.0 and 390.3 ps on
-the placement's global route. By the RC of the placement estimate a 100 um
-segment behind a ``BUFx16f`` takes about 40 ps (arithmetic, not a timing run),
-so the congested route most likely detours those two nets, but their
-routed length was not measured. None of the variants was taken through the
-tree, and none is in the flow.
+the placement's global route. On the resistance-aware route below, the
+``BUFx16f`` before the 451.0 ps stage drives 70.8 fF, about 400 um of wire,
+although the repair capped its wires at 100 um, so the spread had pulled
+those repeaters apart, as in B.
+
+The placement stage times its own route, which runs without the router's
+resistance-aware layer assignment. On C's placement that route puts 34.6%
+of the long nets' guides on M2 and M3 and 0.6% on M7. T16's first route
+at the grid stage, with the assignment, put 32.8% and 7.9%, and its route
+after that stage's repair 10.2% and 31.6%. The same placement route with
+the assignment, on the placement databases, still puts 33.7% on M2 and M3
+(C) and gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (resistance-aware placement route)
+     - T16
+     - C
+   * - setup WNS / TNS
+     - -512.9 / -625,012.7 ps
+     - -672.2 / -841,071.7 ps
+
+On the same route T16 stays ahead by 159 ps, so the strong drivers are not
+the repeater plan that the band needs. None of the variants was taken
+through the tree, and none is in the flow.
