@@ -20,180 +20,30 @@ foreach inst [$block getInsts] {
 }
 puts "FLOW INFO cts: [llength $sram_clock_pins] SRAM clock pins held off the tree"
 
-# CLOCK GATE COPIES
-# Each clock gate of the slice drives 160 to 592 flops, spread over up to
-# 136 um of the pin rows, and the tree builder gave each gate a subtree of
-# its own across that width. Each gate is copied instead, once for every
-# group of at most $gate_copy_fanout flops within $gate_copy_span um, which
-# the copy drives by itself from among them. A copy takes its scan enable
-# from the enable leaf of one of its flops, so that the enable nets stay
-# local.
-proc clock_net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc clock_net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc load_groups {loads fanout span} {
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $loads] <= $fanout && max($width, $height) <= $span} {
-    return [list $loads]
-  }
-  set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set half [expr {[llength $loads] / 2}]
-  return [concat [load_groups [lrange $loads 0 $half-1] $fanout $span] \
-    [load_groups [lrange $loads $half end] $fanout $span]]
-}
-
-set gate_master [[ord::get_db] findMaster $clock_gate_master]
-set copy_span [expr {round($gate_copy_span * [$block getDefUnits])}]
-set gates {}
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $gate_master} {
-    lappend gates $inst
-  }
-}
-set copies 0
-array set enable_loads {}
-foreach inst $gates {
-  set net [[$inst findITerm GCLK] getNet]
-  set loads {}
-  foreach load [clock_net_loads $net] {
-    set box [[$load getInst] getBBox]
-    lappend loads [list $load [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  set groups [load_groups $loads $gate_copy_fanout $copy_span]
-  foreach group $groups index [lsearch -all [lrepeat [llength $groups] 0] 0] {
-    if {$index == 0} {
-      set copy $inst
-    } else {
-      set copy [odb::dbInst_create $block $gate_master "[$inst getName]_copy$index"]
-      set copy_net [odb::dbNet_create $block "[$net getName]_copy$index"]
-      $copy_net setSigType CLOCK
-      foreach pin {CLK ENA SE} {
-        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
-      }
-      [$copy findITerm GCLK] connect $copy_net
-      foreach load $group {
-        [lindex $load 0] disconnect
-        [lindex $load 0] connect $copy_net
-      }
-      incr copies
-    }
-    foreach load $group {
-      set enable [[[lindex $load 0] getInst] findITerm SE]
-      if {$enable ne "NULL" && [$enable getNet] ne "NULL" && [string match scan_enable_leaf_* [[$enable getNet] getName]]} {
-        [$copy findITerm SE] disconnect
-        [$copy findITerm SE] connect [$enable getNet]
-        break
-      }
-    }
-    set x [expr {round([tcl::mathop::+ 0.0 {*}[lmap load $group {lindex $load 1}]] / [llength $group])}]
-    set y [expr {round([tcl::mathop::+ 0.0 {*}[lmap load $group {lindex $load 2}]] / [llength $group])}]
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    lappend enable_loads([$inst getName]) [list [$copy findITerm ENA] $x $y]
-  }
-}
-
-# GATE ENABLE TREES
-# The copies of a gate share its enable net, which the electrical repair
-# strung as a chain of 16 small buffers along the pin rows (-302.1 ps on
-# the enable of the first gate-copy tree of R9). Each enable gets a tree
-# instead, split by location as the copies are.
-set enable_master [[ord::get_db] findMaster $enable_buffer]
-set enable_buffers 0
-foreach inst $gates {
-  set enable_net [[$inst findITerm ENA] getNet]
-  set loads $enable_loads([$inst getName])
-  while {[llength $loads] > $enable_fanout} {
-    set next {}
-    foreach group [load_groups $loads $enable_fanout 1000000000] {
-      set x [expr {round([tcl::mathop::+ 0.0 {*}[lmap load $group {lindex $load 1}]] / [llength $group])}]
-      set y [expr {round([tcl::mathop::+ 0.0 {*}[lmap load $group {lindex $load 2}]] / [llength $group])}]
-      set buffer [odb::dbInst_create $block $enable_master "enable_buffer_$enable_buffers"]
-      set buffer_net [odb::dbNet_create $block "enable_buffer_${enable_buffers}_net"]
-      incr enable_buffers
-      [$buffer findITerm A] connect $enable_net
-      [$buffer findITerm Y] connect $buffer_net
-      foreach load $group {
-        [lindex $load 0] disconnect
-        [lindex $load 0] connect $buffer_net
-      }
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      lappend next [list [$buffer findITerm A] $x $y]
-    }
-    set loads $next
-  }
-}
-detailed_placement
-puts "FLOW INFO cts: [llength $gates] clock gates, $copies copies added, $enable_buffers enable buffers"
-
 # CLOCK TREE
-# One register tree, in which each gate copy is a sink among the flops
-# around it and drives its own flops without buffers. Without
-# -no_insertion_delay the tree builder puts the gates on a tree of their own
-# and delays the register tree to match, so that a gated and an ungated flop
-# side by side share only the root. Timing repair inside the tree builder is
-# skipped, because it would run with the SDC's ideal clocks. Wire estimates
-# use the trunk layers (kit settings).
+# Timing repair inside the tree builder is skipped, because it would run with
+# the SDC's ideal clocks. Wire estimates use the trunk layers (kit settings).
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $gate_master} {
-    set net [[$inst findITerm GCLK] getNet]
-    $net setSigType CLOCK
-    cts::set_skip_clock_nets $net
-  }
-}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels \
-  -repair_clock_nets -no_insertion_delay
+  -repair_clock_nets
 write_db $results/4_1_cts_tree.odb
-
-# CLOCK PORT
-# The clk pin sits on the south edge, and its wire to the root buffer among
-# the sinks took that buffer's input to 66.2 ps at SS on the global route.
-# A buffer beside the pin drives that wire.
-set port [$block findBTerm clk]
-set port_net [$port getNet]
-set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] clkbuf_port]
-set port_buffer_net [odb::dbNet_create $block clknet_port]
-$port_buffer_net setSigType CLOCK
-foreach load [clock_net_loads $port_net] {
-  $load disconnect
-  $load connect $port_buffer_net
-}
-[$port_buffer findITerm A] connect $port_net
-[$port_buffer findITerm Y] connect $port_buffer_net
-$port_buffer setLocation [[$port getBBox] xCenter] [expr {round(($core_margin + 1.0) * [$block getDefUnits])}]
-$port_buffer setPlacementStatus PLACED
 
 # SRAMS ON THE REGISTER TREE
 # An SRAM clock pin loads as much as fifty flops, so each SRAM gets a buffer
-# of its own beside the pin, on the net that feeds the leaf buffers nearest
-# to it, so the SRAM is clocked at the level of the flops around it.
+# of its own beside the pin. The buffer hangs on the feeder net of register
+# leaf buffers whose driver is nearest, so the SRAM is clocked at the level
+# of the flops around it.
 proc clock_path_nets {net} {
   set nets [list [$net getName]]
   while {1} {
-    set driver [clock_net_driver $net]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       return $nets
     }
@@ -209,8 +59,8 @@ foreach inst [$block getInsts] {
   }
   set drives_flops 0
   foreach load [[[$inst findITerm Y] getNet] getITerms] {
-    set master [$load getInst]
-    if {[[$master getMaster] isSequential] && [$master getMaster] ne $gate_master} {
+    set master [[$load getInst] getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
       set drives_flops 1
       break
     }
@@ -234,9 +84,12 @@ foreach entry $sram_clock_pins {
     if {$net_name ni [clock_path_nets $net]} {
       continue
     }
-    foreach load [clock_net_loads $net] {
-      lassign [[$load getInst] getOrigin] load_x load_y
-      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    foreach net_iterm [$net getITerms] {
+      if {![$net_iterm isOutputSignal]} {
+        continue
+      }
+      lassign [[$net_iterm getInst] getOrigin] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
       if {$distance < $best_distance} {
         set best_distance $distance
         set best $net
@@ -262,7 +115,7 @@ foreach entry $sram_clock_pins {
   $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
   puts "FLOW INFO cts: [$inst getName] clocked by clkbuf_sram_$index from [$best getName],\
-    [format %.1f [ord::dbu_to_microns $best_distance]] um from its nearest leaf buffer"
+    [format %.1f [ord::dbu_to_microns $best_distance]] um from its driver"
   incr index
 }
 
@@ -275,190 +128,222 @@ flow_read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-# REGISTER LEAVES
-# A flop behind a gate copy is clocked one cell after its tree leaf, the
-# gate. Every ungated flop gets one cell after its leaf as well, a buffer of
-# its own leaf net among those flops, so that gated and ungated flops side by
-# side are clocked alike.
-proc mean {values} {
-  return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
-}
-
-proc pin_arrival {iterm} {
-  return [get_property [get_pins [$iterm getName]] arrival_max_rise]
-}
-
-proc flop_arrivals {} {
-  set gated {}
-  set ungated {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    set iterm [$inst findITerm CLK]
-    if {![$master isSequential] || $master eq $::gate_master || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set driver [clock_net_driver [$iterm getNet]]
-    if {$driver ne "" && [[$driver getInst] getMaster] eq $::gate_master} {
-      lappend gated [pin_arrival $iterm]
-    } else {
-      lappend ungated [pin_arrival $iterm]
+# CLOCK SLEW REPAIR
+# Some leaf nets of the gated trees stretch over 100 um of the pin rows and
+# reach 140 ps. A leaf net over the target gets its buffer cloned, one copy
+# for each stretch of split_width along its longer side, with the flops
+# shared out by position. A net above the leaves that is still over gets the
+# strongest clock buffer as its driver.
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
-  return [list $gated $ungated]
+  return ""
 }
 
-proc report_arrivals {label} {
-  lassign [flop_arrivals] gated ungated
-  set all [concat $gated $ungated]
-  puts [format "FLOW INFO cts: %s, flops %.1f to %.1f ps, gated mean %.1f, ungated mean %.1f" $label \
-    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [mean $gated] [mean $ungated]]
-}
-
-report_arrivals "tree as built"
-set leaf_master [[ord::get_db] findMaster $register_leaf_buffer]
-set leaf_count 0
-foreach net [$block getNets] {
-  set driver [clock_net_driver $net]
-  if {[$net getSigType] ne "CLOCK" || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
+proc clock_net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
   }
-  set flops {}
+  return $loads
+}
+
+proc worst_load_slew {net} {
+  set worst 0.0
   foreach load [clock_net_loads $net] {
-    set master [[$load getInst] getMaster]
-    if {[$master isSequential] && ![$master isBlock] && $master ne $gate_master} {
-      lappend flops $load
-    }
+    set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
-  if {![llength $flops]} {
-    continue
-  }
-  set buffer [odb::dbInst_create $block $leaf_master clkbuf_flops_$leaf_count]
-  set buffer_net [odb::dbNet_create $block clknet_flops_$leaf_count]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffer_net
-  set xs {}
-  set ys {}
-  foreach flop $flops {
-    $flop disconnect
-    $flop connect $buffer_net
-    lassign [[$flop getInst] getOrigin] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  $buffer setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
-  $buffer setPlacementStatus PLACED
-  incr leaf_count
+  return $worst
 }
-estimate_parasitics -placement
-puts "FLOW INFO cts: $leaf_count register leaf buffers"
-report_arrivals "with register leaves"
 
-# CLOCK SLEW
-# A leaf net, which drives gates and register leaves or flops, with a sink
-# over $clock_pin_slew ps gets a second driver of the same cell on the same
-# inputs. That takes the half of the sinks along the net's longer side, and
-# each driver then sits at the middle of its half. A net above the leaves
-# that is over gets the strongest clock buffer as its driver, and is split
-# in the same way if it already has it.
 proc is_leaf_net {net} {
   foreach load [clock_net_loads $net] {
-    set name [[$load getInst] getName]
-    if {[string match BUF* [[[$load getInst] getMaster] getName]] && ![regexp {^(clkload|clkbuf_flops|clkbuf_sram)} $name]} {
+    set inst [$load getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && ![string match clkload* [$inst getName]]} {
+      return 0
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
       return 0
     }
   }
   return 1
 }
 
-proc over_slew {} {
-  set over {}
-  foreach net [[ord::get_db_block] getNets] {
-    set driver [clock_net_driver $net]
-    if {[$net getSigType] ne "CLOCK" || $driver eq "" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    foreach load [clock_net_loads $net] {
-      if {[get_property [get_pins [$load getName]] slew_max_rise] > $::clock_pin_slew} {
-        lappend over $net
-        break
-      }
-    }
+proc split_clock_net {net driver split_width} {
+  set block [ord::get_db_block]
+  set loads [clock_net_loads $net]
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    set box [[$load getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  return $over
-}
-
-set strongest [[ord::get_db] findMaster $cts_root_buffer]
-set split_index 0
-set resized 0
-for {set pass 0} {$pass < 6} {incr pass} {
-  set over {}
-  set resized_before $resized
-  foreach net [over_slew] {
-    set driver [[clock_net_driver $net] getInst]
-    if {[is_leaf_net $net]} {
-      lappend over $net
-    } elseif {[string match BUF* [[$driver getMaster] getName]] && [$driver getMaster] ne $strongest} {
-      $driver swapMaster $strongest
-      incr resized
-    } else {
-      lappend over $net
-    }
-  }
-  if {![llength $over]} {
-    if {$resized == $resized_before} {
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set positions [expr {$width >= $height ? $xs : $ys}]
+  set span [ord::dbu_to_microns [expr {max($width, $height)}]]
+  set groups [expr {min(4, max(2, int(ceil($span / $split_width))), [llength $loads])}]
+  set order [lsort -integer -indices $positions]
+  set per_group [expr {int(ceil(double([llength $loads]) / $groups))}]
+  set inst [$driver getInst]
+  set input_net [[$inst findITerm A] getNet]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $order [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
+    if {![llength $members]} {
       break
     }
-    estimate_parasitics -placement
-    continue
-  }
-  foreach net $over {
-    set driver [[clock_net_driver $net] getInst]
-    set box [$net getTermBBox]
-    set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
-    set loads {}
-    foreach load [clock_net_loads $net] {
-      lappend loads [list $load {*}[[$load getInst] getOrigin]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $xs $member]
+      incr sum_y [lindex $ys $member]
     }
-    if {[llength $loads] < 2} {
-      continue
-    }
-    set loads [lsort -integer -index [expr {$axis + 1}] $loads]
-    set half [expr {[llength $loads] / 2}]
-    set name [expr {[$driver getMaster] eq $gate_master ? "clkgate_split_$split_index" : "clkbuf_split_$split_index"}]
-    set copy [odb::dbInst_create $block [$driver getMaster] $name]
-    set copy_net [odb::dbNet_create $block clknet_split_$split_index]
-    $copy_net setSigType CLOCK
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-      } elseif {[$iterm isOutputSignal]} {
-        [$copy findITerm [[$iterm getMTerm] getName]] connect $copy_net
+    if {$group == 0} {
+      set buffer $inst
+    } else {
+      set index [incr ::clock_split_count]
+      set buffer [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$index]
+      set group_net [odb::dbNet_create $block clknet_split_$index]
+      $group_net setSigType CLOCK
+      [$buffer findITerm A] connect $input_net
+      [$buffer findITerm Y] connect $group_net
+      foreach member $members {
+        set load [lindex $loads $member]
+        $load disconnect
+        $load connect $group_net
       }
     }
-    foreach load [lrange $loads $half end] {
-      [lindex $load 0] disconnect
-      [lindex $load 0] connect $copy_net
-    }
-    foreach inst [list $driver $copy] part [list [lrange $loads 0 $half-1] [lrange $loads $half end]] {
-      $inst setLocation [expr {round([mean [lmap load $part {lindex $load 1}]])}] \
-        [expr {round([mean [lmap load $part {lindex $load 2}]])}]
-      $inst setPlacementStatus PLACED
-    }
-    incr split_index
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
   }
-  estimate_parasitics -placement
 }
 
-puts "FLOW INFO cts: $split_index clock nets split and $resized drivers resized for slew"
-report_arrivals "after the slew repair"
+set clock_nets {}
+foreach net [$block getNets] {
+  set driver [clock_net_driver $net]
+  if {$driver ne "" && [regexp {^(clkbuf|delaybuf)} [[$driver getInst] getName]] &&
+      [llength [clock_net_loads $net]] > 0} {
+    lappend clock_nets $net
+  }
+}
+
+set clock_split_count 0
+foreach net $clock_nets {
+  if {[llength [clock_net_loads $net]] > 1 && [is_leaf_net $net] &&
+      [worst_load_slew $net] > $clock_slew_target} {
+    split_clock_net $net [clock_net_driver $net] $clock_split_width
+  }
+}
+estimate_parasitics -placement
+puts "FLOW INFO cts: $clock_split_count leaf buffers cloned"
+
+set strongest [[ord::get_db] findMaster $cts_root_buffer]
+set resized 0
+foreach net [$block getNets] {
+  set driver [clock_net_driver $net]
+  if {$driver eq "" || ![regexp {^(clkbuf|delaybuf)} [[$driver getInst] getName]]} {
+    continue
+  }
+  if {[worst_load_slew $net] > $clock_slew_target} {
+    [$driver getInst] swapMaster $strongest
+    incr resized
+  }
+}
+puts "FLOW INFO cts: $resized clock buffers resized to $cts_root_buffer"
+
+# TREE BALANCE
+# The tree builder delays the ungated register tree by a chain of buffers to
+# match its estimate of the gated trees. At SS that chain comes out about
+# 50 ps too long here, so its buffers are removed one at a time while the
+# register tree's median arrival is later than the gated trees' by more than
+# half a buffer delay.
+proc clock_root {net} {
+  while {1} {
+    set driver [clock_net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return [$driver getInst]
+    }
+    if {![string match BUF* [$master getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc tree_medians {} {
+  set gated {}
+  set ungated {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+      continue
+    }
+    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    if {[clock_root [$clock_iterm getNet]] eq ""} {
+      lappend ungated $arrival
+    } else {
+      lappend gated $arrival
+    }
+  }
+  return [list [median $ungated] [median $gated]]
+}
+
+set chain {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_regs_* [$inst getName]]} {
+    set driver [clock_net_driver [[$inst findITerm A] getNet]]
+    while {$driver ne "" && [string match delaybuf_* [[$driver getInst] getName]]} {
+      lappend chain [$driver getInst]
+      set driver [clock_net_driver [[[$driver getInst] findITerm A] getNet]]
+    }
+  }
+}
+foreach buffer $chain {
+  lassign [tree_medians] ungated_median gated_median
+  set buffer_pin [get_pins "[$buffer getName]/Y"]
+  set buffer_delay [expr {[get_property $buffer_pin arrival_max_rise] - [get_property [get_pins "[$buffer getName]/A"] arrival_max_rise]}]
+  puts [format "FLOW INFO cts: register tree median %.1f ps, gated trees %.1f ps" $ungated_median $gated_median]
+  if {$ungated_median - $gated_median <= $buffer_delay / 2} {
+    break
+  }
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach load [clock_net_loads $output_net] {
+    $load disconnect
+    $load connect $input_net
+  }
+  puts "FLOW INFO cts: removed [$buffer getName]"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  estimate_parasitics -placement
+}
 
 source $flow_dir/scripts/scan_reorder.tcl
 estimate_parasitics -placement
 
 # The buffers added here are not known to the repair commands as clock tree
 # cells, so they are kept from being removed or resized.
-set_dont_touch [get_cells -quiet {clkbuf_sram_* clkbuf_split_* clkbuf_flops_* clkbuf_port}]
+set_dont_touch [get_cells -quiet {clkbuf_sram_* clkbuf_split_*}]
 detailed_placement
 estimate_parasitics -placement
 write_db $results/4_2_cts_sram.odb
@@ -487,7 +372,7 @@ if {[regexp {ERROR|violation} $legality]} {
   flow_fail placement [split $legality "\n"]
 }
 puts "FLOW PASS placement: check_placement clean"
-unset_dont_touch [get_cells -quiet {clkbuf_sram_* clkbuf_split_* clkbuf_flops_* clkbuf_port}]
+unset_dont_touch [get_cells -quiet {clkbuf_sram_* clkbuf_split_*}]
 global_connect
 flow_check_supplies {VDD VSS}
 

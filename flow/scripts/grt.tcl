@@ -35,9 +35,7 @@ flow_stage_summary 5_1_grt_initial global_routing
 estimate_parasitics -placement
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-# Buffer removal is skipped, because the incremental route then fails to
-# merge the removed buffer's nets (GRT-0013) on the gate-copy tree.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 unset_dont_use $hold_buffer_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_buffer_cells

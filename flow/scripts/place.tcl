@@ -10,11 +10,7 @@ source [file join [file dirname [info script]] load.tcl]
 # deparser's crossbar before the router finds it full.
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
-# The placer stops at 20% overflow. Below about 17% on this floorplan its
-# density penalty pushes cells across the macros, and the wire length grew
-# by 45% in 70 iterations (R9's first placement), while R8 had stopped at
-# 19.6% by its divergence check and legalized with 2% more wire.
-global_placement -routability_driven -density $place_density -overflow 0.2 -pad_left 1 -pad_right 1
+global_placement -routability_driven -density $place_density -pad_left 1 -pad_right 1
 write_db $results/3_1_place_gp.odb
 
 # SCAN CHAINS AND PORT BUFFERS
