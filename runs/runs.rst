@@ -789,6 +789,50 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 125,741
      - 70.6%
      - top_route_t16.rst
+   * - R9, placement
+     - ``dpx_slice``
+     - placement on the denser M5 grid, stopped at 20% overflow (commit 6f29f97)
+     - -40.5
+     - -1,021.6
+     - -8.8
+     - 
+     - not run
+     - 74,090
+     - 55.9%
+     - slice_route_r9.rst
+   * - R9, tree
+     - ``dpx_slice``
+     - gate copies on one register tree with enable trees, hold repair
+     - -124.0
+     - -24,748.4
+     - 7.7
+     - 
+     - not run
+     - 87,280
+     - 61.6%
+     - slice_route_r9.rst
+   * - R9, global route
+     - ``dpx_slice``
+     - first route and repair (setup repair without buffer removal)
+     - -107.8
+     - -13,064.9
+     - 4.8
+     - 0, 0
+     - not run
+     - 87,809
+     - 61.8%
+     - slice_route_r9.rst
+   * - R9, detailed route
+     - ``dpx_slice``
+     - ten iterations (4,106 left, 87% at the ingress vector pins); route repair stopped with DRT-1231
+     - 
+     - 
+     - 
+     - 
+     - 4,106
+     - 87,809
+     - 61.8%
+     - slice_route_r9.rst
 
 R7 is the first slice run whose global route ends without overflow, from a
 floorplan with more room at the header pin edges. The slice reached GDS, views and a sign-off run with R3 and again with R4,
