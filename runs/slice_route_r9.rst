@@ -226,8 +226,10 @@ it against 58.9%, and the hold buffers went from 185 (18.9 um2) to 477
 (43.3 um2), beside 39 gate copies and 12 enable buffers. Over the whole
 slice the hold buffers are about as many as in R8 (3,681 against 3,436),
 so with the new tree the hold repair gathers at the ingress vector's port
-registers. A later clock at those registers would explain it, but that was
-not traced.
+registers. Followed to their loads, the hold buffers in the box sit between
+the ``ing_hv_data`` ports and their input buffers, one before most of them
+in R8 and two in R9. A later clock at those registers against the port
+budget would explain it, but their clock arrival was not measured.
 
 The route repair stage then stopped in its first iteration::
 
