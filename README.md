@@ -28,7 +28,13 @@ ECO that adds and moves cells there, legalizes only those and routes their
 nets again over the routed block now routes without a violation
 (`make slice-eco-fix`), but its incremental global route sent 460 nets more
 than 100 um around their span and its extracted setup is -988.8 ps, so it
-does not feed the GDS. The top's storage
+does not feed the GDS. A new layout, R9, copied each clock gate for every
+eight flops onto one register tree and halved the M5 strap pitch. Its IR
+estimate after the tree fell from 0.596% to 0.169%, and with a later fix to
+the tree's slew repair its first global route passes the project's clock
+check, but its detailed route left 4,106 violations at the ingress pins,
+where the hold buffers more than doubled, so the slice flow is R8's again
+(runs/slice_route_r9.rst). The top's storage
 was reworked after the freeze, and its synthesis now meets the size check
 (46,799 cells against 48,000). Its latest layout (T14, on that RTL with R7's
 slice views) has a clock tree that clocks the top's flops 430 ps earlier than
@@ -39,7 +45,11 @@ of 0.45 in place of 0.60, leaves that window at 64% after the tree and
 149,286 overflows after its first global route. T16 moves the band's macro
 pairs to the band's two ends and spreads the repaired placement, and its
 first global route leaves 14,511 overflows, at x = 800 to 950 um where the
-router's cells now spread (runs/top_route_t16.rst).
+router's cells now spread (runs/top_route_t16.rst). Probes that gave every
+long top net a strong driver cut the repair's buffers from 34,952 to about
+21,000 and the overflow of a route at the grid stage's adjustment from
+5,706 to 1,584, but read worse setup than T16 (-672.2 against -512.9 ps on
+the same resistance-aware route), so the band still needs a repeater plan.
 One detailed-route iteration of T14 leaves 1,145,412 violations, so the top
 has a layout of its current RTL but no route. A whole sign-off run on T14
 passed twelve checks before the kernel's out-of-memory killer ended it in
@@ -71,8 +81,10 @@ fb711e9, routed outside the stamps with no GDS; C15, G11 and R6 on fb711e9
 with the flow of d62cb54; P8, C16, G12 and R7 on fb711e9 with the flow of
 53dcafd; G13 and R8 on fb711e9 with the flow of cd73fdc (R8's second
 sign-off run after the final stage of 29831cb), and R8's ECO with the flow of
-d0dabaf; T16 on the top RTL of ce8ba52 with the flow of 291bd40 and R8's
-slice views; T15 on ce8ba52 with R7's slice views, its gate tree with the
+d0dabaf; R9 on fb711e9 with the flow of 6f29f97 (its tree's slew fix of
+d128ecb on R9's placement, outside the stamps); T16 on the top RTL of ce8ba52
+with the flow of 291bd40 and R8's slice views, and the long-net driver
+probes on T16's floorplan outside the stamps; T15 on ce8ba52 with R7's slice views, its gate tree with the
 tree stage of b23a830; T14 on the top RTL of ce8ba52 with T13's placement, R7's slice views
 and the tree stage of ffc4866; T12 on the top RTL of
 876d97c and T13 on ce8ba52, both with R7's slice views; T11 on the top RTL of 6ae9866 with T10's placement
@@ -96,10 +108,10 @@ parasitics, so it is an estimate.
 | Slice setup / hold WNS after the clock tree and repair | 0 ps | -64.5 / 6.3 ps at FF (setup miss; C12 on f537b31: -21.6 / -5.0 ps) | C16, C12 |
 | Slice setup / hold WNS at global route | 0 ps | -52.5 / -22.4 ps after repair (misses; G12 without resistance-aware layer assignment: -322.4 / -79.4 ps) | G13, G12 |
 | Slice global-route overflow | 0 | 0 after the first route and after repair (G11: 207, left after repair) | G13, G12 |
-| Slice detailed-route violations | 0 | 0 after ten iterations (114 left) and the route repair stage (R7: 25,615 after two) | R8, R7 |
+| Slice detailed-route violations | 0 | 0 after ten iterations (114 left) and the route repair stage (R7: 25,615 after two; R9: 4,106 after ten, route repair stopped by DRT-1231) | R8, R7, R9 |
 | Slice setup / hold WNS, extracted | 0 ps | -64.7 / -17.9 ps at FF (misses; R8 before its ECO: -88.5 / -20.5 ps; R7: -383.8 / -78.7 ps) | R8 with its ECO, R7 |
 | Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 74.4 / 99.9 ps (misses; R7: 285.4 / 160.4 ps) | R8, `signoff` clocks |
-| Slice clock slew at SS, every clock pin | 60 ps | 216.0 ps (miss, 523 of 15,154 tree pins over; R7: 338.5 ps) | R8, `make slice-clock-check` |
+| Slice clock slew at SS, every clock pin | 60 ps | 216.0 ps (miss, 523 of 15,154 tree pins over; R7: 338.5 ps; gate copies on one register tree: 54.1 ps on the first global route, not routed) | R8, `make slice-clock-check`; R9's placement with d128ecb |
 | Slice clock trunk share | 90% | 94.6% (R7: 86.0%) | R8, `make slice-clock-check` |
 | Top setup WNS after placement | -47 ps or better | -567.0 ps with the pairs at the band's ends (miss, u_buffer1's link RAM into run_pair over a net stretched by the final spread; T15: -562.9 ps, slice 0's enqueue port into the band register; T12 on 876d97c: -584.9 ps, return lanes) | T16, T15, T12 |
 | Top scan chains, longest hop between neighbours | short | 132.2 um (T8: 1,060.8 um from a chain's last flop to its port) | T10, `check_floorplan.tcl` |
