@@ -228,8 +228,15 @@ slice the hold buffers are about as many as in R8 (3,681 against 3,436),
 so with the new tree the hold repair gathers at the ingress vector's port
 registers. Followed to their loads, the hold buffers in the box sit between
 the ``ing_hv_data`` ports and their input buffers, one before most of them
-in R8 and two in R9. A later clock at those registers against the port
-budget would explain it, but their clock arrival was not measured.
+in R8 and two in R9. Their flops are clocked late. At FF on the tree
+stage's database, ``u_ingress_stage/vector_main[497]`` is clocked at
+232.6 ps against 181.6 ps in R8, because its leaf buffer
+``clkbuf_leaf_88_clk`` hangs on the slow net ``clknet_6_53__leaf_clk``
+(below) and takes 76.4 ps, so a port path into it needs more hold delay
+than before. The split of that net (commit d128ecb), which R9 did not
+have, helps only in part: on the tree stage's database the box holds 185
+hold buffers in R8, 497 in R9 and 397 with the split (60.2% of the box
+filled against 62.4%).
 
 The route repair stage then stopped in its first iteration::
 
