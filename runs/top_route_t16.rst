@@ -296,5 +296,9 @@ the assignment, on the placement databases, still puts 33.7% on M2 and M3
      - -672.2 / -841,071.7 ps
 
 On the same route T16 stays ahead by 159 ps, so the strong drivers are not
-the repeater plan that the band needs. None of the variants was taken
+the repeater plan that the band needs. A last probe ran T16's own stage and
+held every repair buffer in the spread, at any level of the hierarchy
+(about 35,000 cells), so that the repair's spacing would stand. Its global
+placement diverged (GPL-0305, an infinite step length) at iteration 2,580,
+with the overflow still at 23%, and the stage stopped. None of the variants was taken
 through the tree, and none is in the flow.
