@@ -175,6 +175,16 @@ and FF, worst 54.1 ps at SS and 48.1 ps at FF, 97.7% of the trunk wire on
 M5 and M6 (setup -133.0 ps on the first route). R9's layout does not have
 it.
 
+The same flow (commit d128ecb) was then run from R9's placement through the
+global-route stage in a separate checkout, at 8 threads inside that
+checkout's stamps. Its tree stage repeats the probe's figures exactly
+(-119.6 / -20,844.6 ps, hold 8.5 ps at FF). After the global-route repair it
+reads -96.7 / -10,498.7 ps with hold 3.2 ps at FF and no overflow (R9:
+-107.8 ps, 4.8 ps), and ``make slice-clock-check-grt`` passes in func and
+shift at SS and FF, worst 55.5 ps at SS and 48.5 ps at FF, flop arrivals
+224.7 to 351.3 ps at SS, 98.2% of the trunk wire on M5 and M6. The ingress
+box still holds 433 hold buffers, 61.5% filled. This run was not routed.
+
 Detailed route
 --------------
 
