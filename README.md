@@ -111,7 +111,7 @@ parasitics, so it is an estimate.
 | Slice detailed-route violations | 0 | 0 after ten iterations (114 left) and the route repair stage (R7: 25,615 after two; R9: 4,106 after ten, route repair stopped by DRT-1231) | R8, R7, R9 |
 | Slice setup / hold WNS, extracted | 0 ps | -64.7 / -17.9 ps at FF (misses; R8 before its ECO: -88.5 / -20.5 ps; R7: -383.8 / -78.7 ps) | R8 with its ECO, R7 |
 | Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 74.4 / 99.9 ps (misses; R7: 285.4 / 160.4 ps) | R8, `signoff` clocks |
-| Slice clock slew at SS, every clock pin | 60 ps | 216.0 ps (miss, 523 of 15,154 tree pins over; R7: 338.5 ps; gate copies on one register tree: 54.1 ps on the first global route, not routed) | R8, `make slice-clock-check`; R9's placement with d128ecb |
+| Slice clock slew at SS, every clock pin | 60 ps | 216.0 ps (miss, 523 of 15,154 tree pins over; R7: 338.5 ps; gate copies on one register tree: 55.5 ps after the global-route repair, every mode and corner within 60 ps, not routed) | R8, `make slice-clock-check`; d128ecb on R9's placement, `make slice-clock-check-grt` |
 | Slice clock trunk share | 90% | 94.6% (R7: 86.0%) | R8, `make slice-clock-check` |
 | Top setup WNS after placement | -47 ps or better | -567.0 ps with the pairs at the band's ends (miss, u_buffer1's link RAM into run_pair over a net stretched by the final spread; T15: -562.9 ps, slice 0's enqueue port into the band register; T12 on 876d97c: -584.9 ps, return lanes) | T16, T15, T12 |
 | Top scan chains, longest hop between neighbours | short | 132.2 um (T8: 1,060.8 um from a chain's last flop to its port) | T10, `check_floorplan.tcl` |
