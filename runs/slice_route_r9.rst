@@ -255,7 +255,10 @@ The route repair stage then stopped in its first iteration::
 This is the pin-access failure that the added-cell ECO met on R8, which
 ``flow/scripts/eco_droute.tcl`` works round by removing the wires that end
 on a gcell line inside a pin before its route. The route repair stage has no
-such step. No final stage, extraction, IR or sign-off figure exists for R9.
+such step. A probe outside the stamps ran the route repair's router on R9's
+routed database after that removal (345 nets): its first iteration ended at
+6,466 violations without DRT-1231 and the probe was then stopped. No final
+stage, extraction, IR or sign-off figure exists for R9.
 
 IR estimate
 -----------
