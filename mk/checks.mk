@@ -3,7 +3,8 @@
         checks-fourstate checks-fourstate-slice checks-fourstate-top checks-fourstate-test \
         checks-slvt checks-slvt-slice checks-slvt-top checks-slvt-test
 
-# The placed databases serve until the routed ones exist (CHECK_STAGE=6_final).
+# make signoff runs them on the final databases (CHECK_STAGE=6_final), and
+# the tests on the placed ones.
 CHECKS := $(BUILD)/checks
 CHECK_STAGE ?= 3_place
 CHECK_SLICE_DB ?= $(BUILD)/dpx_slice/$(CHECK_STAGE).odb

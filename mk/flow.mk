@@ -19,6 +19,30 @@ PLACE_SCRIPTS := $(addprefix flow/scripts/,load.tcl checks.tcl place.tcl stitch.
 ABSTRACT_SCRIPTS := $(addprefix flow/scripts/,load.tcl checks.tcl abstract.tcl)
 CHECK := flow/check_floorplan.tcl
 
+# CLOCK CHECK
+# Slew at every clock tree pin, trunk layers and arrivals, for each mode and
+# corner of a level: after global route, the first stage with clock wires, on
+# global-route parasitics, and on the routed level from its SPEF. The
+# arguments are the level's environment, its results folder and the
+# database settings.
+CLOCK_CHECK_RUNS = for mode in func shift; do for corner in slow fast; do \
+	  env $(1) FLOW_CORNERS=$$corner SIGNOFF_ROLE=$$corner SIGNOFF_MODE=$$mode $(3) \
+	  $(OPENROAD_RUN) flow/scripts/clock_check.tcl > $(2)/logs/clock_check_$${mode}_$${corner}.log 2>&1 \
+	  || { grep "^FLOW FAIL" $(2)/logs/clock_check_$${mode}_$${corner}.log; status=1; }; \
+	  grep -h "^FLOW PASS clock_check" $(2)/logs/clock_check_$${mode}_$${corner}.log; done; done; exit $${status:-0}
+
+# The check must fail on limits that no tree meets, on both counts, on the
+# level's global route.
+CLOCK_CHECK_TEST = mkdir -p $(2)/check_test && \
+	if env $(1) FLOW_CORNERS=slow SIGNOFF_ROLE=slow SIGNOFF_MODE=func CLOCK_CHECK_DB=5_1_grt.odb \
+	    CLOCK_CHECK_LIMITS=tests/cases/clock/impossible_limits.tcl FLOW_REPORTS=$(2)/check_test \
+	    $(OPENROAD_RUN) flow/scripts/clock_check.tcl > $(2)/check_test/clock_check.log 2>&1; then \
+	  echo "clock_check passed impossible limits"; exit 1; fi && \
+	{ grep -q "^FLOW FAIL clock_check.*limit 1 ps" $(2)/check_test/clock_check.log || { echo "clock_check missed the slew limit"; exit 1; }; } && \
+	{ grep -q "^FLOW FAIL clock_check.*at least 101% wanted" $(2)/check_test/clock_check.log || { echo "clock_check missed the trunk share"; exit 1; }; } && \
+	grep "^FLOW FAIL" $(2)/check_test/clock_check.log | head -3 && \
+	echo "clock_check failed on impossible limits, as it must"
+
 .PHONY: flow-ci flow-check-test flow-grt-test
 
 include mk/slice.mk

@@ -5,8 +5,12 @@
 # Named here so that they can follow the flow and check makefiles.
 SIGNOFF_FLOW_SLICE ?= slice-final slice-gds slice-abstract
 SIGNOFF_FLOW_TOP ?= top-final
-SIGNOFF_FLOW_CHECKS ?= slice-check top-check slice-clock-check
+SIGNOFF_FLOW_CHECKS ?= slice-check top-check slice-clock-check top-clock-check
 SIGNOFF_CHECKS ?= checks-scan checks-fourstate checks-slvt
+# The scan and SLVT checks judge the final databases, the netlists that are
+# handed over, since the tree stage reorders the chains and the repairs and
+# ECOs add and swap cells after placement.
+signoff signoff-scripts: export CHECK_STAGE := 6_final
 
 # DATABASES
 SIGNOFF_SLICE_DB ?= $(BUILD)/dpx_slice/6_final.odb

@@ -158,32 +158,14 @@ slice-abstract: slice-final
 	    $(OPENROAD_RUN) flow/scripts/abstract.tcl || exit 1; done'
 
 # CLOCK CHECK
-# Slew at every clock tree pin, trunk layers and arrivals, for each mode and
-# corner: after global route, the first stage with clock wires, on
-# global-route parasitics, and on the routed block from its SPEF.
-SLICE_CLOCK_CHECK = for mode in func shift; do for corner in slow fast; do \
-	  env $(SLICE_ENV) FLOW_CORNERS=$$corner SIGNOFF_ROLE=$$corner SIGNOFF_MODE=$$mode $(1) \
-	  $(OPENROAD_RUN) flow/scripts/clock_check.tcl > $(SLICE)/logs/clock_check_$${mode}_$${corner}.log 2>&1 \
-	  || { grep "^FLOW FAIL" $(SLICE)/logs/clock_check_$${mode}_$${corner}.log; status=1; }; \
-	  grep -h "^FLOW PASS clock_check" $(SLICE)/logs/clock_check_$${mode}_$${corner}.log; done; done; exit $${status:-0}
-
 slice-clock-check-grt: slice-grt
-	@$(SHELL) -c '$(call SLICE_CLOCK_CHECK,CLOCK_CHECK_DB=5_1_grt.odb)'
+	@$(SHELL) -c '$(call CLOCK_CHECK_RUNS,$(SLICE_ENV),$(SLICE),CLOCK_CHECK_DB=5_1_grt.odb)'
 
 slice-clock-check: slice-final
-	@$(SHELL) -c '$(call SLICE_CLOCK_CHECK,CLOCK_CHECK_DB=6_final.odb CLOCK_CHECK_SPEF=$(SLICE)/6_final.spef)'
+	@$(SHELL) -c '$(call CLOCK_CHECK_RUNS,$(SLICE_ENV),$(SLICE),CLOCK_CHECK_DB=6_final.odb CLOCK_CHECK_SPEF=$(SLICE)/6_final.spef)'
 
-# The check must fail on limits that no tree meets, on both counts.
 slice-clock-check-test: slice-grt
-	@mkdir -p $(SLICE)/check_test
-	@if env $(SLICE_ENV) FLOW_CORNERS=slow SIGNOFF_ROLE=slow SIGNOFF_MODE=func CLOCK_CHECK_DB=5_1_grt.odb \
-	    CLOCK_CHECK_LIMITS=tests/cases/clock/impossible_limits.tcl FLOW_REPORTS=$(SLICE)/check_test \
-	    $(OPENROAD_RUN) flow/scripts/clock_check.tcl > $(SLICE)/check_test/clock_check.log 2>&1; then \
-	  echo "clock_check passed impossible limits"; exit 1; fi
-	@grep -q "^FLOW FAIL clock_check.*limit 1 ps" $(SLICE)/check_test/clock_check.log || { echo "clock_check missed the slew limit"; exit 1; }
-	@grep -q "^FLOW FAIL clock_check.*at least 101% wanted" $(SLICE)/check_test/clock_check.log || { echo "clock_check missed the trunk share"; exit 1; }
-	@grep "^FLOW FAIL" $(SLICE)/check_test/clock_check.log | head -3
-	@echo "clock_check failed on impossible limits, as it must"
+	@$(call CLOCK_CHECK_TEST,$(SLICE_ENV),$(SLICE))
 
 # Views of the placed slice, so that the top can be synthesized and placed
 # before the slice is routed.

@@ -1,5 +1,5 @@
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final-db top-final top-gds \
-  top-check top-image top-route-image
+  top-check top-image top-route-image top-clock-check top-clock-check-grt top-clock-check-test
 
 # TOP
 TOP := $(BUILD)/dpx_top
@@ -121,6 +121,15 @@ top-check: top-place
 	  $(OPENROAD_RUN) $(CHECK)
 	env DESIGN_NAME=dpx_top FLOW_KIT=$(KIT) FLOW_CHECK_STAGE=place FLOW_CHECK_DB=$(TOP)/3_place.odb \
 	  $(OPENROAD_RUN) $(CHECK)
+
+top-clock-check-grt: top-grt
+	@$(SHELL) -c '$(call CLOCK_CHECK_RUNS,$(TOP_ENV),$(TOP),CLOCK_CHECK_DB=5_1_grt.odb)'
+
+top-clock-check: top-final-db
+	@$(SHELL) -c '$(call CLOCK_CHECK_RUNS,$(TOP_ENV),$(TOP),CLOCK_CHECK_DB=6_final.odb CLOCK_CHECK_SPEF=$(TOP)/6_final.spef)'
+
+top-clock-check-test: top-grt
+	@$(call CLOCK_CHECK_TEST,$(TOP_ENV),$(TOP))
 
 top-image: top-place
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(TOP)/3_place.def $(TOP)/dpx_top_place.png \

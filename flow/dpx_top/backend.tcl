@@ -36,6 +36,10 @@ set hold_buffer_percent 20
 set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set setup_repair_passes 4
 
+# CLOCK CHECK
+set clock_slew_limit 60
+set clock_trunk_share 90
+
 # GLOBAL ROUTE
 set grt_adjustment 0.20
 set grt_macro_extension 2

@@ -293,7 +293,7 @@ set lines [list \
   "flop arrival spread ps" [format "%.1f" [expr {$flop_max - $flop_min}]] \
   "earliest flop" $earliest \
   "latest flop" $latest \
-  "SRAM arrival ps, min max" [expr {$sram_max < 0 ? "none reached" : [format "%.1f %.1f" $sram_min $sram_max]}] \
+  "macro arrival ps, min max" [expr {$sram_max < 0 ? "none reached" : [format "%.1f %.1f" $sram_min $sram_max]}] \
   "nets above the leaves" [llength $pre_leaf_nets] \
   "leaf nets" [llength $leaf_nets] \
   "trunk wire measured on" $measured \
