@@ -3,9 +3,9 @@ Polder-DPX integration notes
 
 Polder-DPX is delivered as one hard block, ``dpx_top``, which contains four
 placements of the hardened ``dpx_slice``. The chip places sixteen blocks,
-each serving four 200G port groups. A block is a 945 x 189 um strip with the
-ingress pipe on its north edge, the egress pipe on its south edge, the TM
-links on its east edge and the AXI4-Lite port on its west edge. The four
+each serving four 200G port groups. A block is a 1,079.568 x 221.4 um strip
+with the ingress pipe on its north edge, the egress pipe on its south edge,
+the TM links on its east edge and the AXI4-Lite port on its west edge. The four
 ingress and egress interfaces run west to east in port-group order, each
 above or below its slice. The ports, formats and registers are specified in
 *Polder-DPX interface*, and the floorplan and clocking in *Polder-DPX plan*.
@@ -124,8 +124,7 @@ The chip's bump map is not known yet, so the top's analysis assumes one:
 
 - VDD and VSS bumps alternate on a 50 um grid over the block, in a
   checkerboard, with the first bump 25 um from the west and south die edges.
-  On the 1,079.568 x 221.4 um die that gives 22 columns and 4 rows, 44
-  bumps per net.
+  On the block's die that gives 22 columns and 4 rows, 44 bumps per net.
 - Each bump feeds the block's M9 mesh at the nearest M9 strap of its net.
   M8 and M9 carry only power, and M7 straps join them to the slices' M6
   power pins.

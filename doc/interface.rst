@@ -185,9 +185,11 @@ Ingress
 
 Each port group offers a stream of packets on ``ing<i>_*`` and, for every
 packet, one header vector on ``ing<i>_hv_*``. The two interfaces have their
-own handshakes and may run apart. The block pairs them in order: the n-th
-vector belongs to the n-th packet. A packet's first beat is taken only once
-its vector has been taken.
+own handshakes, and vectors can be taken ahead of their packets. The block
+pairs them in order: the n-th vector belongs to the n-th packet. Between
+packets ``ing<i>_ready`` stays low until the next packet's vector has been
+taken, so a packet's first beat, or a beat outside a packet, is taken at a
+later edge than that vector.
 
 The parser has already read the packet's header into the vector. The block
 strips the first ``hv_strip`` bytes of the packet and stores the rest as the
@@ -202,14 +204,17 @@ packet is malformed when any of these holds:
 - the payload is longer than 9,216 bytes.
 
 A malformed packet is still stored and enqueued, with the descriptor's error
-bit set and its payload length set to the bytes stored. Beats past 9,216
-payload bytes are taken and dropped. A beat with ``_sop`` inside a packet is
-taken as a continuation beat. Such a descriptor should be answered with a
-discard. A beat that arrives outside a packet without ``_sop`` is taken,
-dropped and counted.
+bit set and its payload length set to the bytes stored. A beat without
+``_eop`` stores 32 bytes, and a last beat its ``_bytes`` up to 32. Beats past
+9,216 payload bytes are taken and dropped. A beat with ``_sop`` inside a
+packet is taken as a continuation beat. Such a descriptor should be answered with a
+discard. A beat that arrives outside a packet without ``_sop`` is taken and
+dropped. It is counted and flagged within 10 cycles of being taken, or of the
+enqueue descriptor of the packet ahead of it if that leaves later.
 
 The block holds ``ing<i>_ready`` or ``ing<i>_hv_ready`` low while it has no
-free header slot, no free payload pair, or no enqueue credit for a packet that
+free header slot, no free payload pair, or no room in its enqueue queue,
+which holds 4 ended packets beyond the TM's 8 credits, for a packet that
 has ended. At 188 bits per cycle for packets of 96 bytes and longer the
 block carries that rate on average under uniform traffic once the TM answers.
 Ready can still fall for a cycle while a cell waits for its bank.
@@ -221,7 +226,8 @@ The block sends one enqueue descriptor on ``tm<i>_enq_*`` for each packet
 taken on ``ing<i>``, in the order the packets ended. It sends only while it
 holds a credit. After a core reset it holds 8 credits, the depth of the TM's
 enqueue queue, and the TM returns one on ``tm<i>_enq_credit`` for each
-descriptor that it has taken out of that queue. A descriptor leaves only once
+descriptor that it has taken out of that queue. A credit beyond 8 is flagged
+in ``ERROR_STATUS`` (flag 2) and ignored. A descriptor leaves only once
 the packet's header vector, its last cell and every link of its chain are
 written, so the packet can be dequeued in the next cycle.
 
@@ -320,11 +326,15 @@ set when the slot's enqueue descriptor leaves and cleared when a dequeue
 descriptor naming the slot is taken into a dequeue queue, so the descriptor
 claims the slot there. Where descriptors on two links name one slot in the
 same cycle, the lowest-numbered link takes it and the others are rejected.
-Only this bit is checked:
-a descriptor whose pair, bank or length differ from the enqueued ones is
-outside this contract. A dequeue descriptor whose slot is free is rejected: it is counted in ``REJECTED`` and flagged in
-``ERROR_STATUS``, takes no tag and has no other effect. A descriptor repeated
-after its slot has been enqueued again cannot be told from a new one.
+Only this bit is checked, and a descriptor whose pair, bank or length differ
+from the enqueued ones is outside this contract. A dequeue descriptor whose
+slot is free is rejected. It takes no tag and has no other effect. A
+descriptor repeated after its slot has been enqueued again cannot be told
+from a new one.
+
+A rejected descriptor is counted in ``REJECTED`` and flagged, and a discard is
+counted in ``DISCARDED``, when it leaves its dequeue queue, within 10 cycles of
+its credit. For a discard this is before its chain is released.
 
 Order and rate
 --------------
@@ -352,7 +362,11 @@ Egress
 packet's first beat, ``egr<i>_eop`` and ``egr<i>_bytes`` its last. Bytes past
 ``egr<i>_bytes`` in the last beat are zero. ``egr<i>_ready`` may fall at any
 cycle, inside a packet too. The block then stops granting tags to that port
-group once its 16 tracker entries are filled, and loses no beat.
+group once its 16 tracker entries are filled, and loses no beat. The owner
+of the packet in progress to that port group is held meanwhile, and another
+port group whose look-ahead window (the first four descriptors of its dequeue
+queue) then holds only that owner's packets stops too, so back-pressure on one
+egress can stop all four until it clears.
 
 Templates
 ---------
@@ -372,12 +386,15 @@ The registers are 32 bits wide on ``axi_clk``. The slave takes one write and
 one read at a time: ``s_axi_awready`` and ``s_axi_wready`` rise together once
 both address and data are valid, and ``s_axi_arready`` when the read address
 is valid. An address outside the map answers SLVERR with read data 0 and
-writes nothing. Bytes whose ``wstrb`` bit is 0 are not written. A register
-access is carried into the core domain and answered from there, so it takes
-a few cycles. When a write and a read are both waiting, the order in which
-they are served is free, so a read of the address being written returns
-either the old or the new value. While either domain is in reset the slave holds
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low.
+writes nothing. An address whose bits 1:0 are not 0 is outside the map. A
+write to a read-only register answers OKAY and changes nothing. Bits that no
+field names read 0 and ignore writes. Bytes whose ``wstrb`` bit is 0 are not
+written. A register access is carried into the core domain and answered
+from there, so it takes a few cycles. When a write and a read are both
+waiting, the order in which they are served is free, so a read of the
+address being written returns either the old or the new value. While either
+domain is in reset the slave holds ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` low.
 
 .. list-table::
    :header-rows: 1
@@ -402,9 +419,9 @@ either the old or the new value. While either domain is in reset the slave holds
      - W1C
      - 0
      - sticky flags, bit ``k + 4f`` for port group ``k`` and flag ``f``:
-       f = 0 malformed packet, 1 rejected dequeue descriptor, 2 enqueue
-       credit beyond 8, 3 dequeue descriptor without a credit, 4 ingress beat
-       dropped outside a packet
+       f = 0 malformed packet enqueued, 1 rejected dequeue descriptor,
+       2 enqueue credit beyond 8, 3 dequeue descriptor without a credit,
+       4 ingress beat dropped outside a packet
    * - ``0x100 + 0x20i``
      - ``ENQUEUED``
      - RO
@@ -419,7 +436,8 @@ either the old or the new value. While either domain is in reset the slave holds
      - ``MALFORMED``
      - RO
      - 0
-     - malformed packets taken on ``ing<i>``
+     - malformed packets enqueued on ``tm<i>_enq``, counted as the
+       descriptor with the error bit leaves
    * - ``0x10C + 0x20i``
      - ``REJECTED``
      - RO
@@ -469,8 +487,11 @@ sent on ``egr<i>`` ends without its last beat. The TM's side of the four
 links, the four ingress sources and the four egress sinks must be reset with
 ``rst_n``; the ingress sources restart with a new packet on both the stream
 and the vector interface, and the TM's credit counters are out of reset by
-the fourth rising edge of ``clk`` after ``rst_n`` rises. A
-register access in flight completes after the core reset ends.
+the fourth rising edge of ``clk`` after ``rst_n`` rises.
+
+A register access that is answered while ``rst_n`` is low was done before
+the reset, which clears what it wrote. One that is still unanswered when the
+reset ends is done after it.
 
 A register reset (``axi_rst_n`` alone) resets the AXI4-Lite slave, and the
 AXI master must be reset with it. An access in flight is dropped without a

@@ -350,8 +350,11 @@ window).
   at grant instead let a stale descriptor wait behind a long packet until
   its slot was enqueued again, and then walk another packet's chain.
 - A descriptor whose allocated bit is clear is rejected before any tag is
-  given. It is counted and flagged, its credit is returned when it reaches
-  the front of the window, and it has no other effect.
+  given, and has no other effect. The router removes it in the first cycle
+  in which no older entry of the window acts and its egress grants no
+  resume. A rejected descriptor is counted and flagged, and a discard is
+  counted in ``DISCARDED``, when it leaves its dequeue queue, within 10 cycles
+  of its credit. For a discard this is before its chain is released.
 - The buffer manager runs packet walks (a queue of two per owner) ahead of
   link writes, and discard walks (a queue of two) behind them. The router
   holds walk and discard credits per owner. A pair is released after its
@@ -410,7 +413,11 @@ window).
   earlier packet's last chunk has them.
 - Under the owner rule, once a packet's first chunk is granted, its owner
   gets no other packet, to any egress, until that packet's last chunk is
-  granted. A deparser holds the state of one packet between chunks.
+  granted. A deparser holds the state of one packet between chunks. While
+  an egress is stopped by back-pressure, the owner of its packet in progress
+  stays held, and another egress whose window then holds only that owner's
+  packets stops too, so back-pressure on one egress can stop all four until
+  it clears.
 - A chunk of ``N`` beats holds the owner's lane and one of the egress
   slice's two lane inputs for ``N`` consecutive cycles. The router tracks
   both with busy counters in its own timeline.
@@ -550,10 +557,14 @@ slices, registers) restarts equal. After the reset the block again holds 8
 enqueue credits per link and returns 8 dequeue credits per link, one a cycle.
 Because every store is emptied, the TM's side of the four links and the four
 ingress sources must be reset with ``rst_n`` and start again with a new
-packet on both the stream and the vector interface. A register access in
-flight is done again once the core leaves reset, because the reset clears
-the core's acknowledge while the register block still holds its request. A
-repeated write has the same effect as one.
+packet on both the stream and the vector interface.
+
+A register access that is answered while ``rst_n`` is low was done before
+the reset, which clears what it wrote. One that is still unanswered when the
+reset ends is done after it, because the reset clears the core's acknowledge
+while the slave still holds its request. If the core had served it just
+before the reset, the reset clears that first write, so the access takes
+effect once.
 
 A register reset alone resets the AXI4-Lite slave. It drops its request, an
 access in flight gets no response, and the core finishes its part and drops
@@ -755,25 +766,13 @@ since 1,500 bytes reaches only 161.3, 177.9 and 185.8 bits per cycle.
 Floorplan
 ---------
 
-The die is a strip of 945 x 189 um (5:1) between the ingress pipe on the north
-side and the egress pipe on the south side. The four slices stand side by side
-along the north edge in slice order, west to east, with plain channels of 10
-um between them (12 um at most). A band 64 um high runs along the whole south
-side. The east end holds the TM links and the router, and the west end the
-register block and the reset synchronizers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Direction
-     - Parts
-     - um
-   * - width
-     - west end 20, four slices 4 x 210, three channels 3 x 10, east end 55
-     - 945
-   * - height
-     - slice 122, band 64, die-edge margins 3
-     - 189
+The die is a strip between the ingress pipe on the north side and the egress
+pipe on the south side. The four slices stand side by side along the north
+edge in slice order, west to east, with plain channels between them. A band
+runs under the slices along the south side, and a strip of rows above the
+slices holds the buffers of the ingress ports. The east end holds the TM
+links and the router, and the west end the register block and the reset
+synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -790,23 +789,58 @@ register block and the reset synchronizers.
    * - west
      - ``s_axi_*``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_*``
 
+Fixed outline
+~~~~~~~~~~~~~
+
+We fix the outline at RTL freeze (commit fb711e9) with these figures, so
+that they can join the limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - die (``dpx_top``)
+     - 1,079.568 x 221.4 um, 4.88:1
+   * - slice outline (``dpx_slice``)
+     - 242.352 x 149.04 um
+   * - die width
+     - west end 21.6 um, four slices, three channels of 10.368 um, east
+       end 57.456 um
+   * - die height
+     - band 65.664 um, slices, ingress buffer rows 6.696 um
+   * - slice origins in the die
+     - x = 21.6 + 252.72 k um (k = 0 to 3), y = 65.664 um
+   * - slice utilization at the floorplan
+     - 51.5%
+
+The slice's width is a multiple of 0.432 um (site and M5 pitch) and its
+height a multiple of 2.16 um (row and M4 pitch), so the rows, tracks and
+macro pins line up. The slice origins lie on the 0.144 um grid of the
+slices' M3 and M5 pins. The channels stay within the 12 um that the
+requirements allow.
+
 Slice outline
 ~~~~~~~~~~~~~
 
-Each slice is 210 x 122 um. Its six macros stand in one row against the
-slice's north edge with their pins facing the logic: payload bank 0 as a
-facing pair, then the two header macros facing each other across the container
-crossbar, then payload bank 1 as a facing pair. Macro backs meet macro backs,
-and the two outer backs lie on the slice's west and east edges. Macros are
-placed in R0 or MY only, which keeps their pins on vertical edges and on M4
-tracks. The splitter sits at the north ends of the three logic columns, the
-rotator below the header macros, and the read tracker and egress stage along
-the south edge next to the band.
+The six macros of a slice stand in one row against its north edge with
+their pins facing the logic: payload bank 0 as a facing pair, then the two
+header macros facing each other across the container crossbar, then payload
+bank 1 as a facing pair. Macro backs meet macro backs, and the two outer
+backs lie on the west and east edges of the core. Macros are placed in R0
+or MY only, which keeps their pins on vertical edges and on M4 tracks. The
+splitter sits at the north ends of the three logic columns, the rotator
+below the header macros, and the read tracker and egress stage along the
+south edge next to the band.
 
-The macro row is 4 x 16.72 + 2 x 33.25 = 133.4 um wide, which leaves
-76.6 um for the three logic columns. Below the payload macros (84 um tall)
-there are 38 um of rows, and below the header macros (46.8 um) 75.2 um. The
-area at the planned 26,000 instances, 9,000 of them scan flops:
+The macro row is 4 x 16.72 + 2 x 33.25 = 133.4 um wide. Inside the core
+margin of 1.08 um it leaves 106.8 um for the three logic columns: two bank
+channels of 24.84 um and the crossbar channel of 57.1 um. Below the payload
+macros (84 um tall) there are about 63 um of rows, and below the header
+macros (46.8 um) about 100 um.
+
+The plan sized the slice at 210 x 122 um for the planned 26,000 instances,
+9,000 of them scan flops:
 
 .. list-table::
    :header-rows: 1
@@ -836,9 +870,9 @@ area at the planned 26,000 instances, 9,000 of them scan flops:
      -
      - 13,370.6
 
-At 52% that needs 13,370.6 / 0.52 = 25,713 um², and 210 x 122 um gives
-25,620 um², 52.2%. Taps and end caps add about 3,600 cells of 0.029 um²,
-about 0.4%.
+At 52% that needs 13,370.6 / 0.52 = 25,713 um², and the planned
+210 x 122 um gives 25,620 um², 52.2%. Taps and end caps add about 3,600
+cells of 0.029 um², about 0.4%.
 
 The 9,000 flops are the planned figure. Counting the registers that the
 ports and units above imply gives more:
@@ -879,10 +913,8 @@ ports and units above imply gives more:
      - 11,573
 
 With 11,573 flops among the same 26,000 instances the cells take
-5,373 um², and the slice is at 55.0% of 210 x 122 um. At 52% it would need
-about 27,100 um², for example 215 x 126 um, which at 5:1 makes the die about
-965 x 193 um. The outline is fixed from the first synthesis's flop count,
-before any placement.
+5,373 um², and the planned slice would be at 55.0%. At 52% it would need
+about 27,100 um².
 
 Outline as built
 ~~~~~~~~~~~~~~~~
@@ -918,15 +950,12 @@ set again from the placed slice (run P2, *Polder-DPX runs*):
      - 64 um
      - 65.664 um
 
-The width is a multiple of 0.432 um (site and M5 pitch) and the height of
-2.16 um (row and M4 pitch), so the rows, tracks and macro pins line up, and
-the slice origins in the top lie on the 0.144 um grid of the slices' M3 and
-M5 pins. The die keeps the 5:1 strip (4.88:1). Most of the extra cells are
-the read tracker's 16 entries with their lane registers, the template table,
-the container crossbar and the band pin registers. ``TRACKER_ENTRIES`` stays
-at 16, since a tag is held 14 cycles and 0.97 beats a cycle needs 14 tags
-(section Tag budget). The size target of 26,000 instances cannot be
-met without cutting function.
+Most of the extra cells are the read tracker's 16 entries with their lane
+registers, the template table, the container crossbar and the band pin
+registers. ``TRACKER_ENTRIES`` stays at 16, since a tag is held 14 cycles
+and 0.97 beats a cycle needs 14 tags (section Tag budget). The size target
+of 26,000 instances cannot be met without cutting function.
+
 Routing at this outline is short of tracks on M2 to M6. The global router
 clears its overflow only by long detours, and the detailed router ends with
 about 21,000 violations after three iterations (run R4). A probe with a
@@ -944,26 +973,6 @@ another 2.16 um beyond the halo, from the macro's south halo up (212 um² of
 rows). With that strip free, the slice's global route ends without overflow
 (run G12, against 207 overflows at G11).
 
-Fixed outline
-~~~~~~~~~~~~~
-
-We fix the outline at RTL freeze (commit fb711e9) with these figures, so
-that they can join the limits:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-   * - die (``dpx_top``)
-     - 1,079.568 x 221.4 um
-   * - slice outline (``dpx_slice``)
-     - 242.352 x 149.04 um
-   * - slice origins in the die
-     - x = 21.6 + 252.72 k um (k = 0 to 3), y = 65.664 um
-   * - slice utilization at the floorplan
-     - 51.5%
-
 Slice pins
 ~~~~~~~~~~
 
@@ -977,16 +986,22 @@ Slice pins
    * - north
      - ``ing_*``, ``ing_hv_*``
      - 787
-     - 210 um, one signal per 0.27 um
+     - the three channels of the macro row, 93.9 um in all: one signal per
+       0.10 um over the crossbar channel and per 0.15 to 0.16 um over the
+       bank channels
    * - south
      - ``egr_*``, ``ret_*``, ``rin0_*``, ``rin1_*``, ``cmd_*``, ``enq_*``,
        ``buf_*``, ``crd_valid``, ``evt_*``, clock, reset, scan
      - 1,497
-     - 210 um, one signal per 0.14 um
+     - 242.352 um, one signal per 0.16 um
 
-The macros block only M1 to M4, so the ingress pins can stand over them
-and reach the splitter on the layers above. The south edge is the dense one,
-about three M5 tracks per pin (0.048 um pitch).
+The macro row reaches the north edge of the core, so the north pins stand
+only over its three channels, clear of the halos. A pin above a macro would
+cross the row on the upper layers, which the macros' pins and the power
+straps already crowd. The stream's low half enters over the bank 0 channel,
+the header vector over the crossbar channel and the high half over the bank
+1 channel. The header vector's 521 pins make the densest row. On both edges
+the pins alternate between M5 and M3.
 
 Band
 ~~~~
@@ -1031,12 +1046,12 @@ the signals that pass the link macros, not by its cells.
 
 A ``fakeram7_256x32`` is 42 um tall and blocks M1 to M4. In a band of height
 ``H`` the tracks beside it are (H - 42)/0.036 on M2, (H - 42)/0.048 on M4
-and H/0.064 on M6 over the macro. At 64 um that is 611 + 458 + 1,000 =
-2,069 tracks, of which the middle uses 81%. Between slices 2 and 3 the
-commands to three slices raise the count to about 1,860, 90% of the tracks,
+and H/0.064 on M6 over the macro. At 65.664 um that is 657 + 493 + 1,026 =
+2,176 tracks, of which the middle uses 77%. Between slices 2 and 3 the
+commands to three slices raise the count to about 1,860, 85% of the tracks,
 so the band macros of slices 2 and 3 must stand where fewer signals pass,
 and the top's global route overflow and congestion map decide. The height
-cannot grow without shrinking the slices, since the die is fixed at 5:1.
+cannot grow without shrinking the slices, since the outline is fixed.
 
 The placed top showed more than this count. Between x = 125 and 925 um,
 1,500 to 2,200 nets cross the band. On T15's floorplan, with a pair under
@@ -1055,8 +1070,8 @@ dequeue queues alone hold 4 x 8 x 123 = 3,936, and the lane registers in the
 band 4 x 270 = 1,080. With about 11,000 repeaters on the long nets
 (*Polder-DPX design review*, R11) the top is nearer 30,000 instances than
 the 16,000 first estimated. In area this is harmless. At 0.36 um² a flop and
-0.06 um² a repeater it needs about 6,000 um², a tenth of the band's
-60,500 um².
+0.06 um² a repeater it needs about 6,000 um², under a tenth of the band's
+65,700 um².
 
 Power grid and IR budget
 ------------------------
@@ -1065,7 +1080,7 @@ M8 and M9 carry the top's power mesh, joined through M7 straps to the slices'
 M6 power pins. The static drop is 3% or less per rail. Because the drops of
 the two levels add, the budget is split between them. The top gets 2%, from
 its feed points to the slice pins, and each slice 1%, from its M6 pins to its
-cells. The top takes the larger share because its mesh spans the 945 um strip
+cells. The top takes the larger share because its mesh spans the whole strip
 and feeds four slices. The drop is analysed at the typical corner, where the
 shares are 14 mV and 7 mV of 0.70 V. The macro power used for the analysis is
 5 mW for each ``fakeram_256x128`` and ``fakeram7_64x256`` and 2 mW for each

@@ -198,12 +198,15 @@ specification.
 
 #. The router checks the allocated bit of a dequeue descriptor in the cycle it takes the
    descriptor into its dequeue queue, and clears it there. A descriptor whose bit is clear
-   is rejected at once. A check at grant time accepts a descriptor that the TM sent for a
-   free slot if the slot's enqueue descriptor leaves while it waits (messages 8). Where two
-   ``tm<i>_deq`` ports name one slot in one cycle, the lowest ``i`` takes it and the others
-   are rejected.
+   holds no claim and is rejected. A check at grant time accepts a descriptor that the TM
+   sent for a free slot if the slot's enqueue descriptor leaves while it waits (messages 8).
+   Where two ``tm<i>_deq`` ports name one slot in one cycle, the lowest ``i`` takes it and
+   the others are rejected.
 #. A dequeue descriptor leaves its queue, and its credit goes back, when its first chunk is
-   granted. The router keeps the rest of the packet in a record per egress slice.
+   granted, or when it is discarded or rejected. The router keeps the rest of the packet in
+   a record per egress slice. A rejected descriptor is counted and flagged, and a discard
+   is counted in ``DISCARDED``, when it leaves its dequeue queue, within 10 cycles of its
+   credit. For a discard this is before its chain is released.
 #. A pair is released after its last payload read and after the pointer to the next pair of
    its chain has arrived. The chain's last pair goes after its last read. With the payload
    read at g+4+b the next pointer is always there by then, so the release never waits in
@@ -232,8 +235,10 @@ specification.
 #. The owner takes a start only when it holds no packet and a resume only for the packet it
    holds and the same egress slice. Discards and template writes are taken in any state.
 #. While an egress slice's ready is low and its tracker is full, the packet in progress to
-   it keeps its owner held, so that owner's packets to the other egress slices wait. At most
-   one owner is held this way per stopped egress slice, and nothing deadlocks.
+   it keeps its owner held, so that owner's packets to the other egress slices wait. Another
+   egress slice whose look-ahead window then holds only that owner's packets stops too, so
+   back-pressure on one egress can stop all four until it clears. At most one owner is held
+   this way per stopped egress slice, and nothing deadlocks.
 
 Cases for the testbench
 -----------------------
