@@ -215,9 +215,12 @@ enqueue descriptor of the packet ahead of it if that leaves later.
 The block holds ``ing<i>_ready`` or ``ing<i>_hv_ready`` low while it has no
 free header slot, no free payload pair, or no room in its enqueue queue,
 which holds 4 ended packets beyond the TM's 8 credits, for a packet that
-has ended. At 188 bits per cycle for packets of 96 bytes and longer the
-block carries that rate on average under uniform traffic once the TM answers.
-Ready can still fall for a cycle while a cell waits for its bank.
+has ended. Under uniform traffic at 188 bits per cycle, with the TM answering
+at once and every egress ready, the block takes the whole load on average
+for packets of 96 bytes, 104 to 128 bytes and 133 to 1,500 bytes. At 97 to
+103 bytes it takes 173 to 188 bits per cycle, at 129 to 132 bytes 182 to
+188, and at 9,000 bytes 163 to 171. Ready can still fall for a cycle while a
+cell waits for its bank.
 
 Enqueue link
 ------------
@@ -347,9 +350,11 @@ Order and rate
   beat between them.
 - Egress may pause inside a packet (``egr<i>_valid`` low) while another
   owner's beats are on their way.
-- With every ``egr<i>_ready`` high and uniform traffic of packets of 96
-  bytes and longer, each port group carries at least 188 bits per cycle in
-  each direction.
+- With every ``egr<i>_ready`` high and uniform traffic at 188 bits per cycle
+  of packets of 96 bytes, 104 to 128 bytes or 133 to 1,500 bytes, each port
+  group takes the whole load on ingress, and each egress carries what is
+  sent to it. At 97 to 103, 129 to 132 and 9,000 bytes both directions fall
+  short, to as low as 173, 182 and 163 bits per cycle.
 - With no other traffic, the first beat of a dequeued packet is valid at
   ``egr<i>`` 14 cycles after the edge that samples its descriptor, the most
   that the requirements allow: if ``tm<i>_deq_valid`` is sampled at edge 0,

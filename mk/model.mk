@@ -17,7 +17,7 @@ MESSAGE_CAUGHT := messages-1-1 messages-1-2 messages-2-3 messages-1-4 messages-3
 PIPELINE_PASS := pipeline-0-0
 PIPELINE_CAUGHT := pipeline-0-1 pipeline-0-2 pipeline-0-3
 
-.PHONY: model rates
+.PHONY: model rates rates-rtl
 .PRECIOUS: $(MODEL_OUT)/messages-%.m $(MODEL_OUT)/pipeline-%.m $(MODEL_OUT)/messages-%.c \
            $(MODEL_OUT)/pipeline-%.c $(MODEL_OUT)/%.checker
 
@@ -68,3 +68,54 @@ $(MODEL_OUT)/%.caught: $(MODEL_OUT)/%.checker
 
 rates: | $(MODEL_OUT)
 	$(PYTHON) model/dpx_rate.py | tee $(MODEL_OUT)/rates.txt
+
+# LINE RATE ON THE RTL
+# Every run of the top's bench in the uniform mode must end in BENCH PASS and print its four
+# rate figures, or the sweep fails.
+RATES_RTL_OUT ?= $(BUILD)/rates_rtl
+RATES_RTL_SIZES ?= $(shell seq 96 160) 1500 9000
+RATES_RTL_SEEDS ?= 1 2 3 4 5 6 7 8
+RATES_RTL_WARMUP ?= 4000
+RATES_RTL_WINDOW ?= 60000
+RATES_RTL_JOBS ?= 3
+RATES_RTL_RUNS := $(foreach size,$(RATES_RTL_SIZES),$(foreach seed,$(RATES_RTL_SEEDS),$(RATES_RTL_OUT)/runs/$(size)-$(seed).csv))
+RATES_RTL_FIGURES := ingress_mean ingress_lowest egress_mean egress_lowest
+
+rates-rtl:
+	rm -rf $(RATES_RTL_OUT)/runs
+	$(MAKE) -j$(RATES_RTL_JOBS) $(RATES_RTL_OUT)/rates_rtl.csv
+	cat $(RATES_RTL_OUT)/rates_rtl.csv
+
+$(RATES_RTL_OUT)/obj/bench: $(RTL_FILES) $(MODEL_FILES) scripts/checks/icg_model.v tb/dpx_bench_pkg.sv tb/dpx_tb.sv
+	mkdir -p $(@D)
+	verilator --binary --timing -j $(RATES_RTL_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --output-split-cfuncs 1000 --output-groups $(RATES_RTL_JOBS) -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 \
+	  --top-module dpx_tb --Mdir $(@D) -o bench $^ > $(RATES_RTL_OUT)/build.log 2>&1
+
+$(RATES_RTL_OUT)/runs/%.csv: $(RATES_RTL_OUT)/obj/bench
+	@mkdir -p $(@D)
+	@size=$(word 1,$(subst -, ,$*)); seed=$(word 2,$(subst -, ,$*)); log=$(@:.csv=.log); \
+	$< +test=uniform +size=$$size +seed=$$seed +warmup=$(RATES_RTL_WARMUP) +window=$(RATES_RTL_WINDOW) \
+	  +period_ns=0.941 > $$log 2>&1 || { echo "rates-rtl: run $* ended with status $$? ($$log)"; exit 1; }; \
+	if grep -q '%Error\|Assertion failed' $$log || [ "$$(grep '^BENCH' $$log | tail -1)" != "BENCH PASS" ]; then \
+	  echo "rates-rtl: run $* did not pass ($$log)"; exit 1; fi; \
+	awk -v row="$$size,$$seed" -v names="$(RATES_RTL_FIGURES)" \
+	  '$$1 == "FIGURE" { value[$$2] = $$3 } \
+	   END { count = split(names, name, " "); \
+	         for (k = 1; k <= count; k++) { \
+	           key = name[k] "_bits_per_cycle"; \
+	           if (!(key in value)) { print "rates-rtl: no FIGURE " key > "/dev/stderr"; exit 1 } \
+	           row = row "," value[key] } \
+	         print row }' $$log > $@.part || { echo "rates-rtl: run $* lacks a figure ($$log)"; exit 1; }
+	@mv $@.part $@
+
+$(RATES_RTL_OUT)/rates_rtl.csv: $(RATES_RTL_RUNS)
+	awk -F, 'BEGIN { OFS = ","; print "bytes,seeds,ingress_mean_min,ingress_mean_max,ingress_lowest_min," \
+	                   "ingress_lowest_max,egress_mean_min,egress_mean_max,egress_lowest_min,egress_lowest_max" } \
+	   function flush() { line = size "," seeds; for (k = 3; k <= 6; k++) line = line "," low[k] "," high[k]; print line } \
+	   $$1 != size { if (seeds) flush(); size = $$1; seeds = 0 } \
+	   { seeds++; for (k = 3; k <= 6; k++) { \
+	       if (seeds == 1 || $$k + 0 < low[k] + 0) low[k] = $$k; \
+	       if (seeds == 1 || $$k + 0 > high[k] + 0) high[k] = $$k } } \
+	   END { if (seeds) flush() }' $^ > $@.part
+	mv $@.part $@

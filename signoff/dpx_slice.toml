@@ -71,11 +71,12 @@ name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
 
 # POWER
-# Activity is taken over the sustained window of the workload run.
+# Activity is taken over the first 2,000 cycles of the workload run's
+# measurement window, where traffic is sustained.
 [power]
 workload = "test=workload"
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
 
 # SCAN
 [[inserted]]

@@ -93,16 +93,16 @@ outside the stamps; S2 on fb711e9 with a larger
 outline; T7 on the top RTL of commit cdb9d8e; T8 and T9 on 6ae9866 with the
 placement of 85e57f7; T10 on 6ae9866 with the scan chains and grid of
 c8b9f49; the slice's bench, coverage and mutant figures on commit fb711e9
-and the top's on ce8ba52. Slack is
+and the top's on ce8ba52; the line rates on the RTL of ce8ba52. Slack is
 at SS with the derates. It rests on typical-only SRAM views scaled by the
 measured SS/TT ratio and, before routing, on placement or global-route
 parasitics, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate per direction, bench workload | 188 bits/cycle | 194 bits/cycle | bench `+test=workload` |
-| Line rate at 97 bytes, random destinations | 188 bits/cycle | 168 bits/cycle (miss) | `make rates` |
-| Line rate at 9,000 bytes, random destinations | 188 bits/cycle | 165 bits/cycle (miss) | `make rates` |
+| Line rate, bench workload (97 bytes to random destinations, lower of the two direction means) | 188 bits/cycle | 176.1 bits/cycle (miss; ingress 176.2, lowest ingress port group 175.7) | bench `+test=workload`, seed 1, 60,140 cycles after 4,000 |
+| Smallest packet carried at full rate, uniform traffic | 96 bytes | 133 bytes (miss). Over seeds 1 to 8 the direction means read 173.2 to 176.7 bits/cycle at 97 bytes, 175.4 to 178.5 at 98, 178.4 to 180.4 at 99, 180.1 to 182.2 at 100, 182.2 to 184.2 at 101, 183.1 to 186.9 at 102, 185.4 to 187.6 at 103, 181.9 to 184.9 at 129, 184.4 to 186.6 at 130, 184.4 to 188.0 at 131 and 186.7 to 188.0 at 132. 96 and 104 to 128 bytes reach 188 | `make rates-rtl`, seeds 1 to 8, 60,000 cycles after 4,000 |
+| Line rate at 9,000 bytes, uniform traffic | 188 bits/cycle | 163.0 to 170.5 bits/cycle (miss) | `make rates-rtl`, seeds 1 to 8, 72,000 cycles after 4,000 |
 | Dequeue to first egress byte | 14 cycles | 14 cycles | bench `+test=idle` |
 | Slice setup WNS after placement, ideal clock | -47 ps or better | -37.5 ps (P5: -34.6 ps) | P8, P5 |
 | Slice setup / hold WNS after the clock tree and repair | 0 ps | -64.5 / 6.3 ps at FF (setup miss; C12 on f537b31: -21.6 / -5.0 ps) | C16, C12 |
@@ -137,13 +137,24 @@ parasitics, so it is an estimate.
 | Flat timing across the hierarchy, setup / hold at SS in func mode | 0 ps | -936.4 / -667.2 ps (misses; FF -400.1 / -416.7 ps; shift mode meets setup, hold -343.7 ps) | sessions of `make signoff-flat` on T11 with R6 |
 | Static IR drop with layout, top / slice, estimate at default activity | 2% / 1% | 2.829% / 1.197% on VDD (misses) | `make signoff-ir` on T11 with R6 |
 
-The two rate misses come from the protocol rate model (see the protocol
-notes). The bench's workload sends each owner's packets to the egress port
-groups in rotation, where the router keeps up. Under random destinations the
-dequeue queue of 8 with a look-ahead of 4 holds the 97-byte rate at 168, and
-jumbo packets exhaust an owner's 256 pairs. Registering the TM links'
-outputs took the dequeue latency to its limit of 14 cycles and the tag hold
-to 14, which lowered both rates by 4 to 6 bits per cycle. Of the five slice
+The rate misses are measured on the RTL by `make rates-rtl`, which runs the
+bench's uniform mode (runs/rates_rtl.rst). Each ingress is offered exactly
+188 bits per cycle in packets of one size, each packet goes to a random
+egress port group, and every egress is ready. The sizes that miss lie just
+above a multiple of 32 bytes, where each owner's lane and each egress must
+run at 0.88 to 0.97 beats per cycle. With a dequeue queue of 8 and a
+look-ahead of 4 the router then often has no packet for an owner whose lane
+comes free. In the rate model, jumbo packets that wait for a busy egress use
+up their owner's 256 pairs. Over 240,000 cycles 104 and 133 bytes miss as
+well (on 5 and 1 of 8 seeds), so the 60,000-cycle window does not settle the
+edges of the bands. The bench's workload now runs this traffic at 97 bytes.
+Its figure is the lower of the two direction means over the port groups,
+because each egress group carries only the random share of the traffic that
+it is sent.
+The rate model gives 165.8 to 167.8 bits per cycle at 97 bytes and 165.0 to
+174.3 at 9,000 bytes over seeds 1 to 5. Registering the TM links' outputs
+took the dequeue latency to its limit of 14 cycles and the tag hold to 14,
+which lowered the model's rates by 4 to 6 bits per cycle. Of the five slice
 mutants that survive, `make formal-mutants` proves 94 equivalent and proves
 the facts from which 105 and 107 cannot reach the top's ports; 104 is not
 equivalent and is now caught by the malformed run, which writes oversize
@@ -230,6 +241,7 @@ SymbiYosys with z3 (only for `make formal-mutants`) and the sign-off command
 | `make checks` | scan shift, four-state reset and SLVT share checks |
 | `make signoff` | every level to GDS, `signoff run` in each mode, and the project's own scripts |
 | `make model`, `make rates` | Murphi models and the rate model |
+| `make rates-rtl` | line rate of the RTL bench under uniform traffic, sizes 96 to 160, 1,500 and 9,000 bytes over seeds 1 to 8 |
 | `make ci` | the landing checks in `.ci/run` |
 
 A stage is rebuilt only when the content of its inputs changes. `build/` may be
