@@ -789,6 +789,28 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 125,741
      - 70.6%
      - top_route_t16.rst
+   * - T17
+     - ``dpx_top``
+     - placement on the rebuilt slice's placement views (commit e3faf2d, 4 threads)
+     - -697.7
+     - -564,463.3
+     - -21.5
+     - not run
+     - not run
+     - 92,106
+     - 68.7%
+     - top_clock_t17.rst
+   * - T17, global route
+     - ``dpx_top``
+     - probe: first global route of the tree stage's database before hold repair (stage stopped), clock check failed (1,939.3 ps, trunk share 100.0%)
+     - -1,441.4
+     - -5,340,601.6
+     - -488.3
+     - 15,439 first (router's table)
+     - not run
+     - 94,217
+     - 68.8%
+     - top_clock_t17.rst
    * - R9, placement
      - ``dpx_slice``
      - placement on the denser M5 grid, stopped at 20% overflow (commit 6f29f97)

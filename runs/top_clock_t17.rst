@@ -1,0 +1,76 @@
+T17: the top's clock check at global route
+==========================================
+
+T17 is the top's flow at commit e3faf2d (T16's flow with the clock check's
+limits in the top's settings), built on the placement views of the rebuilt
+slice (``make slice-views-place``) with ``THREADS=4``, because the routed
+slice's views did not exist yet on this machine. It was made to see the
+top's clock check run, and fail, on a top database.
+
+Placement and tree
+------------------
+
+Placement ended at -697.7 ps setup and -21.5 ps hold at FF with ideal
+clocks (92,106 instances, 68.7%), against T16's -567.0 ps on R8's views.
+The tree stage built the gate tree as on T16 (325 gates, 74 nets split for
+sink slew, 47 root buffers on the register tree), but its hold repair then
+started from -785.1 ps at SS on 16,823 endpoints. The placement views carry
+no clock latency inside the slice (their ``clk`` tree arcs are 0), so a path
+out of a slice launches hundreds of picoseconds before the top's flops are
+clocked. That repair would have
+filled the band with buffers that a routed slice's views do not need, so the
+stage was stopped, and the tree-stage database saved before hold repair
+(``4_2_cts_sram.odb``) was routed globally instead, outside the stamps, with
+the stage's settings (ten congestion iterations, overflow allowed).
+
+Global route and clock check
+----------------------------
+
+The route left 15,439 overflows (T16: 14,511) and reads setup -1,441.4 ps and
+hold -488.3 ps at FF. The clock check (``flow/scripts/clock_check.tcl`` with
+the top's settings, through the same make function as
+``make top-clock-check-grt``) fails in both modes at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - tree pins, clock pins
+     - 19,038, 13,988
+     - 19,038, 13,988
+   * - pins over 60 ps
+     - 268
+     - 135
+   * - worst slew
+     - 1,939.3 ps at ``u_slice0/clk``
+     - 1,581.0 ps at ``u_slice0/clk``
+   * - worst slew in the top's own tree
+     - 270.5 ps at ``clkbuf_split_65/A``
+     - 267.2 ps at ``clkbuf_split_65/A``
+   * - trunk share, M6 and M7
+     - 100.0% of 22,788.0 um
+     - 100.0% of 22,788.0 um
+
+The slice clock pins read over 1.5 ns because the placement views give
+``clk`` the capacitance of the placed slice's unbuffered clock net
+(1,474.7 fF), where the routed slice's views give a buffer input. The
+misses in the top's own tree are real: the split nets and gate buffers of
+the gate tree (``clkbuf_split_*``, ``clkbuf_gate_*``) and the register tree
+levels ``clkbuf_3_*`` read 80 to 270 ps at SS. Shift mode reads as func
+mode. Those nets were not traced further.
+
+With limits that no tree meets (``tests/cases/clock/impossible_limits.tcl``,
+the make function of ``make top-clock-check-test``) the check fails on both
+counts on this database, as it must::
+
+    FLOW FAIL clock_check 5_1_grt_func_slow: slew 22.7 ps at clk, limit 1 ps
+    clock_check failed on impossible limits, as it must
+
+Not run
+-------
+
+- No hold repair, repair after the route or detailed route of T17, and no
+  ``make top-clock-check`` on a routed top: the top has no detailed route.
+- No run on the routed slice's views.

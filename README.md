@@ -82,7 +82,9 @@ with the flow of d62cb54; P8, C16, G12 and R7 on fb711e9 with the flow of
 53dcafd; G13 and R8 on fb711e9 with the flow of cd73fdc (R8's second
 sign-off run after the final stage of 29831cb), and R8's ECO with the flow of
 d0dabaf; R9 on fb711e9 with the flow of 6f29f97 (its tree's slew fix of
-d128ecb on R9's placement, outside the stamps); T16 on the top RTL of ce8ba52
+d128ecb on R9's placement, outside the stamps); T17 on the top RTL of ce8ba52
+with the flow of e3faf2d and the rebuilt slice's placement views, its global
+route a probe on the tree stage's database before hold repair; T16 on the top RTL of ce8ba52
 with the flow of 291bd40 and R8's slice views, and the long-net driver
 probes on T16's floorplan outside the stamps; T15 on ce8ba52 with R7's slice views, its gate tree with the
 tree stage of b23a830; T14 on the top RTL of ce8ba52 with T13's placement, R7's slice views
@@ -113,6 +115,8 @@ parasitics, so it is an estimate.
 | Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 74.4 / 99.9 ps (misses; R7: 285.4 / 160.4 ps) | R8, `signoff` clocks |
 | Slice clock slew at SS, every clock pin | 60 ps | 216.0 ps (miss, 523 of 15,154 tree pins over; R7: 338.5 ps; gate copies on one register tree: 55.5 ps after the global-route repair, every mode and corner within 60 ps, not routed) | R8, `make slice-clock-check`; d128ecb on R9's placement, `make slice-clock-check-grt` |
 | Slice clock trunk share | 90% | 94.6% (R7: 86.0%) | R8, `make slice-clock-check` |
+| Top clock slew, every clock pin, SS and FF, both modes | 60 ps | 1,939.3 ps at `u_slice0/clk` at SS on the first global route, 268 of 19,038 tree pins over (miss; the slice pins carry the placement views' unbuffered 1,474.7 fF; the top's own tree reads up to 270.5 ps at its split nets); not measured on a routed top | T17 probe, the check of `make top-clock-check-grt`; `make top-clock-check` (in `make signoff`) not run |
+| Top clock trunk share | 90% | 100.0% of 22,788 um on M6 and M7 at global route; not measured on a routed top | T17 probe, as above |
 | Top setup WNS after placement | -47 ps or better | -567.0 ps with the pairs at the band's ends (miss, u_buffer1's link RAM into run_pair over a net stretched by the final spread; T15: -562.9 ps, slice 0's enqueue port into the band register; T12 on 876d97c: -584.9 ps, return lanes) | T16, T15, T12 |
 | Top scan chains, longest hop between neighbours | short | 132.2 um (T8: 1,060.8 um from a chain's last flop to its port) | T10, `check_floorplan.tcl` |
 | Top hold WNS after the clock tree and repair, FF / SS | 0 ps | -119.0 / -145.6 ps with the clock gates on the register tree (miss; the same stage on T15's placement: -95.3 / -108.5 ps; T14: -156.3 / -223.3 ps) | T16, T15 gate tree, T14 |
@@ -239,7 +243,8 @@ SymbiYosys with z3 (only for `make formal-mutants`) and the sign-off command
 | `make slice-eco-grt`, `make slice-eco-route`, `make slice-eco-fix` | the ECO with added cells on the Vt-swap ECO's database, its global and detailed route, and the reroute of the nets that the route's last markers name (not feeding the GDS) |
 | `make formal-mutants` | SBY proofs about the slice's surviving mutants, each with a control that must fail |
 | `make checks` | scan shift, four-state reset and SLVT share checks |
-| `make signoff` | every level to GDS, `signoff run` in each mode, and the project's own scripts |
+| `make slice-clock-check`, `make top-clock-check` | clock slew at every tree pin, trunk share and arrivals on each level's final database and SPEF, in both modes at SS and FF; `-grt` on the global route, `-test` with limits that no tree meets |
+| `make signoff` | every level to GDS, `signoff run` in each mode, and the project's own scripts, with the scan and SLVT checks on the final databases |
 | `make model`, `make rates` | Murphi models and the rate model |
 | `make rates-rtl` | line rate of the RTL bench under uniform traffic, sizes 96 to 160, 1,500 and 9,000 bytes over seeds 1 to 8 |
 | `make ci` | the landing checks in `.ci/run` |
