@@ -789,6 +789,17 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 125,741
      - 70.6%
      - top_route_t16.rst
+   * - R10
+     - ``dpx_slice``
+     - R8's flow rebuilt from synthesis (commit e3faf2d): placement and tree as P8 and C16, global route and repair, detailed route of ten iterations (103 left)
+     - -72.4
+     - -2,083.9
+     - -21.5
+     - 0 first (router's table), 0 after repair
+     - 103
+     - 84,797
+     - 59.6%
+     - slice_route_r10.rst
    * - T17
      - ``dpx_top``
      - placement on the rebuilt slice's placement views (commit e3faf2d, 4 threads)

@@ -82,7 +82,8 @@ with the flow of d62cb54; P8, C16, G12 and R7 on fb711e9 with the flow of
 53dcafd; G13 and R8 on fb711e9 with the flow of cd73fdc (R8's second
 sign-off run after the final stage of 29831cb), and R8's ECO with the flow of
 d0dabaf; R9 on fb711e9 with the flow of 6f29f97 (its tree's slew fix of
-d128ecb on R9's placement, outside the stamps); T17 on the top RTL of ce8ba52
+d128ecb on R9's placement, outside the stamps); R10 on fb711e9 with the flow of e3faf2d (R8's), rebuilt from synthesis;
+T17 on the top RTL of ce8ba52
 with the flow of e3faf2d and the rebuilt slice's placement views, its global
 route a probe on the tree stage's database before hold repair; T16 on the top RTL of ce8ba52
 with the flow of 291bd40 and R8's slice views, and the long-net driver
@@ -126,10 +127,10 @@ parasitics, so it is an estimate.
 | Top static IR drop, estimate on placement | 2% | 2.243% / 2.314% on VDD / VSS (miss; 23.14% / 12.33% with the old grid on T8) | T10, `make signoff-ir-estimate-top` |
 | Top axi_clk flops against core flops, mean clock arrival | balanced | 1,024.4 against 1,013.7 ps (T7 without the axi_clk chain: about 90 against 1,017 ps) | tree of T8 |
 | Slice utilization | 52% | 51.5% at the floorplan, 55.8% placed, 59.6% at global route | P8, G13 |
-| SLVT share, slice / top | 35% at most | 30.4% / 22.3% | P8, T8 |
+| SLVT share, slice / top, of the netlist handed over | 35% at most | slice 27.54% on R10's routed database before its Vt-swap ECO; top not measured on a final database (no routed top; 22.3% placed, T8) | R10, `make checks-slvt-slice CHECK_STAGE=5_route`; `make signoff` runs the check on the final databases |
 | Slice instances | 26,000 planned | 74,046 placed, 84,797 at global route | P8, G13 |
 | Top cells at synthesis, buffers and ties aside | 48,000 at most (1.5 x the locked 32,000) | 46,799 (T8: 80,085) | `signoff --only size` on ce8ba52 |
-| Scan shift, every chain of both levels | pass | pass (slice 4 x 3,170; top 20 chains, 4,983 shift cycles) | `make checks-scan` on P3, T3 |
+| Scan shift, every chain of both levels, netlist handed over | pass | slice pass on R10's routed database, whose chains the later stages keep (4 chains of 3,170, 3,170, 3,170 and 3,169 flops, 3,698 shift cycles); top not run on a final database (no routed top; placed T3 passed 20 chains in 4,983 shift cycles) | R10, `make checks-scan-slice CHECK_STAGE=5_route`; `make signoff` runs the check on the final databases |
 | Four-state reset, control outputs known | none unknown | none (slice 16, top 35 outputs) | `make checks-fourstate` (the top's again on 6ae9866, where an Icarus build error of cdb9d8e is gone) |
 | Gate-level bench, synthesized slice | pass | pass, three random starts and all ones | `signoff --only gatesim` |
 | RTL coverage, lines and branches | 90% | slice 100% / 99.6%, top 99.86% / 99.34% (ce8ba52) | `signoff --only coverage` |
