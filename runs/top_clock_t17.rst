@@ -58,8 +58,36 @@ The slice clock pins read over 1.5 ns because the placement views give
 (1,474.7 fF), where the routed slice's views give a buffer input. The
 misses in the top's own tree are real: the split nets and gate buffers of
 the gate tree (``clkbuf_split_*``, ``clkbuf_gate_*``) and the register tree
-levels ``clkbuf_3_*`` read 80 to 270 ps at SS. Shift mode reads as func
-mode. Those nets were not traced further.
+levels ``clkbuf_3_*`` read 80 to 270 ps at SS, and shift mode reads as func
+mode. The worst lie on the register tree's third level, where one BUFx16f
+drives two or three loads with no repeater between:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (driver)
+     - Loads
+     - Box, global route
+     - Worst load pin at SS
+   * - ``clknet_3_7_1_clk``
+     - 3
+     - 173.0 um, 377.3 um
+     - 270.5 ps at ``clkbuf_split_65/A``
+   * - ``clknet_3_1_1_clk``
+     - 2
+     - 170.0 um, 278.2 um
+     - 200.7 ps at ``clkbuf_3_1_2_clk/A``
+   * - ``clknet_3_5_0_clk``
+     - 2
+     - 108.9 um, 297.5 um
+     - 173.3 ps at ``clkbuf_gate_32/A``
+
+The global route gives these nets twice the length of their box or more, on
+M6 and M7 over the band, where the tree stage had timed them on a placement
+estimate. The tree stage splits a clock net whose sink reads over 55 ps on the
+placement estimate, which these nets did not, so they keep one driver over
+up to 377 um of routed wire. With overflow allowed the stage also takes the
+tree's spacing rule off every clock net (248 here) before the route.
 
 With limits that no tree meets (``tests/cases/clock/impossible_limits.tcl``,
 the make function of ``make top-clock-check-test``) the check fails on both
