@@ -791,12 +791,12 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - top_route_t16.rst
    * - R10
      - ``dpx_slice``
-     - R8's flow rebuilt from synthesis (commit e3faf2d): placement and tree as P8 and C16, global route and repair, detailed route of ten iterations (103 left)
-     - -72.4
-     - -2,083.9
-     - -21.5
+     - R8's flow rebuilt from synthesis (commit e3faf2d): placement and tree as P8 and C16, global route and repair, detailed route of ten iterations (103 left), route repair, Vt-swap ECO (1,250 swaps), final stage, GDS and views; no sign-off run
+     - -34.6
+     - -343.9
+     - -25.1
      - 0 first (router's table), 0 after repair
-     - 103
+     - 0 after the route repair
      - 84,797
      - 59.6%
      - slice_route_r10.rst

@@ -48,11 +48,35 @@ The detailed route ran beside other jobs on the machine, which explains its
 time but not its counts. The global route's repair is where the runs first
 part. That was not traced.
 
-Checks on the routed database
------------------------------
+Route repair
+------------
+
+The route repair stage ran 17 iterations in 1 h 11 min with a peak of
+35.7 GB and ended without a violation::
+
+  293 / 293 / 293 / 129 / 108 / 101 / 101 / 101 / 101 / 101 / 70 / 54 / 34 / 11 / 1 / 1 / 0
+  FLOW INFO route repair: 0 DRC violations, 0 unrouted nets
+
+At iteration 10 the 70 listed markers lay, all but two, in the box x = 130
+to 150 um, y = 130 to 150 um under the ``ing_hv_data`` pins (shorts, end-of-line
+and spacing on M2 to M4 between the ingress stage's and the splitter's
+nets), the box where R9's route failed. R8 had cleared its route repair at
+the sixth iteration.
+
+Vt-swap ECO
+-----------
+
+On the extracted layout the routed R10 reads setup -102.6 ps and hold
+-28.3 ps at FF (R8: -88.5 / -20.5 ps). The ECO stage swapped 1,250 cells to
+another flavour and kept all 87,401 routed nets (R8: 1,228), and reads setup
+-34.6 ps (TNS -343.9 ps) and hold -25.1 ps at FF after it (R8 with its ECO:
+-64.7 / -17.9 ps, from its sign-off run).
+
+Checks on the routed and final databases
+----------------------------------------
 
 The scan shift check and the SLVT share ran on the routed database
-(``CHECK_STAGE=5_route``). The route repair stage changes no cell, the ECO
+(``CHECK_STAGE=5_route``), and the SLVT share again after the ECO. The route repair stage changes no cell, the ECO
 stage fails on any change but a cell's flavour, and the final stage adds only
 fill, so the chains of ``5_route.odb`` are those of the final database::
 
@@ -67,6 +91,52 @@ fill, so the chains of ``5_route.odb`` are those of the final database::
     slvt_share: 84797 standard cells, SLVT 23357 (27.54%), LVT 30390, RVT 31050
     PASS slvt_share: at most 27.54% against 35%
 
+After the ECO (``CHECK_STAGE=5_eco``, whose cells the final stage keeps,
+adding only fill)::
+
+    slvt_share: 84797 standard cells, SLVT 24547 (28.95%), LVT 29724, RVT 30526
+    PASS slvt_share: at most 28.95% against 35%
+
 ``make checks-scan-test CHECK_STAGE=5_route`` breaks one link of chain 1 in a
 copy of the routed database, and the check fails on it as it must
 (``FAIL scan_shift broken: 4 chains, 3698 shift cycles, 2 failures``).
+
+On the final database (``CHECK_STAGE=6_final``) the scan shift passes with
+the same four chains and 3,698 shift cycles, and the SLVT share reads 28.95%
+(107,037 fill and decap cells not counted). With a cap of 20% the SLVT check
+fails on that database, as it must
+(``FAIL slvt_share: SLVT share with the hardened blocks' cells 28.95% above 20%``).
+
+Final stage and clock check
+---------------------------
+
+The final stage reads setup -34.6 ps (TNS -343.9 ps) and hold -25.1 ps at FF
+on its extraction, and the GDS carries vias on V1 to V5. The project's clock
+check on the final database and SPEF (the loop of ``make slice-clock-check``)
+fails in both modes at SS and FF, as R8's did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R8
+     - R10
+   * - worst clock slew at SS
+     - 216.0 ps at ``clkbuf_leaf_5_clk_regs/A``
+     - 182.6 ps at ``clkbuf_leaf_5_clk_regs/A``
+   * - tree pins over 60 ps, SS / FF
+     - 523 / 149 of 15,154
+     - 468 / 156 of 15,154
+   * - flop arrivals at SS
+     - 220.8 to 434.0 ps
+     - 224.0 to 446.3 ps
+   * - trunk share
+     - 94.6%
+     - 94.8% of 14,117.8 um
+
+Not run
+-------
+
+- No ``signoff run`` on R10. R8's sign-off figures (with its ECO) stay in
+  the README and in pending under R8's name.
+- No IR, flat timing or top run on R10's views.

@@ -112,10 +112,10 @@ parasitics, so it is an estimate.
 | Slice setup / hold WNS at global route | 0 ps | -52.5 / -22.4 ps after repair (misses; G12 without resistance-aware layer assignment: -322.4 / -79.4 ps) | G13, G12 |
 | Slice global-route overflow | 0 | 0 after the first route and after repair (G11: 207, left after repair) | G13, G12 |
 | Slice detailed-route violations | 0 | 0 after ten iterations (114 left) and the route repair stage (R7: 25,615 after two; R9: 4,106 after ten, route repair stopped by DRT-1231) | R8, R7, R9 |
-| Slice setup / hold WNS, extracted | 0 ps | -64.7 / -17.9 ps at FF (misses; R8 before its ECO: -88.5 / -20.5 ps; R7: -383.8 / -78.7 ps) | R8 with its ECO, R7 |
+| Slice setup / hold WNS, extracted | 0 ps | -34.6 / -25.1 ps at FF on the final stage's extraction (misses; before its ECO -102.6 / -28.3 ps); R8's sign-off run with its ECO: -64.7 / -17.9 ps (R7: -383.8 / -78.7 ps) | R10 final stage, R8 with its ECO `signoff` slack, R7 |
 | Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 74.4 / 99.9 ps (misses; R7: 285.4 / 160.4 ps) | R8, `signoff` clocks |
-| Slice clock slew at SS, every clock pin | 60 ps | 216.0 ps (miss, 523 of 15,154 tree pins over; R7: 338.5 ps; gate copies on one register tree: 55.5 ps after the global-route repair, every mode and corner within 60 ps, not routed) | R8, `make slice-clock-check`; d128ecb on R9's placement, `make slice-clock-check-grt` |
-| Slice clock trunk share | 90% | 94.6% (R7: 86.0%) | R8, `make slice-clock-check` |
+| Slice clock slew at SS, every clock pin | 60 ps | 182.6 ps (miss, 468 of 15,154 tree pins over; R8: 216.0 ps, 523 over; R7: 338.5 ps; gate copies on one register tree: 55.5 ps after the global-route repair, every mode and corner within 60 ps, not routed) | R10, R8, `make slice-clock-check`; d128ecb on R9's placement, `make slice-clock-check-grt` |
+| Slice clock trunk share | 90% | 94.8% (R8: 94.6%; R7: 86.0%) | R10, R8, `make slice-clock-check` |
 | Top clock slew, every clock pin, SS and FF, both modes | 60 ps | 1,939.3 ps at `u_slice0/clk` at SS on the first global route, 268 of 19,038 tree pins over (miss; the slice pins carry the placement views' unbuffered 1,474.7 fF; the top's own tree reads up to 270.5 ps at its split nets); not measured on a routed top | T17 probe, the check of `make top-clock-check-grt`; `make top-clock-check` (in `make signoff`) not run |
 | Top clock trunk share | 90% | 100.0% of 22,788 um on M6 and M7 at global route; not measured on a routed top | T17 probe, as above |
 | Top setup WNS after placement | -47 ps or better | -567.0 ps with the pairs at the band's ends (miss, u_buffer1's link RAM into run_pair over a net stretched by the final spread; T15: -562.9 ps, slice 0's enqueue port into the band register; T12 on 876d97c: -584.9 ps, return lanes) | T16, T15, T12 |
@@ -127,10 +127,10 @@ parasitics, so it is an estimate.
 | Top static IR drop, estimate on placement | 2% | 2.243% / 2.314% on VDD / VSS (miss; 23.14% / 12.33% with the old grid on T8) | T10, `make signoff-ir-estimate-top` |
 | Top axi_clk flops against core flops, mean clock arrival | balanced | 1,024.4 against 1,013.7 ps (T7 without the axi_clk chain: about 90 against 1,017 ps) | tree of T8 |
 | Slice utilization | 52% | 51.5% at the floorplan, 55.8% placed, 59.6% at global route | P8, G13 |
-| SLVT share, slice / top, of the netlist handed over | 35% at most | slice 27.54% on R10's routed database before its Vt-swap ECO; top not measured on a final database (no routed top; 22.3% placed, T8) | R10, `make checks-slvt-slice CHECK_STAGE=5_route`; `make signoff` runs the check on the final databases |
+| SLVT share, slice / top, of the netlist handed over | 35% at most | slice 28.95% on R10's final database (27.54% before its Vt-swap ECO); top not measured on a final database (no routed top; 22.3% placed, T8) | R10, `make checks-slvt-slice CHECK_STAGE=6_final`, the step of `make signoff` |
 | Slice instances | 26,000 planned | 74,046 placed, 84,797 at global route | P8, G13 |
 | Top cells at synthesis, buffers and ties aside | 48,000 at most (1.5 x the locked 32,000) | 46,799 (T8: 80,085) | `signoff --only size` on ce8ba52 |
-| Scan shift, every chain of both levels, netlist handed over | pass | slice pass on R10's routed database, whose chains the later stages keep (4 chains of 3,170, 3,170, 3,170 and 3,169 flops, 3,698 shift cycles); top not run on a final database (no routed top; placed T3 passed 20 chains in 4,983 shift cycles) | R10, `make checks-scan-slice CHECK_STAGE=5_route`; `make signoff` runs the check on the final databases |
+| Scan shift, every chain of both levels, netlist handed over | pass | slice pass on R10's final database (4 chains of 3,170, 3,170, 3,170 and 3,169 flops, 3,698 shift cycles); top not run on a final database (no routed top; placed T3 passed 20 chains in 4,983 shift cycles) | R10, `make checks-scan-slice CHECK_STAGE=6_final`, the step of `make signoff` |
 | Four-state reset, control outputs known | none unknown | none (slice 16, top 35 outputs) | `make checks-fourstate` (the top's again on 6ae9866, where an Icarus build error of cdb9d8e is gone) |
 | Gate-level bench, synthesized slice | pass | pass, three random starts and all ones | `signoff --only gatesim` |
 | RTL coverage, lines and branches | 90% | slice 100% / 99.6%, top 99.86% / 99.34% (ce8ba52) | `signoff --only coverage` |
@@ -260,7 +260,7 @@ hands a congested global route to the detailed router,
 `TOP_DROUTE_END_ITER` ends detailed routing early; all are part of the
 stamps in the same way. Three iterations leave far too much overflow (T9), ten still 244,621 (T14).
 `GRT_ALLOW_OVERFLOW=1` does the same for the slice. The slice's stamps hold
-R8 and its ECO, made with `GRT_ALLOW_OVERFLOW=1 DROUTE_END_ITER=9 THREADS=8`;
+R10 and its ECO, made with `GRT_ALLOW_OVERFLOW=1 DROUTE_END_ITER=9 THREADS=8`;
 the route repair stage that follows detailed routing works off what ten
 iterations leave. The top's stamps hold T14 through detailed route, made with
 `SLICE_VIEWS=build/dpx_top_views TOP_SLICE_PREREQ= THREADS=6
