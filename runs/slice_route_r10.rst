@@ -140,3 +140,6 @@ Not run
 - No ``signoff run`` on R10. R8's sign-off figures (with its ECO) stay in
   the README and in pending under R8's name.
 - No IR, flat timing or top run on R10's views.
+
+The picture runs/dpx_slice_route.png is drawn from R10's final DEF
+(``make slice-route-image``).

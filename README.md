@@ -11,7 +11,7 @@ the top to the egress slice. The top holds the cell lists, the request router,
 the return crossbar and the AXI4-Lite registers. `dpx_slice` is hardened once
 and placed four times in `dpx_top`.
 
-![dpx_slice after detailed routing and route repair, run R8](runs/dpx_slice_route.png)
+![dpx_slice after detailed routing, route repair and the Vt-swap ECO, run R10](runs/dpx_slice_route.png)
 
 ![dpx_top's layout of its current RTL after one detailed-route iteration, run T14 (fill over the band)](runs/dpx_top_route.png)
 
