@@ -134,10 +134,32 @@ fails in both modes at SS and FF, as R8's did:
      - 94.6%
      - 94.8% of 14,117.8 um
 
+Sign-off timing
+---------------
+
+``signoff run signoff/dpx_slice.toml --only slack,clocks,electrical -j 3``
+on R10 (7 min for slack and electrical) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - R8 with its ECO
+     - R10 with its ECO
+   * - setup at SS
+     - -64.7 ps, 29 endpoints
+     - -34.6 ps, 31 endpoints (bank 0's read data into ``u_deparser/window_new``)
+   * - hold at FF / TT
+     - -17.9 / -8.4 ps
+     - -25.4 / -4.1 ps (34 and 10 endpoints; ``ing_data[27]`` into ``u_ingress_stage/beat_skid``, ``buf_ptr_pair``)
+   * - slew pins over 90 ps, SS / TT / FF
+     - 5,917 / 492 / 363
+     - 5,882 / 512 / 368 (worst 523.0 ps at ``u_splitter/u_rotator/_4479_/A``)
+
 Not run
 -------
 
-- No ``signoff run`` on R10. R8's sign-off figures (with its ECO) stay in
+- No whole ``signoff run`` on R10. R8's sign-off figures (with its ECO) stay in
   the README and in pending under R8's name.
 - No IR, flat timing or top run on R10's views.
 

@@ -112,7 +112,7 @@ parasitics, so it is an estimate.
 | Slice setup / hold WNS at global route | 0 ps | -52.5 / -22.4 ps after repair (misses; G12 without resistance-aware layer assignment: -322.4 / -79.4 ps) | G13, G12 |
 | Slice global-route overflow | 0 | 0 after the first route and after repair (G11: 207, left after repair) | G13, G12 |
 | Slice detailed-route violations | 0 | 0 after ten iterations (114 left) and the route repair stage (R7: 25,615 after two; R9: 4,106 after ten, route repair stopped by DRT-1231) | R8, R7, R9 |
-| Slice setup / hold WNS, extracted | 0 ps | -34.6 / -25.1 ps at FF on the final stage's extraction (misses; before its ECO -102.6 / -28.3 ps); R8's sign-off run with its ECO: -64.7 / -17.9 ps (R7: -383.8 / -78.7 ps) | R10 final stage, R8 with its ECO `signoff` slack, R7 |
+| Slice setup / hold WNS, extracted | 0 ps | -34.6 / -25.4 ps at FF (misses; before its ECO -102.6 / -28.3 ps on the flow's extraction; R8 with its ECO: -64.7 / -17.9 ps; R7: -383.8 / -78.7 ps) | R10 with its ECO, `signoff --only slack`; R8, R7 |
 | Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 74.4 / 99.9 ps (misses; R7: 285.4 / 160.4 ps) | R8, `signoff` clocks |
 | Slice clock slew at SS, every clock pin | 60 ps | 182.6 ps (miss, 468 of 15,154 tree pins over; R8: 216.0 ps, 523 over; R7: 338.5 ps; gate copies on one register tree: 55.5 ps after the global-route repair, every mode and corner within 60 ps, not routed) | R10, R8, `make slice-clock-check`; d128ecb on R9's placement, `make slice-clock-check-grt` |
 | Slice clock trunk share | 90% | 94.8% (R8: 94.6%; R7: 86.0%) | R10, R8, `make slice-clock-check` |
