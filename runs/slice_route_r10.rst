@@ -159,7 +159,9 @@ on R10 (7 min for slack and electrical) reads:
 Not run
 -------
 
-- No whole ``signoff run`` on R10. R8's sign-off figures (with its ECO) stay in
+- No whole ``signoff run`` on R10. In the run above the clocks check had
+  not reported when the run was ended by its own 25-minute time-out, so
+  R10 has no sign-off port-skew figure. R8's sign-off figures (with its ECO) stay in
   the README and in pending under R8's name.
 - No IR, flat timing or top run on R10's views.
 
