@@ -96,6 +96,35 @@ counts on this database, as it must::
     FLOW FAIL clock_check 5_1_grt_func_slow: slew 22.7 ps at clk, limit 1 ps
     clock_check failed on impossible limits, as it must
 
+Probes of the tree stage on T17's placement
+-------------------------------------------
+
+Three probes read T17's databases with the placement views, outside the
+stamps (4 threads), to find why the upper tree nets miss at global route.
+
+- The placement estimate of T17's tree-stage database (``4_2_cts_sram.odb``)
+  already puts 14 clock nets over 55 ps, ``clknet_3_7_1_clk`` at 107.2 ps
+  and ``clknet_3_1_1_clk`` at 104.0 ps among them. Their worst loads are
+  split buffers: each split adds a buffer to the parent net, and the stage
+  stops after three passes, so the last parents that the splits load are
+  left over. On the global route the same nets read 2 to 4 times their
+  estimate (``clknet_3_5_0_clk`` 53.3 against 173.3 ps,
+  ``clknet_0_u_config/bus_clk`` 28.8 against 121.3 ps); of the 61 clock
+  nets over 60 ps at global route, 48 read under 55 ps on the estimate.
+- Splitting from 40 ps, with up to ten passes, split 266 nets but still found 12
+  to 16 nets over 40 ps on the estimate at each pass from the fifth on
+  (nets with one load cannot be split). Not routed.
+- The tree builder's ``-distance_between_buffers 70`` built 408 buffers nine
+  deep, against 434 buffers thirteen deep, and its global route (15,760
+  overflows) reads worse: 296 pins over 60 ps at SS against 268, and up to
+  417.6 ps in the top's own tree (``clkbuf_1_0_2_clk/A``) against 270.5 ps.
+  Not adopted.
+
+The misses follow the global route's detours of clock nets on M6 and M7
+over the congested band more than the tree's own plan, so a stricter
+threshold only adds buffers. Repeaters on the long nets, and a route with
+less overflow, are the next steps; neither is in the flow.
+
 Not run
 -------
 

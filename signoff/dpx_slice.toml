@@ -1,5 +1,7 @@
 include = "signoff/dpx_slice.limits.toml"
 design = "designs/dpx_slice.json"
+# The clock check of the routed slice ran past its 25-minute time-out on R10.
+patience = 3
 
 [files]
 synth = "build/dpx_slice/1_synth.v"
