@@ -791,7 +791,7 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - top_route_t16.rst
    * - R10
      - ``dpx_slice``
-     - R8's flow rebuilt from synthesis (commit e3faf2d): placement and tree as P8 and C16, global route and repair, detailed route of ten iterations (103 left), route repair, Vt-swap ECO (1,250 swaps), final stage, GDS and views; no sign-off run
+     - R8's flow rebuilt from synthesis (commit e3faf2d): placement and tree as P8 and C16, global route and repair, detailed route of ten iterations (103 left), route repair, Vt-swap ECO (1,250 swaps), final stage, GDS and views; whole sign-off run SIGNOFF FAIL on record alone beside the four open checks, then a run with ``--record``
      - -34.6
      - -343.9
      - -25.1

@@ -1,18 +1,24 @@
 name,figure,value
-dpx_slice,bench_cycles,4271
+dpx_slice,bench_cycles,65751
+dpx_slice,bench_egress_lowest_bits_per_cycle,174.47
+dpx_slice,bench_egress_mean_bits_per_cycle,176.08
 dpx_slice,bench_idle_deq_latency_cycles,14
-dpx_slice,bench_line_bits_per_cycle,194
-dpx_slice,bench_window_end_ns,3705.2
-dpx_slice,bench_window_start_ns,1823.2
+dpx_slice,bench_ingress_lowest_bits_per_cycle,175.73
+dpx_slice,bench_ingress_mean_bits_per_cycle,176.15
+dpx_slice,bench_line_bits_per_cycle,176.08
+dpx_slice,bench_power_end_ns,6244
+dpx_slice,bench_power_start_ns,4362
+dpx_slice,bench_window_end_ns,60953.7
+dpx_slice,bench_window_start_ns,4362
 dpx_slice,cell_area_um2,12282.1
 dpx_slice,core_area_um2,35279.4
 dpx_slice,die_area_um2,36120.1
 dpx_slice,excepted_endpoints,0
 dpx_slice,exceptions,2
-dpx_slice,hold_slack_ns,-0.017852
+dpx_slice,hold_slack_ns,-0.025429
 dpx_slice,period_ns,0.941
-dpx_slice,power_mw,88.0421
-dpx_slice,setup_slack_ns,-0.064712
+dpx_slice,power_mw,88.382
+dpx_slice,setup_slack_ns,-0.034596
 dpx_slice,synth_cells,59624
 dpx_slice,timed_endpoints,54178
-dpx_slice,wire_length_um,1.07514e+06
+dpx_slice,wire_length_um,1.07417e+06

@@ -156,14 +156,41 @@ on R10 (7 min for slack and electrical) reads:
      - 5,917 / 492 / 363
      - 5,882 / 512 / 368 (worst 523.0 ps at ``u_splitter/u_rotator/_4479_/A``)
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/dpx_slice.toml -j 2`` on R10 with its ECO, with the
+slice's ``patience = 3`` (whole run about 6,230 s; clocks 5,920 s, drc
+6,102 s), ended SIGNOFF FAIL. 23 checks passed, drc, lvs, routing, mutants,
+coverage, gatesim, power, crossings, rtl and macros among them. The record
+check failed, because runs/signoff.csv then held R8's figures and the
+earlier workload (``bench_cycles`` 4271). Open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R10 with its ECO
+   * - ir
+     - VSS 1.015% against 1% (7.11 mV at ``clkbuf_4_13__f_clk_regs``), VDD 0.994%
+   * - clocks
+     - port-register skew 109.1 ps at SS, 28 of 3,068 over (TT 95.2 ps, 15; FF 88.5 ps, 12; worst at ``u_ingress_stage/beat_skid[25]``); clock slew 68.8 ps at TT at ``u_splitter/u_writer/skid_data[120]``
+   * - slack
+     - as above: setup -34.6 ps at SS, hold -25.4 ps at FF and -4.1 ps at TT
+   * - electrical
+     - 5,882 / 512 / 368 pins over at SS / TT / FF
+
+The run ``signoff run signoff/dpx_slice.toml -j 2 --record`` that followed
+wrote the figures now in runs/signoff.csv (setup -0.034596 ns, hold
+-0.025429 ns, the random-destination workload of 65,751 cycles at
+176.08 bits a cycle). The machine it ran on was shut down before its log
+was read, so its verdict is not known here.
+
 Not run
 -------
 
-- No whole ``signoff run`` on R10. In the run above the clocks check had
-  not reported when the run was ended by its own 25-minute time-out, so
-  R10 has no sign-off port-skew figure. R8's sign-off figures (with its ECO) stay in
-  the README and in pending under R8's name.
-- No IR, flat timing or top run on R10's views.
+- No IR, flat timing or top run on R10's views that reached detailed
+  routing.
 
 The picture runs/dpx_slice_route.png is drawn from R10's final DEF
 (``make slice-route-image``).

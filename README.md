@@ -113,7 +113,7 @@ parasitics, so it is an estimate.
 | Slice global-route overflow | 0 | 0 after the first route and after repair (G11: 207, left after repair) | G13, G12 |
 | Slice detailed-route violations | 0 | 0 after ten iterations (114 left) and the route repair stage (R7: 25,615 after two; R9: 4,106 after ten, route repair stopped by DRT-1231) | R8, R7, R9 |
 | Slice setup / hold WNS, extracted | 0 ps | -34.6 / -25.4 ps at FF (misses; before its ECO -102.6 / -28.3 ps on the flow's extraction; R8 with its ECO: -64.7 / -17.9 ps; R7: -383.8 / -78.7 ps) | R10 with its ECO, `signoff --only slack`; R8, R7 |
-| Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 74.4 / 99.9 ps (misses; R7: 285.4 / 160.4 ps) | R8, `signoff` clocks |
+| Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 68.8 / 109.1 ps (misses, 1 of 12,679 pins over 60 ps, 28 of 3,068 port registers over; R8: 74.4 / 99.9 ps; R7: 285.4 / 160.4 ps) | R10 with its ECO, `signoff` clocks; R8, R7 |
 | Slice clock slew at SS, every clock pin | 60 ps | 182.6 ps (miss, 468 of 15,154 tree pins over; R8: 216.0 ps, 523 over; R7: 338.5 ps; gate copies on one register tree: 55.5 ps after the global-route repair, every mode and corner within 60 ps, not routed) | R10, R8, `make slice-clock-check`; d128ecb on R9's placement, `make slice-clock-check-grt` |
 | Slice clock trunk share | 90% | 94.8% (R8: 94.6%; R7: 86.0%) | R10, R8, `make slice-clock-check` |
 | Top clock slew, every clock pin, SS and FF, both modes | 60 ps | 1,939.3 ps at `u_slice0/clk` at SS on the first global route, 268 of 19,038 tree pins over (miss; the slice pins carry the placement views' unbuffered 1,474.7 fF; the top's own tree reads up to 270.5 ps at its split nets); not measured on a routed top | T17 probe, the check of `make top-clock-check-grt`; `make top-clock-check` (in `make signoff`) not run |
@@ -136,7 +136,7 @@ parasitics, so it is an estimate.
 | RTL coverage, lines and branches | 90% | slice 100% / 99.6%, top 99.86% / 99.34% (ce8ba52) | `signoff --only coverage` |
 | Mutants, slice | 85% of the draw, 70% of control | 30 of 30, 16 of 20 (mutant 104 now caught by the malformed run; 15 of 20 on fb711e9 with the earlier bench) | `signoff --only mutants` with the bench of e90b37b |
 | Mutants, top | 85% of the draw, 70% of control | 30 of 30, 20 of 20 (ce8ba52) | `signoff --only mutants` |
-| Sign-off run on the routed slice | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass, routing, lvs and drc (75 of 375 windows; three more draws with `--seed` 2 to 4 pass too) among them; open on slack (setup -64.7 ps on 29 endpoints, hold -17.9 ps at FF), clocks (port skew 99.9 ps, clock slew 74.4 ps at TT on one pin), electrical (5,917 slew misses, worst on the scan enable) and ir (1.263% on VDD); figures in runs/signoff.csv by `--record` | `signoff run` on R8 with its ECO |
+| Sign-off run on the routed slice | SIGNOFF PASS | R10 with its ECO, without `--record`: SIGNOFF FAIL with 23 checks passing (drc, lvs, routing, mutants, coverage, gatesim, power and crossings among them) and record failing, since runs/signoff.csv then held R8's figures and the earlier workload; open on slack (setup -34.6 ps at SS on 31 endpoints, hold -25.4 ps at FF), clocks (port skew 109.1 ps, clock slew 68.8 ps at TT on one pin), electrical (5,882 slew misses at SS) and ir (VSS 1.015%, VDD 0.994%). The run with `--record` that followed wrote the figures now in runs/signoff.csv; its log and verdict were lost with the machine it ran on, so that verdict is not known | `signoff run` on R10 with its ECO |
 | Sign-off run on the top's layout | SIGNOFF PASS | no whole run yet: the run of every check on T14 passed lock, size, design, equiv, placement, bench, coverage, gatesim, crossings, grid, rtl and power (structure after six unread AXI data bits were listed) and was ended by the OOM killer in drc at 47.4 GB; its timing checks read setup -1,267.0 ps, hold -450.5 ps at FF and 28,982 slew misses, and its timing audit ran past 60 minutes | `signoff run` on T14 |
 | Top setup / hold WNS, extracted, slice views | 0 ps | -1,280.4 / -450.5 ps at FF on a routing of 1.1 million violations (misses; T11: -926.5 / -313.2 ps) | T14, T11, final stage |
 | Flat timing across the hierarchy, setup / hold at SS in func mode | 0 ps | -936.4 / -667.2 ps (misses; FF -400.1 / -416.7 ps; shift mode meets setup, hold -343.7 ps) | sessions of `make signoff-flat` on T11 with R6 |
