@@ -1,5 +1,5 @@
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-route-repair slice-eco slice-eco-grt slice-eco-route slice-eco-fix slice-final slice-gds \
-  slice-abstract slice-views-place slice-check slice-image slice-route-image slice-clock-check slice-clock-check-grt \
+  slice-abstract slice-views-place slice-views-grt slice-check slice-image slice-route-image slice-clock-check slice-clock-check-grt \
   slice-clock-check-test slice-gds-test
 
 # SLICE
@@ -180,6 +180,22 @@ slice-views-place: slice-place
 	  -- $(SHELL) -c 'for corner in slow typical fast; do \
 	    env $(SLICE_ENV) FLOW_CORNERS=$$corner FLOW_VIEWS=$(SLICE_PLACE_VIEWS) SDC_FOR_VIEWS=1 \
 	    $(OPENROAD_RUN) flow/scripts/abstract_place.tcl || exit 1; done'
+
+# Views of the globally routed slice, whose arcs carry the slice's own clock
+# tree, so that the top's tree stage and hold repair can run before the
+# slice is routed:
+#   make top-grt SLICE_VIEWS=build/dpx_slice/views_grt TOP_SLICE_PREREQ=slice-views-grt
+SLICE_GRT_VIEWS := $(SLICE)/views_grt
+
+slice-views-grt: slice-grt
+	@$(STAGE) $(SLICE_GRT_VIEWS)/views.stamp --log $(SLICE)/logs/views_grt.log \
+	  --inputs $(SLICE)/5_1_grt.stamp flow/scripts/load.tcl flow/scripts/checks.tcl flow/scripts/abstract_grt.tcl \
+	    $(SLICE_FRONT_SETTINGS) $(SLICE_SDC) $(KIT) \
+	  --text "$(TOOL_VERSIONS)" \
+	  --outputs $(SLICE_GRT_VIEWS)/dpx_slice.lef $(foreach c,slow typical fast,$(SLICE_GRT_VIEWS)/dpx_slice_$(c).lib) \
+	  -- $(SHELL) -c 'for corner in slow typical fast; do \
+	    env $(SLICE_ENV) FLOW_CORNERS=$$corner SIGNOFF_ROLE=$$corner FLOW_VIEWS=$(SLICE_GRT_VIEWS) SDC_FOR_VIEWS=1 \
+	    $(OPENROAD_RUN) flow/scripts/abstract_grt.tcl || exit 1; done'
 
 slice-check: slice-place
 	env DESIGN_NAME=dpx_slice FLOW_KIT=$(KIT) FLOW_CHECK_STAGE=floorplan FLOW_CHECK_DB=$(SLICE)/2_floorplan.odb \

@@ -822,6 +822,17 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 94,217
      - 68.8%
      - top_clock_t17.rst
+   * - T18
+     - ``dpx_top``
+     - placement, tree stage with hold repair (6,987 buffers) and first global route on R10's routed views (8 threads); the machine was shut down in the route's repair
+     - -1,194.4
+     - not read
+     - -135.8
+     - 15,024 first (router's table)
+     - not run
+     - 105,926 after the tree stage
+     - not read
+     - top_grt_t18.rst
    * - R9, placement
      - ``dpx_slice``
      - placement on the denser M5 grid, stopped at 20% overflow (commit 6f29f97)

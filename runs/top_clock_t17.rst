@@ -122,8 +122,35 @@ stamps (4 threads), to find why the upper tree nets miss at global route.
 
 The misses follow the global route's detours of clock nets on M6 and M7
 over the congested band more than the tree's own plan, so a stricter
-threshold only adds buffers. Repeaters on the long nets, and a route with
-less overflow, are the next steps; neither is in the flow.
+threshold only adds buffers.
+
+A fourth probe added repeaters on the long nets ahead of the split: each
+load more than 45 um from its driver went, with the other far loads on the
+same side, to a repeater of the driver's cell halfway to their centre, in up
+to four passes (151 repeaters). Its first global route, against T17's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T17
+     - with the repeaters
+   * - overflow (router's table)
+     - 15,439
+     - 15,870
+   * - worst slew in the top's own tree at SS
+     - 270.5 ps
+     - 146.2 ps (``clknet_leaf_14_clk``)
+   * - top tree nets over 100 ps / over 60 ps
+     - 15 / 56
+     - 3 / 43
+   * - clock pins over 60 ps at SS
+     - 268
+     - 237
+
+That step is now the tree stage's "long clock nets" step
+(``clock_net_reach`` 45 um in the top's backend settings). T18, on the
+routed slice's views, ran without it (runs/top_grt_t18.rst). A route with less overflow is the other step; it is not in the flow.
 
 Not run
 -------

@@ -21,6 +21,7 @@ set gate_group_span 20.0          ;# um tile of the gates that share a buffer
 set gate_group_window 20.0        ;# ps between the targets of gates that share a buffer
 set gate_group_size 6
 set clock_pin_slew 55.0           ;# ps at SS, 5 ps inside the clock transition limit
+set clock_net_reach 45.0          ;# um from a clock buffer to its farthest load before a repeater
 
 # TIMING REPAIR
 # The hold margin covers the fakeram inputs and the 4 to 6 ps that flat

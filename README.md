@@ -238,6 +238,7 @@ SymbiYosys with z3 (only for `make formal-mutants`) and the sign-off command
 | `make kit` | grade set-up into `build/kit/` |
 | `make slice-place`, `make slice-abstract` | slice synthesis, floorplan, placement, views of the routed slice |
 | `make slice-views-place` | early views of the placed slice, for the top's synthesis |
+| `make slice-views-grt` | early views of the globally routed slice, whose arcs carry the slice's own clock tree, for the top's tree stage and hold repair (estimates) |
 | `make top-place` | top synthesis, floorplan and placement on the slice views |
 | `make bench` | `signoff` design and bench checks of the top |
 | `make slice-cts`, `make slice-route`, `make slice-route-repair`, `make slice-eco`, `make slice-gds` | slice clock tree, detailed routing, the router's repair pass on the routed database, the Vt-swap timing ECO, GDS |
