@@ -83,6 +83,8 @@ with the flow of d62cb54; P8, C16, G12 and R7 on fb711e9 with the flow of
 sign-off run after the final stage of 29831cb), and R8's ECO with the flow of
 d0dabaf; R9 on fb711e9 with the flow of 6f29f97 (its tree's slew fix of
 d128ecb on R9's placement, outside the stamps); R10 on fb711e9 with the flow of e3faf2d (R8's), rebuilt from synthesis;
+R11, the same again on another machine, and T19 on the top RTL of ce8ba52 with the flow
+of 7e241d5 and R11's global-route views; T18 on ce8ba52 with the flow of e3faf2d and R10's views;
 T17 on the top RTL of ce8ba52
 with the flow of e3faf2d and the rebuilt slice's placement views, its global
 route a probe on the tree stage's database before hold repair; T16 on the top RTL of ce8ba52
@@ -116,13 +118,13 @@ parasitics, so it is an estimate.
 | Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 68.8 / 109.1 ps (misses, 1 of 12,679 pins over 60 ps, 28 of 3,068 port registers over; R8: 74.4 / 99.9 ps; R7: 285.4 / 160.4 ps) | R10 with its ECO, `signoff` clocks; R8, R7 |
 | Slice clock slew at SS, every clock pin | 60 ps | 182.6 ps (miss, 468 of 15,154 tree pins over; R8: 216.0 ps, 523 over; R7: 338.5 ps; gate copies on one register tree: 55.5 ps after the global-route repair, every mode and corner within 60 ps, not routed) | R10, R8, `make slice-clock-check`; d128ecb on R9's placement, `make slice-clock-check-grt` |
 | Slice clock trunk share | 90% | 94.8% (R8: 94.6%; R7: 86.0%) | R10, R8, `make slice-clock-check` |
-| Top clock slew, every clock pin, SS and FF, both modes | 60 ps | 1,939.3 ps at `u_slice0/clk` at SS on the first global route, 268 of 19,038 tree pins over (miss; the slice pins carry the placement views' unbuffered 1,474.7 fF; the top's own tree reads up to 270.5 ps at its split nets); not measured on a routed top | T17 probe, the check of `make top-clock-check-grt`; `make top-clock-check` (in `make signoff`) not run |
-| Top clock trunk share | 90% | 100.0% of 22,788 um on M6 and M7 at global route; not measured on a routed top | T17 probe, as above |
-| Top setup WNS after placement | -47 ps or better | -567.0 ps with the pairs at the band's ends (miss, u_buffer1's link RAM into run_pair over a net stretched by the final spread; T15: -562.9 ps, slice 0's enqueue port into the band register; T12 on 876d97c: -584.9 ps, return lanes) | T16, T15, T12 |
+| Top clock slew, every clock pin, SS and FF, both modes | 60 ps | 156.1 ps at SS at a clock gate of `u_config` on the first global route, 205 of 19,084 tree pins over at SS and 126 at FF (miss, estimate on the slice's global-route views; the `u_config/bus_clk` tree's upper buffers at 99.9 to 106.5 ps; T17 on the placement views: 1,939.3 ps at `u_slice0/clk`, 268 over); not measured on a routed top | T19, the check of `make top-clock-check-grt` on the first route's database; T17; `make top-clock-check` (in `make signoff`) not run |
+| Top clock trunk share | 90% | 100.0% of 20,502.3 um on M6 and M7 at global route (T17: 100.0% of 22,788 um); not measured on a routed top | T19, as above |
+| Top setup WNS after placement | -47 ps or better | -715.6 ps (miss, estimate on the slice's global-route views; T18 on R10's routed views: -690.8 ps; T16 on R8's views: -567.0 ps, u_buffer1's link RAM into run_pair over a net stretched by the final spread) | T19, T18, T16 |
 | Top scan chains, longest hop between neighbours | short | 132.2 um (T8: 1,060.8 um from a chain's last flop to its port) | T10, `check_floorplan.tcl` |
-| Top hold WNS after the clock tree and repair, FF / SS | 0 ps | -119.0 / -145.6 ps with the clock gates on the register tree (miss; the same stage on T15's placement: -95.3 / -108.5 ps; T14: -156.3 / -223.3 ps) | T16, T15 gate tree, T14 |
-| Top flops' mean clock arrival after the tree, SS | as low as the slices allow | 813.2 ps, slices' flops within 12.4 ps of it (T12: 1,242.2 ps) | tree of T14 |
-| Top global-route overflow | 0 | 14,511 after ten congestion iterations by the router's table, first route (miss; T15 with the same tree: 142,592; T14: 244,621, left after repair) | T16, T15, T14 |
+| Top hold WNS after the clock tree and repair, FF / SS | 0 ps | -123.6 / -159.3 ps after 11,651 hold buffers (miss, estimate on the slice's global-route views; T18 on R10's views: -112.5 / -135.4 ps after 6,987; T16: -119.0 / -145.6 ps) | T19, T18, T16 |
+| Top flops' mean clock arrival after the tree, SS | as low as the slices allow | 726.2 ps (584.2 to 943.5 ps), the slices' clock pins with their views' latency within 6.3 ps of it (estimate on the slice's global-route views; T14: 813.2 ps) | tree of T19 |
+| Top global-route overflow | 0 | 16,913 after ten congestion iterations by the router's table, first route (miss; T18: 15,024; T16: 14,511; T14: 244,621, left after repair) | T19, T18, T16, T14 |
 | Top detailed-route violations | 0 | 1,145,412 after one iteration of 2 h 5 min (miss; T11: 1,383,646) | T14, T11 |
 | Top static IR drop, estimate on placement | 2% | 2.243% / 2.314% on VDD / VSS (miss; 23.14% / 12.33% with the old grid on T8) | T10, `make signoff-ir-estimate-top` |
 | Top axi_clk flops against core flops, mean clock arrival | balanced | 1,024.4 against 1,013.7 ps (T7 without the axi_clk chain: about 90 against 1,017 ps) | tree of T8 |
@@ -260,15 +262,12 @@ hands a congested global route to the detailed router,
 `TOP_GRT_ITERATIONS` bounds its congestion iterations and
 `TOP_DROUTE_END_ITER` ends detailed routing early; all are part of the
 stamps in the same way. Three iterations leave far too much overflow (T9), ten still 244,621 (T14).
-`GRT_ALLOW_OVERFLOW=1` does the same for the slice. The slice's stamps hold
-R10 and its ECO, made with `GRT_ALLOW_OVERFLOW=1 DROUTE_END_ITER=9 THREADS=8`;
+`GRT_ALLOW_OVERFLOW=1` does the same for the slice. The slice's runs R10
+and R11 and their ECOs were made with `GRT_ALLOW_OVERFLOW=1 DROUTE_END_ITER=9 THREADS=8`;
 the route repair stage that follows detailed routing works off what ten
-iterations leave. The top's stamps hold T14 through detailed route, made with
-`SLICE_VIEWS=build/dpx_top_views TOP_SLICE_PREREQ= THREADS=6
-TOP_GRT_ALLOW_OVERFLOW=1 TOP_GRT_ITERATIONS=10 TOP_DROUTE_END_ITER=0`, where `build/dpx_top_views`
-holds a copy of R7's views. The placement density of T15 changes the top's
-settings, so those stamps no longer match; T15 was made in a folder of its
-own with `TOP=build/dpx_top_t15 THREADS=4` and the same other variables, and
-T16 with `TOP=build/dpx_top_t16 SLICE_VIEWS=build/dpx_top_views_r8`, a copy
-of R8's views with its Vt-swap ECO.
+iterations leave. The top's own folder holds no run of the current flow:
+T19 was made in a folder of its own with `TOP=build/dpx_top_t19
+SLICE_VIEWS=build/dpx_slice/views_grt TOP_SLICE_PREREQ= THREADS=6
+TOP_GRT_ALLOW_OVERFLOW=1 TOP_GRT_ITERATIONS=10`, on the views of the slice's
+global route.
 `make signoff` has not been run to its end.
