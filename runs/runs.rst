@@ -822,6 +822,17 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 94,217
      - 68.8%
      - top_clock_t17.rst
+   * - R11
+     - ``dpx_slice``
+     - R10 rebuilt from synthesis on a new machine: same to the global route's repair, detailed route of ten iterations (155 left), route repair (0 left), Vt-swap ECO (1,250 swaps), final stage, GDS and views; no sign-off run
+     - -30.8
+     - -335.6
+     - -24.1
+     - 0 first (router's table), 0 after repair
+     - 0 after the route repair
+     - 84,797
+     - 59.6%
+     - slice_route_r11.rst
    * - T18
      - ``dpx_top``
      - placement, tree stage with hold repair (6,987 buffers) and first global route on R10's routed views (8 threads); the machine was shut down in the route's repair

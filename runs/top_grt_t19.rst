@@ -19,6 +19,8 @@ The global-route views give the slice's ``clk`` pin 16.1 fF (the root
 buffer's input) where the placement views gave 1,474.7 fF, and a
 clock-to-output of 482.2 ps at SS at the smallest load and slew, against
 200.1 ps on the placement views, which leave out the slice's tree.
+R11's routed views, written after T19 had started, give 442.3 ps: the
+global-route views are 40 ps late at SS (runs/slice_route_r11.rst).
 
 Placement and tree
 ------------------
