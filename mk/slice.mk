@@ -167,35 +167,28 @@ slice-clock-check: slice-final
 slice-clock-check-test: slice-grt
 	@$(call CLOCK_CHECK_TEST,$(SLICE_ENV),$(SLICE))
 
-# Views of the placed slice, so that the top can be synthesized and placed
-# before the slice is routed.
-SLICE_PLACE_VIEWS := $(SLICE)/views_place
+# EARLY VIEWS
+# Views of the slice before it is routed: of the placed slice, so that the
+# top can be synthesized and placed, and of the globally routed slice, whose
+# arcs carry the slice's own clock tree, so that the top's tree stage and
+# hold repair can run too:
+#   make top-grt SLICE_VIEWS=build/dpx_slice/views_grt TOP_SLICE_PREREQ=slice-views-grt
+# The arguments are the stage (place or grt) and its database's stamp. One
+# session a corner, so that each view keeps its own clock-to-output.
+SLICE_EARLY_VIEWS = $(STAGE) $(SLICE)/views_$(1)/views.stamp --log $(SLICE)/logs/views_$(1).log \
+	  --inputs $(2) flow/scripts/load.tcl flow/scripts/checks.tcl flow/scripts/abstract_early.tcl \
+	    $(SLICE_FRONT_SETTINGS) $(SLICE_SDC) $(KIT) \
+	  --text "$(TOOL_VERSIONS)" \
+	  --outputs $(SLICE)/views_$(1)/dpx_slice.lef $(foreach c,slow typical fast,$(SLICE)/views_$(1)/dpx_slice_$(c).lib) \
+	  -- $(SHELL) -c 'for corner in slow typical fast; do \
+	    env $(SLICE_ENV) FLOW_CORNERS=$$corner SIGNOFF_ROLE=$$corner FLOW_VIEWS=$(SLICE)/views_$(1) FLOW_VIEWS_FROM=$(1) \
+	    SDC_FOR_VIEWS=1 $(OPENROAD_RUN) flow/scripts/abstract_early.tcl || exit 1; done'
 
 slice-views-place: slice-place
-	@$(STAGE) $(SLICE_PLACE_VIEWS)/views.stamp --log $(SLICE)/logs/views_place.log \
-	  --inputs $(SLICE)/3_place.stamp flow/scripts/load.tcl flow/scripts/checks.tcl flow/scripts/abstract_place.tcl \
-	    $(SLICE_FRONT_SETTINGS) $(SLICE_SDC) $(KIT) \
-	  --text "$(TOOL_VERSIONS)" \
-	  --outputs $(SLICE_PLACE_VIEWS)/dpx_slice.lef $(foreach c,slow typical fast,$(SLICE_PLACE_VIEWS)/dpx_slice_$(c).lib) \
-	  -- $(SHELL) -c 'for corner in slow typical fast; do \
-	    env $(SLICE_ENV) FLOW_CORNERS=$$corner FLOW_VIEWS=$(SLICE_PLACE_VIEWS) SDC_FOR_VIEWS=1 \
-	    $(OPENROAD_RUN) flow/scripts/abstract_place.tcl || exit 1; done'
-
-# Views of the globally routed slice, whose arcs carry the slice's own clock
-# tree, so that the top's tree stage and hold repair can run before the
-# slice is routed:
-#   make top-grt SLICE_VIEWS=build/dpx_slice/views_grt TOP_SLICE_PREREQ=slice-views-grt
-SLICE_GRT_VIEWS := $(SLICE)/views_grt
+	@$(call SLICE_EARLY_VIEWS,place,$(SLICE)/3_place.stamp)
 
 slice-views-grt: slice-grt
-	@$(STAGE) $(SLICE_GRT_VIEWS)/views.stamp --log $(SLICE)/logs/views_grt.log \
-	  --inputs $(SLICE)/5_1_grt.stamp flow/scripts/load.tcl flow/scripts/checks.tcl flow/scripts/abstract_grt.tcl \
-	    $(SLICE_FRONT_SETTINGS) $(SLICE_SDC) $(KIT) \
-	  --text "$(TOOL_VERSIONS)" \
-	  --outputs $(SLICE_GRT_VIEWS)/dpx_slice.lef $(foreach c,slow typical fast,$(SLICE_GRT_VIEWS)/dpx_slice_$(c).lib) \
-	  -- $(SHELL) -c 'for corner in slow typical fast; do \
-	    env $(SLICE_ENV) FLOW_CORNERS=$$corner SIGNOFF_ROLE=$$corner FLOW_VIEWS=$(SLICE_GRT_VIEWS) SDC_FOR_VIEWS=1 \
-	    $(OPENROAD_RUN) flow/scripts/abstract_grt.tcl || exit 1; done'
+	@$(call SLICE_EARLY_VIEWS,grt,$(SLICE)/5_1_grt.stamp)
 
 slice-check: slice-place
 	env DESIGN_NAME=dpx_slice FLOW_KIT=$(KIT) FLOW_CHECK_STAGE=floorplan FLOW_CHECK_DB=$(SLICE)/2_floorplan.odb \
