@@ -120,3 +120,24 @@ the inputs of the eight ``clkbuf_3_*_0_u_config/bus_clk`` buffers at 99.9 to
 106.5 ps, a few upper nets
 of the register tree (``clkbuf_4_14_0_clk`` 102.4 ps), split and repeater
 nets, and leaf nets of clock gates.
+
+Scan and SLVT on the tree stage's database
+------------------------------------------
+
+The global route's repair was still running, so the project's scan shift
+and SLVT checks read T19's tree-stage database, after its hold repair, with
+R11's final database for each slice (``make checks-scan-top checks-slvt-top
+CHECK_STAGE=t19_cts CHECK_SLICE_DB=build/dpx_slice/6_final.odb
+CHECK_TOP_DB=build/dpx_top_t19/4_cts.odb``)::
+
+    own scan flops 13976, on a chain 13976, on none 0
+    PASS scan_shift dpx_top: 20 chains, 3928 shift cycles, 0 failures
+    slvt_share: 106117 standard cells, SLVT 19130 (18.03%), LVT 55048, RVT 31939
+    slvt_share: with the hardened blocks' cells 445305 standard cells, SLVT 117294 (26.34%)
+    PASS slvt_share: at most 26.34% against 35%
+
+Chains 0 to 15 run through the slices' four chains each (3,398 to 3,400
+flops), chains 16 to 18 hold 3,399 top flops each and chain 19 the 101
+axi_clk flops. The global route's repair and the final stage still change
+the top's netlist after this database, so these are not the figures of the
+netlist handed over.

@@ -129,10 +129,10 @@ parasitics, so it is an estimate.
 | Top static IR drop, estimate on placement | 2% | 2.243% / 2.314% on VDD / VSS (miss; 23.14% / 12.33% with the old grid on T8) | T10, `make signoff-ir-estimate-top` |
 | Top axi_clk flops against core flops, mean clock arrival | balanced | 1,024.4 against 1,013.7 ps (T7 without the axi_clk chain: about 90 against 1,017 ps) | tree of T8 |
 | Slice utilization | 52% | 51.5% at the floorplan, 55.8% placed, 59.6% at global route | P8, G13 |
-| SLVT share, slice / top, of the netlist handed over | 35% at most | slice 28.95% on R10's final database (27.54% before its Vt-swap ECO); top not measured on a final database (no routed top; 22.3% placed, T8) | R10, `make checks-slvt-slice CHECK_STAGE=6_final`, the step of `make signoff` |
+| SLVT share, slice / top, of the netlist handed over | 35% at most | slice 28.95% on R10's final database (27.54% before its Vt-swap ECO; R11: 28.94%); top not measured on a final database (no routed top): 26.34% with the slices' cells and 18.03% of its own on T19's tree-stage database | R10, `make checks-slvt-slice CHECK_STAGE=6_final`, the step of `make signoff`; T19 with R11, `make checks-slvt-top` on `4_cts.odb` |
 | Slice instances | 26,000 planned | 74,046 placed, 84,797 at global route | P8, G13 |
 | Top cells at synthesis, buffers and ties aside | 48,000 at most (1.5 x the locked 32,000) | 46,799 (T8: 80,085) | `signoff --only size` on ce8ba52 |
-| Scan shift, every chain of both levels, netlist handed over | pass | slice pass on R10's final database (4 chains of 3,170, 3,170, 3,170 and 3,169 flops, 3,698 shift cycles); top not run on a final database (no routed top; placed T3 passed 20 chains in 4,983 shift cycles) | R10, `make checks-scan-slice CHECK_STAGE=6_final`, the step of `make signoff` |
+| Scan shift, every chain of both levels, netlist handed over | pass | slice pass on R10's and R11's final databases (4 chains of 3,170, 3,170, 3,170 and 3,169 flops, 3,698 shift cycles); top not run on a final database (no routed top): 20 chains in 3,928 shift cycles pass on T19's tree-stage database with R11's final slices | R10, `make checks-scan-slice CHECK_STAGE=6_final`, the step of `make signoff`; T19 with R11, `make checks-scan-top` on `4_cts.odb` |
 | Four-state reset, control outputs known | none unknown | none (slice 16, top 35 outputs) | `make checks-fourstate` (the top's again on 6ae9866, where an Icarus build error of cdb9d8e is gone) |
 | Gate-level bench, synthesized slice | pass | pass, three random starts and all ones | `signoff --only gatesim` |
 | RTL coverage, lines and branches | 90% | slice 100% / 99.6%, top 99.86% / 99.34% (ce8ba52) | `signoff --only coverage` |
