@@ -846,14 +846,14 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - top_grt_t18.rst
    * - T19
      - ``dpx_top``
-     - placement, tree stage with long-clock-net repeaters (146) and hold repair (11,651 buffers), first global route, on the slice's global-route views (commit 7e241d5, 6 threads); clock check on the first route: 205 pins over 60 ps at SS, worst 156.1 ps, trunk share 100.0%
-     - -1,099.9
-     - -1,650,388.0
-     - -162.2
-     - 16,913 first (router's table)
+     - placement, tree stage with long-clock-net repeaters (146) and hold repair (11,651 buffers), first global route and its repair (126,294 instances), on the slice's global-route views (commit 7e241d5, 6 threads); clock check on the first route: 205 pins over 60 ps at SS, worst 156.1 ps, trunk share 100.0%
+     - -918.3
+     - -1,833,903.6
+     - -129.9
+     - 16,913 first (router's table), left after repair
      - not run
-     - 106,117 after the tree stage
-     - 69.3%
+     - 126,294
+     - 70.7%
      - top_grt_t19.rst
    * - R9, placement
      - ``dpx_slice``

@@ -77,13 +77,41 @@ First global route
      - -135.8 ps / not read
      - -162.2 / -203.7 ps
 
+Repair at global route
+----------------------
+
+The stage's repair (placement estimates at the M4 to M7 average, then one
+incremental route of the changed nets) took about 1 h 35 min and ends the
+stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - after the first route
+     - after repair
+   * - instances, inserted buffers
+     - 106,117, 24,278
+     - 126,294, 33,468 (repair_design 17,654 buffers, setup repair 393, hold repair 2,103, RSZ-0062 and RSZ-0064)
+   * - utilization
+     - 69.3%
+     - 70.7%
+   * - setup WNS / TNS at SS
+     - -1,099.9 / -1,650,388.0 ps
+     - -918.3 / -1,833,903.6 ps
+   * - hold WNS at FF / SS
+     - -162.2 / -203.7 ps
+     - -129.9 / -166.3 ps
+
+The incremental route reports only that overflow is left, not its count.
+
 Clock check on the first global route
 -------------------------------------
 
 The project's clock check (``flow/scripts/clock_check.tcl`` with the top's
 settings, the loop of ``make top-clock-check-grt``) read the database that
 the global-route stage writes after its first route
-(``5_1_grt_initial.odb``), because the stage's repair was still running. It
+(``5_1_grt_initial.odb``), while the stage's repair was still running. It
 fails in both modes at SS and FF:
 
 .. list-table::
@@ -124,9 +152,9 @@ nets, and leaf nets of clock gates.
 Scan and SLVT on the tree stage's database
 ------------------------------------------
 
-The global route's repair was still running, so the project's scan shift
-and SLVT checks read T19's tree-stage database, after its hold repair, with
-R11's final database for each slice (``make checks-scan-top checks-slvt-top
+While the global route's repair was still running, the project's scan
+shift and SLVT checks read T19's tree-stage database (after its hold
+repair), with R11's final database for each slice (``make checks-scan-top checks-slvt-top
 CHECK_STAGE=t19_cts CHECK_SLICE_DB=build/dpx_slice/6_final.odb
 CHECK_TOP_DB=build/dpx_top_t19/4_cts.odb``)::
 
