@@ -149,6 +149,15 @@ the inputs of the eight ``clkbuf_3_*_0_u_config/bus_clk`` buffers at 99.9 to
 of the register tree (``clkbuf_4_14_0_clk`` 102.4 ps), split and repeater
 nets, and leaf nets of clock gates.
 
+After the repair, ``make top-clock-check-grt`` on the stage's own database
+(``5_1_grt.odb``) fails too: 193 of the tree pins are over 60 ps at SS and
+112 at FF, worst 200.3 ps at SS and 196.4 ps at FF at ``clkbuf_split_21/A``
+(then ``clkbuf_4_14_0_clk/A`` at 191.5 ps), flop arrivals 527.9 to
+1,057.6 ps at SS, trunk share 100.0% of 20,476.1 um. Fewer pins miss than
+after the first route, but the worst two upper nets of the register tree
+read about twice as much; the incremental route's paths for them were not
+read.
+
 Scan and SLVT on the tree stage's database
 ------------------------------------------
 

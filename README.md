@@ -118,8 +118,8 @@ parasitics, so it is an estimate.
 | Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 68.8 / 109.1 ps (misses, 1 of 12,679 pins over 60 ps, 28 of 3,068 port registers over; R8: 74.4 / 99.9 ps; R7: 285.4 / 160.4 ps) | R10 with its ECO, `signoff` clocks; R8, R7 |
 | Slice clock slew at SS, every clock pin | 60 ps | 182.6 ps (miss, 468 of 15,154 tree pins over; R8: 216.0 ps, 523 over; R7: 338.5 ps; gate copies on one register tree: 55.5 ps after the global-route repair, every mode and corner within 60 ps, not routed) | R10, R8, `make slice-clock-check`; d128ecb on R9's placement, `make slice-clock-check-grt` |
 | Slice clock trunk share | 90% | 94.8% (R8: 94.6%; R7: 86.0%) | R10, R8, `make slice-clock-check` |
-| Top clock slew, every clock pin, SS and FF, both modes | 60 ps | 156.1 ps at SS at a clock gate of `u_config` on the first global route, 205 of 19,084 tree pins over at SS and 126 at FF (miss, estimate on the slice's global-route views; the `u_config/bus_clk` tree's upper buffers at 99.9 to 106.5 ps; T17 on the placement views: 1,939.3 ps at `u_slice0/clk`, 268 over); not measured on a routed top | T19, the check of `make top-clock-check-grt` on the first route's database; T17; `make top-clock-check` (in `make signoff`) not run |
-| Top clock trunk share | 90% | 100.0% of 20,502.3 um on M6 and M7 at global route (T17: 100.0% of 22,788 um); not measured on a routed top | T19, as above |
+| Top clock slew, every clock pin, SS and FF, both modes | 60 ps | 200.3 ps at SS at `clkbuf_split_21/A` after the global route's repair, 193 tree pins over at SS and 112 at FF (miss, estimate on the slice's global-route views; first route: 156.1 ps, 205 over; T17 on the placement views: 1,939.3 ps at `u_slice0/clk`, 268 over); not measured on a routed top | T19, `make top-clock-check-grt`; T17; `make top-clock-check` (in `make signoff`) not run |
+| Top clock trunk share | 90% | 100.0% of 20,476.1 um on M6 and M7 at global route after repair (T17: 100.0% of 22,788 um); not measured on a routed top | T19, as above |
 | Top setup WNS after placement | -47 ps or better | -715.6 ps (miss, estimate on the slice's global-route views; T18 on R10's routed views: -690.8 ps; T16 on R8's views: -567.0 ps, u_buffer1's link RAM into run_pair over a net stretched by the final spread) | T19, T18, T16 |
 | Top scan chains, longest hop between neighbours | short | 132.2 um (T8: 1,060.8 um from a chain's last flop to its port) | T10, `check_floorplan.tcl` |
 | Top hold WNS after the clock tree and repair, FF / SS | 0 ps | -123.6 / -159.3 ps after 11,651 hold buffers (miss, estimate on the slice's global-route views; T18 on R10's views: -112.5 / -135.4 ps after 6,987; T16: -119.0 / -145.6 ps) | T19, T18, T16 |
