@@ -20,17 +20,12 @@ write_db $results/$output_db
 
 # RESULTS
 # A missing DRC report means the router stopped early, which fails the stage.
+# The router writes at most 10,000 markers of each type to the report, so the
+# count is its own.
 if {![file readable $reports/5_route_drc.rpt]} {
   flow_fail route [list "detailed_route wrote no $reports/5_route_drc.rpt"]
 }
-set violations 0
-set drc_file [open $reports/5_route_drc.rpt]
-while {[gets $drc_file line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
-  }
-}
-close $drc_file
+set violations [detailed_route_num_drvs]
 check_antennas -report_file $reports/5_route_antennas.rpt
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
