@@ -469,68 +469,6 @@ puts [format "FLOW INFO cts: %d clock gates moved, %d on %d buffers of their own
 puts [format "FLOW INFO cts: gates' flops %.1f ps (per gate) and %.1f ps (per flop) after the ungated flops around them" \
   [mean $offsets] [mean $flop_offsets]]
 
-# LONG CLOCK NETS
-# Global route takes the upper tree nets 1.7 to 2.7 times as far as the
-# placement estimate does, detouring them on M6 and M7 round the congested
-# band, so that nets that read under $clock_pin_slew ps here miss at global
-# route (T17). A load more than $clock_net_reach um from its driver
-# (Manhattan) goes, with the other far loads on the same side of the driver,
-# to a repeater of the driver's cell placed halfway to their centre. A
-# repeater's own net can be long again, so the step runs up to four passes.
-set reach_index 0
-set reach_dbu [expr {round($clock_net_reach * [$block getDefUnits])}]
-for {set pass 0} {$pass < 4} {incr pass} {
-  set added 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [buffer_input_net $net] eq "" ||
-        [string match clknet_sram_* [$net getName]]} {
-      continue
-    }
-    set driver [[$net getFirstOutput] getInst]
-    lassign [$driver getOrigin] driver_x driver_y
-    set sides {}
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} {
-        continue
-      }
-      lassign [[$load getInst] getOrigin] x y
-      set dx [expr {$x - $driver_x}]
-      set dy [expr {$y - $driver_y}]
-      if {abs($dx) + abs($dy) <= $reach_dbu} {
-        continue
-      }
-      if {abs($dx) >= abs($dy)} {
-        set side [expr {$dx >= 0 ? "east" : "west"}]
-      } else {
-        set side [expr {$dy >= 0 ? "north" : "south"}]
-      }
-      dict lappend sides $side [list $load $x $y]
-    }
-    dict for {side loads} $sides {
-      set centre_x [mean [lmap load $loads {lindex $load 1}]]
-      set centre_y [mean [lmap load $loads {lindex $load 2}]]
-      set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_reach_$reach_index]
-      set buffer_net [odb::dbNet_create $block clknet_reach_$reach_index]
-      $buffer_net setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $buffer_net
-      foreach load $loads {
-        [lindex $load 0] disconnect
-        [lindex $load 0] connect $buffer_net
-      }
-      $buffer setLocation [expr {round(($driver_x + $centre_x) / 2)}] [expr {round(($driver_y + $centre_y) / 2)}]
-      $buffer setPlacementStatus PLACED
-      incr reach_index
-      incr added
-    }
-  }
-  if {!$added} {
-    break
-  }
-}
-estimate_parasitics -placement
-puts "FLOW INFO cts: $reach_index repeaters on clock nets with loads over $clock_net_reach um from their driver"
-
 # LEAF SLEW
 # A clock net with a sink over $clock_pin_slew ps gets a second buffer of the
 # same cell on the same input net, which takes the half of the sinks along
@@ -587,6 +525,70 @@ for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
 }
 puts "FLOW INFO cts: $split_index clock nets split for sink slew"
+
+# LONG CLOCK NETS
+# Global route takes the upper tree nets 1.7 to 2.7 times as far as the
+# placement estimate does, detouring them on M6 and M7 round the congested
+# band, so that nets that read under $clock_pin_slew ps here miss at global
+# route (T17). A load more than $clock_net_reach um from its driver
+# (Manhattan) goes, with the other far loads on the same side of the driver,
+# to a repeater of the driver's cell placed halfway to their centre. A
+# repeater's own net can be long again, so the step runs up to four passes.
+# It follows the leaf slew step, whose splits move a driver and its new
+# buffer to the middle of their loads and so can stretch their input net.
+set reach_index 0
+set reach_dbu [expr {round($clock_net_reach * [$block getDefUnits])}]
+for {set pass 0} {$pass < 4} {incr pass} {
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [buffer_input_net $net] eq "" ||
+        [string match clknet_sram_* [$net getName]]} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getOrigin] driver_x driver_y
+    set sides {}
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      lassign [[$load getInst] getOrigin] x y
+      set dx [expr {$x - $driver_x}]
+      set dy [expr {$y - $driver_y}]
+      if {abs($dx) + abs($dy) <= $reach_dbu} {
+        continue
+      }
+      if {abs($dx) >= abs($dy)} {
+        set side [expr {$dx >= 0 ? "east" : "west"}]
+      } else {
+        set side [expr {$dy >= 0 ? "north" : "south"}]
+      }
+      dict lappend sides $side [list $load $x $y]
+    }
+    dict for {side loads} $sides {
+      set centre_x [mean [lmap load $loads {lindex $load 1}]]
+      set centre_y [mean [lmap load $loads {lindex $load 2}]]
+      set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_reach_$reach_index]
+      set buffer_net [odb::dbNet_create $block clknet_reach_$reach_index]
+      $buffer_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffer_net
+      foreach load $loads {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $buffer_net
+      }
+      $buffer setLocation [expr {round(($driver_x + $centre_x) / 2)}] [expr {round(($driver_y + $centre_y) / 2)}]
+      $buffer setPlacementStatus PLACED
+      incr reach_index
+      incr added
+    }
+  }
+  if {!$added} {
+    break
+  }
+}
+estimate_parasitics -placement
+puts "FLOW INFO cts: $reach_index repeaters on clock nets with loads over $clock_net_reach um from their driver"
 
 # SLICE CLOCK CHAINS
 # A root buffer at the clk port drives one repeater chain for each slice,
