@@ -15,10 +15,10 @@ dpx_slice,core_area_um2,35279.4
 dpx_slice,die_area_um2,36120.1
 dpx_slice,excepted_endpoints,0
 dpx_slice,exceptions,2
-dpx_slice,hold_slack_ns,-0.025429
+dpx_slice,hold_slack_ns,-0.025185
 dpx_slice,period_ns,0.941
-dpx_slice,power_mw,88.382
-dpx_slice,setup_slack_ns,-0.034596
+dpx_slice,power_mw,88.3849
+dpx_slice,setup_slack_ns,-0.030769
 dpx_slice,synth_cells,59624
 dpx_slice,timed_endpoints,54178
-dpx_slice,wire_length_um,1.07417e+06
+dpx_slice,wire_length_um,1.07421e+06

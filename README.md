@@ -11,9 +11,9 @@ the top to the egress slice. The top holds the cell lists, the request router,
 the return crossbar and the AXI4-Lite registers. `dpx_slice` is hardened once
 and placed four times in `dpx_top`.
 
-![dpx_slice after detailed routing, route repair and the Vt-swap ECO, run R10](runs/dpx_slice_route.png)
+![dpx_slice after detailed routing, route repair and the Vt-swap ECO, run R11](runs/dpx_slice_route.png)
 
-![dpx_top's layout of its current RTL after one detailed-route iteration, run T14 (fill over the band)](runs/dpx_top_route.png)
+![dpx_top's layout of its current RTL after one detailed-route iteration, run T19 on the slice's global-route views](runs/dpx_top_route.png)
 
 The design is **not signed off**. Both levels are synthesized at full size and
 laid out. The slice's latest layout (R8, on the frozen RTL) is routed without
@@ -114,10 +114,10 @@ parasitics, so it is an estimate.
 | Slice setup / hold WNS at global route | 0 ps | -52.5 / -22.4 ps after repair (misses; G12 without resistance-aware layer assignment: -322.4 / -79.4 ps) | G13, G12 |
 | Slice global-route overflow | 0 | 0 after the first route and after repair (G11: 207, left after repair) | G13, G12 |
 | Slice detailed-route violations | 0 | 0 after ten iterations (114 left) and the route repair stage (R7: 25,615 after two; R9: 4,106 after ten, route repair stopped by DRT-1231) | R8, R7, R9 |
-| Slice setup / hold WNS, extracted | 0 ps | -34.6 / -25.4 ps at FF (misses; before its ECO -102.6 / -28.3 ps on the flow's extraction; R8 with its ECO: -64.7 / -17.9 ps; R7: -383.8 / -78.7 ps) | R10 with its ECO, `signoff --only slack`; R8, R7 |
-| Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 68.8 / 109.1 ps (misses, 1 of 12,679 pins over 60 ps, 28 of 3,068 port registers over; R8: 74.4 / 99.9 ps; R7: 285.4 / 160.4 ps) | R10 with its ECO, `signoff` clocks; R8, R7 |
-| Slice clock slew at SS, every clock pin | 60 ps | 182.6 ps (miss, 468 of 15,154 tree pins over; R8: 216.0 ps, 523 over; R7: 338.5 ps; gate copies on one register tree: 55.5 ps after the global-route repair, every mode and corner within 60 ps, not routed) | R10, R8, `make slice-clock-check`; d128ecb on R9's placement, `make slice-clock-check-grt` |
-| Slice clock trunk share | 90% | 94.8% (R8: 94.6%; R7: 86.0%) | R10, R8, `make slice-clock-check` |
+| Slice setup / hold WNS, extracted | 0 ps | -30.8 ps at SS / -25.2 ps at FF, output setup -2.5 ps at `ret_data[42]` (misses; before its ECO -104.1 / -27.3 ps on the flow's extraction; R10 with its ECO: -34.6 / -25.4 ps; R8 with its ECO: -64.7 / -17.9 ps) | R11 with its ECO, `signoff run --record`; R10, R8 |
+| Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 66.3 / 108.9 ps (misses, 1 of 12,679 pins over 60 ps, 26 of 3,068 port registers over; R10: 68.8 / 109.1 ps; R8: 74.4 / 99.9 ps) | R11 with its ECO, `signoff` clocks; R10, R8 |
+| Slice clock slew at SS, every clock pin | 60 ps | 182.7 ps (miss, 482 of 15,154 tree pins over at SS, 145 at FF; R10: 182.6 ps, 468 over; R8: 216.0 ps, 523 over; R7: 338.5 ps; gate copies on one register tree: 55.5 ps after the global-route repair, every mode and corner within 60 ps, not routed) | R11, R10, R8, `make slice-clock-check`; d128ecb on R9's placement, `make slice-clock-check-grt` |
+| Slice clock trunk share | 90% | 94.7% of 14,127.2 um (R10: 94.8%; R8: 94.6%) | R11, R10, R8, `make slice-clock-check` |
 | Top clock slew, every clock pin, SS and FF, both modes | 60 ps | 200.3 ps at SS at `clkbuf_split_21/A` after the global route's repair, 193 tree pins over at SS and 112 at FF (miss, estimate on the slice's global-route views; first route: 156.1 ps, 205 over; T17 on the placement views: 1,939.3 ps at `u_slice0/clk`, 268 over); not measured on a routed top | T19, `make top-clock-check-grt`; T17; `make top-clock-check` (in `make signoff`) not run |
 | Top clock trunk share | 90% | 100.0% of 20,476.1 um on M6 and M7 at global route after repair (T17: 100.0% of 22,788 um); not measured on a routed top | T19, as above |
 | Top setup WNS after placement | -47 ps or better | -715.6 ps (miss, estimate on the slice's global-route views; T18 on R10's routed views: -690.8 ps; T16 on R8's views: -567.0 ps, u_buffer1's link RAM into run_pair over a net stretched by the final spread) | T19, T18, T16 |
@@ -138,7 +138,7 @@ parasitics, so it is an estimate.
 | RTL coverage, lines and branches | 90% | slice 100% / 99.6%, top 99.86% / 99.34% (ce8ba52) | `signoff --only coverage` |
 | Mutants, slice | 85% of the draw, 70% of control | 30 of 30, 16 of 20 (mutant 104 now caught by the malformed run; 15 of 20 on fb711e9 with the earlier bench) | `signoff --only mutants` with the bench of e90b37b |
 | Mutants, top | 85% of the draw, 70% of control | 30 of 30, 20 of 20 (ce8ba52) | `signoff --only mutants` |
-| Sign-off run on the routed slice | SIGNOFF PASS | R10 with its ECO, without `--record`: SIGNOFF FAIL with 23 checks passing (drc, lvs, routing, mutants, coverage, gatesim, power and crossings among them) and record failing, since runs/signoff.csv then held R8's figures and the earlier workload; open on slack (setup -34.6 ps at SS on 31 endpoints, hold -25.4 ps at FF), clocks (port skew 109.1 ps, clock slew 68.8 ps at TT on one pin), electrical (5,882 slew misses at SS) and ir (VSS 1.015%, VDD 0.994%). The run with `--record` that followed wrote the figures now in runs/signoff.csv; its log and verdict were lost with the machine it ran on, so that verdict is not known | `signoff run` on R10 with its ECO |
+| Sign-off run on the routed slice | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 23 checks pass (drc, lvs, routing, mutants, coverage, gatesim, power, crossings and equiv among them) and every failure is on the pending list: slack (setup -30.8 ps at SS on 30 endpoints, hold -25.2 ps at FF), clocks (port skew 108.9 ps, clock slew 66.3 ps at TT on one pin), electrical (5,880 slew misses at SS) and ir (VSS 1.012%, VDD 0.992%). The run wrote the figures now in runs/signoff.csv | `signoff run --record` on R11 with its ECO |
 | Sign-off run on the top's layout | SIGNOFF PASS | no whole run yet: the run of every check on T14 passed lock, size, design, equiv, placement, bench, coverage, gatesim, crossings, grid, rtl and power (structure after six unread AXI data bits were listed) and was ended by the OOM killer in drc at 47.4 GB; its timing checks read setup -1,267.0 ps, hold -450.5 ps at FF and 28,982 slew misses, and its timing audit ran past 60 minutes | `signoff run` on T14 |
 | Top setup / hold WNS, extracted, slice views | 0 ps | -1,280.4 / -450.5 ps at FF on a routing of 1.1 million violations (misses; T11: -926.5 / -313.2 ps) | T14, T11, final stage |
 | Flat timing across the hierarchy, setup / hold at SS in func mode | 0 ps | -936.4 / -667.2 ps (misses; FF -400.1 / -416.7 ps; shift mode meets setup, hold -343.7 ps) | sessions of `make signoff-flat` on T11 with R6 |
