@@ -824,7 +824,7 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - top_clock_t17.rst
    * - R11
      - ``dpx_slice``
-     - R10 rebuilt from synthesis on a new machine: same to the global route's repair, detailed route of ten iterations (155 left), route repair (0 left), Vt-swap ECO (1,250 swaps), final stage, GDS and views; no sign-off run
+     - R10 rebuilt from synthesis on a new machine: same to the global route's repair, detailed route of ten iterations (155 left), route repair (0 left), Vt-swap ECO (1,250 swaps), final stage, GDS and views; whole sign-off run with ``--record``: SIGNOFF OPEN (23 pass; open on ir, slack, clocks, electrical)
      - -30.8
      - -335.6
      - -24.1
@@ -855,6 +855,17 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 126,294
      - 70.7%
      - top_grt_t19.rst
+   * - T19, route
+     - ``dpx_top``
+     - one detailed-route iteration (1 h 23 min, 28.4 GB) and final stage on T19's repaired global route; clock check on the final database: 421 pins over 60 ps at SS, worst 321.9 ps, trunk share 88.8%; scan shift and SLVT (26.40%) pass
+     - -1,159.2
+     - -2,541,861.3
+     - -152.2
+     - 16,913 first (router's table), left after repair
+     - 132,137 after one iteration
+     - 126,294
+     - 70.7%
+     - top_route_t19.rst
    * - R9, placement
      - ``dpx_slice``
      - placement on the denser M5 grid, stopped at 20% overflow (commit 6f29f97)

@@ -16,45 +16,20 @@ and placed four times in `dpx_top`.
 ![dpx_top's layout of its current RTL after one detailed-route iteration, run T19 on the slice's global-route views](runs/dpx_top_route.png)
 
 The design is **not signed off**. Both levels are synthesized at full size and
-laid out. The slice's latest layout (R8, on the frozen RTL) is routed without
-a single violation of the router's rules, after ten detailed-route
-iterations and the route repair stage, and its sign-off run passes routing,
-LVS and DRC. A Vt-swap ECO on the routed block, which leaves every wire in
-place, takes its extracted setup from -88.5 to -64.7 ps and hold from -20.5
-to -17.9 ps at FF, and its sign-off stays open on slack, clocks, electrical
-and IR drop. Its GDS and views stand. The causes of those misses are traced
-to a few places on the layout (runs/slice_eco_route_r8.rst), and a second
-ECO that adds and moves cells there, legalizes only those and routes their
-nets again over the routed block now routes without a violation
-(`make slice-eco-fix`), but its incremental global route sent 460 nets more
-than 100 um around their span and its extracted setup is -988.8 ps, so it
-does not feed the GDS. A new layout, R9, copied each clock gate for every
-eight flops onto one register tree and halved the M5 strap pitch. Its IR
-estimate after the tree fell from 0.596% to 0.169%, and with a later fix to
-the tree's slew repair its first global route passes the project's clock
-check, but its detailed route left 4,106 violations at the ingress pins,
-where the hold buffers more than doubled, so the slice flow is R8's again
-(runs/slice_route_r9.rst). The top's storage
-was reworked after the freeze, and its synthesis now meets the size check
-(46,799 cells against 48,000). Its latest layout (T14, on that RTL with R7's
-slice views) has a clock tree that clocks the top's flops 430 ps earlier than
-before and a global route that still leaves 244,621 overflows in the band.
-Most of T14's worst window lies under slice 0's pins, where the tree's and
-the route's hold buffers filled the rows to 84%. T15, placed at a density
-of 0.45 in place of 0.60, leaves that window at 64% after the tree and
-149,286 overflows after its first global route. T16 moves the band's macro
-pairs to the band's two ends and spreads the repaired placement, and its
-first global route leaves 14,511 overflows, at x = 800 to 950 um where the
-router's cells now spread (runs/top_route_t16.rst). Probes that gave every
-long top net a strong driver cut the repair's buffers from 34,952 to about
-21,000 and the overflow of a route at the grid stage's adjustment from
-5,706 to 1,584, but read worse setup than T16 (-672.2 against -512.9 ps on
-the same resistance-aware route), so the band still needs a repeater plan.
-One detailed-route iteration of T14 leaves 1,145,412 violations, so the top
-has a layout of its current RTL but no route. A whole sign-off run on T14
-passed twelve checks before the kernel's out-of-memory killer ended it in
-drc at 47.4 GB (runs/top_signoff_t14.rst). Neither level has a whole
-sign-off run that passes.
+laid out. The slice's latest layout (R11, on the frozen RTL) routes without a
+violation of the router's rules after ten detailed-route iterations and the
+route repair stage, and a Vt-swap ECO on the routed block takes its setup to
+-30.8 ps at SS. Its whole sign-off run ends SIGNOFF OPEN: 23 checks pass,
+routing, DRC and LVS among them, and it stays open on slack (hold -25.2 ps at
+FF), clocks, electrical and IR drop (1.012% on VSS), each listed in
+signoff/pending with its cause. The top's latest layout (T19, on the slice's
+global-route views) has been taken through one detailed-route iteration and
+the final stage. It leaves 132,137 routing violations over a global route
+with 16,913 overflows, and its extracted setup is -1,159.2 ps, because the
+return lanes cross the band in one cycle. Its scan chains and SLVT share
+pass on that final database, and its clock check fails on slew (321.9 ps)
+and trunk share (88.8%). The top has no sign-off run on a routed layout that
+reached its end.
 
 ## RTL freeze and outline
 
@@ -118,21 +93,21 @@ parasitics, so it is an estimate.
 | Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 66.3 / 108.9 ps (misses, 1 of 12,679 pins over 60 ps, 26 of 3,068 port registers over; R10: 68.8 / 109.1 ps; R8: 74.4 / 99.9 ps) | R11 with its ECO, `signoff` clocks; R10, R8 |
 | Slice clock slew at SS, every clock pin | 60 ps | 182.7 ps (miss, 482 of 15,154 tree pins over at SS, 145 at FF; R10: 182.6 ps, 468 over; R8: 216.0 ps, 523 over; R7: 338.5 ps; gate copies on one register tree: 55.5 ps after the global-route repair, every mode and corner within 60 ps, not routed) | R11, R10, R8, `make slice-clock-check`; d128ecb on R9's placement, `make slice-clock-check-grt` |
 | Slice clock trunk share | 90% | 94.7% of 14,127.2 um (R10: 94.8%; R8: 94.6%) | R11, R10, R8, `make slice-clock-check` |
-| Top clock slew, every clock pin, SS and FF, both modes | 60 ps | 200.3 ps at SS at `clkbuf_split_21/A` after the global route's repair, 193 tree pins over at SS and 112 at FF (miss, estimate on the slice's global-route views; first route: 156.1 ps, 205 over; T17 on the placement views: 1,939.3 ps at `u_slice0/clk`, 268 over); not measured on a routed top | T19, `make top-clock-check-grt`; T17; `make top-clock-check` (in `make signoff`) not run |
-| Top clock trunk share | 90% | 100.0% of 20,476.1 um on M6 and M7 at global route after repair (T17: 100.0% of 22,788 um); not measured on a routed top | T19, as above |
+| Top clock slew, every clock pin, SS and FF, both modes | 60 ps | 321.9 ps at SS and 313.8 ps at FF at `clkbuf_split_21/A` on the final database after one detailed-route iteration, 421 of 19,084 tree pins over at SS and 223 at FF (miss, estimate on the slice's global-route views; after the global route's repair: 200.3 ps, 193 over) | T19, `make top-clock-check`, the step of `make signoff`; `make top-clock-check-grt` |
+| Top clock trunk share | 90% | 88.8% of 20,592.0 um on M6 and M7 on the final database (miss; 100.0% of 20,476.1 um at global route after repair) | T19, as above |
 | Top setup WNS after placement | -47 ps or better | -715.6 ps (miss, estimate on the slice's global-route views; T18 on R10's routed views: -690.8 ps; T16 on R8's views: -567.0 ps, u_buffer1's link RAM into run_pair over a net stretched by the final spread) | T19, T18, T16 |
 | Top scan chains, longest hop between neighbours | short | 132.2 um (T8: 1,060.8 um from a chain's last flop to its port) | T10, `check_floorplan.tcl` |
 | Top hold WNS after the clock tree and repair, FF / SS | 0 ps | -123.6 / -159.3 ps after 11,651 hold buffers (miss, estimate on the slice's global-route views; T18 on R10's views: -112.5 / -135.4 ps after 6,987; T16: -119.0 / -145.6 ps) | T19, T18, T16 |
 | Top flops' mean clock arrival after the tree, SS | as low as the slices allow | 726.2 ps (584.2 to 943.5 ps), the slices' clock pins with their views' latency within 6.3 ps of it (estimate on the slice's global-route views; T14: 813.2 ps) | tree of T19 |
 | Top global-route overflow | 0 | 16,913 after ten congestion iterations by the router's table, first route (miss; T18: 15,024; T16: 14,511; T14: 244,621, left after repair) | T19, T18, T16, T14 |
-| Top detailed-route violations | 0 | 1,145,412 after one iteration of 2 h 5 min (miss; T11: 1,383,646) | T14, T11 |
+| Top detailed-route violations | 0 | 132,137 after one iteration of 1 h 23 min (miss; T14: 1,145,412 after one; T11: 1,383,646) | T19, T14, T11 |
 | Top static IR drop, estimate on placement | 2% | 2.243% / 2.314% on VDD / VSS (miss; 23.14% / 12.33% with the old grid on T8) | T10, `make signoff-ir-estimate-top` |
 | Top axi_clk flops against core flops, mean clock arrival | balanced | 1,024.4 against 1,013.7 ps (T7 without the axi_clk chain: about 90 against 1,017 ps) | tree of T8 |
 | Slice utilization | 52% | 51.5% at the floorplan, 55.8% placed, 59.6% at global route | P8, G13 |
-| SLVT share, slice / top, of the netlist handed over | 35% at most | slice 28.95% on R10's final database (27.54% before its Vt-swap ECO; R11: 28.94%); top not measured on a final database (no routed top): 26.34% with the slices' cells and 18.03% of its own on T19's tree-stage database | R10, `make checks-slvt-slice CHECK_STAGE=6_final`, the step of `make signoff`; T19 with R11, `make checks-slvt-top` on `4_cts.odb` |
+| SLVT share, slice / top, of the netlist handed over | 35% at most | slice 28.94% on R11's final database (R10: 28.95%); top 26.40% with the slices' cells and 19.59% of its own on T19's final database with R11's final slices | R11, `make checks-slvt-slice CHECK_STAGE=6_final`, the step of `make signoff`; T19 with R11, `make checks-slvt-top` on T19's `6_final.odb` |
 | Slice instances | 26,000 planned | 74,046 placed, 84,797 at global route | P8, G13 |
 | Top cells at synthesis, buffers and ties aside | 48,000 at most (1.5 x the locked 32,000) | 46,799 (T8: 80,085) | `signoff --only size` on ce8ba52 |
-| Scan shift, every chain of both levels, netlist handed over | pass | slice pass on R10's and R11's final databases (4 chains of 3,170, 3,170, 3,170 and 3,169 flops, 3,698 shift cycles); top not run on a final database (no routed top): 20 chains in 3,928 shift cycles pass on T19's tree-stage database with R11's final slices | R10, `make checks-scan-slice CHECK_STAGE=6_final`, the step of `make signoff`; T19 with R11, `make checks-scan-top` on `4_cts.odb` |
+| Scan shift, every chain of both levels, netlist handed over | pass | pass: slice on R10's and R11's final databases (4 chains of 3,170, 3,170, 3,170 and 3,169 flops, 3,698 shift cycles); top on T19's final database with R11's final slices (20 chains, 3,928 shift cycles) | R11, `make checks-scan-slice CHECK_STAGE=6_final`, the step of `make signoff`; T19 with R11, `make checks-scan-top` on T19's `6_final.odb` |
 | Four-state reset, control outputs known | none unknown | none (slice 16, top 35 outputs) | `make checks-fourstate` (the top's again on 6ae9866, where an Icarus build error of cdb9d8e is gone) |
 | Gate-level bench, synthesized slice | pass | pass, three random starts and all ones | `signoff --only gatesim` |
 | RTL coverage, lines and branches | 90% | slice 100% / 99.6%, top 99.86% / 99.34% (ce8ba52) | `signoff --only coverage` |
@@ -140,7 +115,7 @@ parasitics, so it is an estimate.
 | Mutants, top | 85% of the draw, 70% of control | 30 of 30, 20 of 20 (ce8ba52) | `signoff --only mutants` |
 | Sign-off run on the routed slice | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 23 checks pass (drc, lvs, routing, mutants, coverage, gatesim, power, crossings and equiv among them) and every failure is on the pending list: slack (setup -30.8 ps at SS on 30 endpoints, hold -25.2 ps at FF), clocks (port skew 108.9 ps, clock slew 66.3 ps at TT on one pin), electrical (5,880 slew misses at SS) and ir (VSS 1.012%, VDD 0.992%). The run wrote the figures now in runs/signoff.csv | `signoff run --record` on R11 with its ECO |
 | Sign-off run on the top's layout | SIGNOFF PASS | no whole run yet: the run of every check on T14 passed lock, size, design, equiv, placement, bench, coverage, gatesim, crossings, grid, rtl and power (structure after six unread AXI data bits were listed) and was ended by the OOM killer in drc at 47.4 GB; its timing checks read setup -1,267.0 ps, hold -450.5 ps at FF and 28,982 slew misses, and its timing audit ran past 60 minutes | `signoff run` on T14 |
-| Top setup / hold WNS, extracted, slice views | 0 ps | -1,280.4 / -450.5 ps at FF on a routing of 1.1 million violations (misses; T11: -926.5 / -313.2 ps) | T14, T11, final stage |
+| Top setup / hold WNS, extracted, slice views | 0 ps | -1,159.2 ps at SS / -152.2 ps at FF on a routing of 132,137 violations (misses, estimate on the slice's global-route views; T14: -1,280.4 / -450.5 ps) | T19, T14, final stage |
 | Flat timing across the hierarchy, setup / hold at SS in func mode | 0 ps | -936.4 / -667.2 ps (misses; FF -400.1 / -416.7 ps; shift mode meets setup, hold -343.7 ps) | sessions of `make signoff-flat` on T11 with R6 |
 | Static IR drop with layout, top / slice, estimate at default activity | 2% / 1% | 2.829% / 1.197% on VDD (misses) | `make signoff-ir` on T11 with R6 |
 
