@@ -102,8 +102,13 @@ func mode at each corner.
 
 The detailed route put 2,303.7 um of the wire above the leaves on M2 to M5
 (M5 963.3 um, M4 606.2 um, M3 452.8 um, M2 281.4 um), where the global
-route had none. It was not traced whether this is pin access or detours
-round the iteration's shorts.
+route had none. A probe on the final database read the M2 to M5 wire of
+the 478 routed clock nets whose loads are all tree buffers: 1,708 um in
+6,182 segments, none longer than 8 um. It is the pin access of the tree
+buffers (M1 pins), not detours. The upper nets average about 35 um of
+wire, so a few microns of access on each net cost about a tenth of the
+share. More repeaters on long clock nets give shorter nets and so lower the
+share further.
 
 The worst pins are ``clkbuf_split_21/A`` (321.9 ps), ``clkbuf_4_14_0_clk/A``
 (307.6 ps), ``clkbuf_4_15_0_clk/A`` (225.6 ps), ``clkbuf_slice_u_slice0_7/A``
