@@ -217,10 +217,9 @@ free header slot, no free payload pair, or no room in its enqueue queue,
 which holds 4 ended packets beyond the TM's 8 credits, for a packet that
 has ended. Under uniform traffic at 188 bits per cycle, with the TM answering
 at once and every egress ready, the block takes the whole load on average
-for packets of 96 bytes, 104 to 128 bytes and 133 to 1,500 bytes. At 97 to
-103 bytes it takes 173 to 188 bits per cycle, at 129 to 132 bytes 182 to
-188, and at 9,000 bytes 163 to 171. Ready can still fall for a cycle while a
-cell waits for its bank.
+for packets of 96 bytes, 105 to 128 bytes and 134 to 5,000 bytes, and less
+at the other sizes (section Order and rate). Ready can still fall for a
+cycle while a cell waits for its bank.
 
 Enqueue link
 ------------
@@ -351,10 +350,12 @@ Order and rate
 - Egress may pause inside a packet (``egr<i>_valid`` low) while another
   owner's beats are on their way.
 - With every ``egr<i>_ready`` high and uniform traffic at 188 bits per cycle
-  of packets of 96 bytes, 104 to 128 bytes or 133 to 1,500 bytes, each port
+  of packets of 96 bytes, 105 to 128 bytes or 134 to 5,000 bytes, each port
   group takes the whole load on ingress, and each egress carries what is
-  sent to it. At 97 to 103, 129 to 132 and 9,000 bytes both directions fall
-  short, to as low as 173, 182 and 163 bits per cycle.
+  sent to it. At 97 to 104, 129 to 133 and 5,001 to 8,206 bytes both
+  directions can fall short, to as low as 174.7, 182.6 and 186.3 bits per
+  cycle. From 8,207 bytes, where the payload passes 8,192 bytes, up to the
+  largest packet of 9,230 bytes they carry 164.4 to 171.0 bits per cycle.
 - With no other traffic, the first beat of a dequeued packet is valid at
   ``egr<i>`` 14 cycles after the edge that samples its descriptor, the most
   that the requirements allow: if ``tm<i>_deq_valid`` is sampled at edge 0,

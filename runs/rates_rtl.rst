@@ -192,6 +192,283 @@ absorb a small shortfall for tens of thousands of cycles, and the
 the smallest full-rate size is at least 134 bytes. These runs used the same
 bench with ``+window=240000``.
 
+Bands over 240,000 cycles
+-------------------------
+
+We ran every band edge again on the long window with all eight seeds, and
+the long packets up to the largest that the block carries. That packet is
+9,230 bytes, a payload of 9,216 bytes (the interface's limit) behind the
+14-byte strip, and it is also the largest size that the bench's uniform mode
+accepts. The bench and the RTL are those of commit c8cc4d6, whose RTL is
+that of ce8ba52.
+
+The method is the one above, with 240,000 cycles after 4,000 of warm-up.
+Rounded up to whole periods of the sources' schedule, the windows are
+240,000 to 258,440 cycles long (258,440 at 9,230 bytes). The target clears
+its runs at every call, so the sweep was made in two output folders::
+
+    nice -n 10 make -k rates-rtl RATES_RTL_OUT=build/rates_rtl_long RATES_RTL_JOBS=3 \
+      RATES_RTL_WARMUP=4000 RATES_RTL_WINDOW=240000 \
+      RATES_RTL_SIZES="$(seq -s ' ' 96 161) 193 257 500 1000 1500 1501 2000 3000 4500 5000 6000 7000 7500 8000 8192 8206 8207 8300 8500 9000 9230"
+    nice -n 10 make -k rates-rtl RATES_RTL_OUT=build/rates_rtl_long_edge RATES_RTL_JOBS=3 \
+      RATES_RTL_WARMUP=4000 RATES_RTL_WINDOW=240000 RATES_RTL_SIZES="5200 5454 5455 5700"
+
+The first call took 2 h 7 min for 696 runs after a build of 9 min 44 s. A
+single run took about 38 s, both at 104 and at 9,230 bytes. The second call
+took 5 min 40 s for 32 runs on a copy of the first folder's bench. Every one
+of the 728 runs ended in BENCH PASS with its four figures. We added the
+second call after 5,000 bytes passed and 6,000 bytes fell short, to find
+that edge.
+
+The criterion is the one above: a size is full rate when every ingress group
+takes 188.00 bits per cycle on every seed. A run is short when its lowest
+ingress group reads less. Bits per cycle, range over seeds 1 to 8 (and over
+the sizes of a row):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Runs short
+     - Ingress mean
+     - Ingress lowest group
+     - Egress mean
+     - Egress lowest group
+   * - 96
+     - 0 of 8
+     - 188.00
+     - 188.00
+     - 188.00
+     - 186.20 to 187.84
+   * - 97
+     - 8 of 8
+     - 174.72 to 176.45
+     - 174.52 to 175.98
+     - 174.68 to 176.45
+     - 172.83 to 175.83
+   * - 98
+     - 8 of 8
+     - 176.33 to 177.70
+     - 175.98 to 177.21
+     - 176.26 to 177.65
+     - 175.05 to 177.12
+   * - 99
+     - 8 of 8
+     - 178.59 to 179.60
+     - 178.26 to 179.35
+     - 178.51 to 179.52
+     - 177.29 to 179.16
+   * - 100
+     - 8 of 8
+     - 180.69 to 181.79
+     - 180.39 to 181.36
+     - 180.58 to 181.71
+     - 180.01 to 181.19
+   * - 101
+     - 8 of 8
+     - 182.27 to 183.44
+     - 182.00 to 183.08
+     - 182.16 to 183.30
+     - 180.46 to 182.99
+   * - 102
+     - 8 of 8
+     - 183.55 to 185.54
+     - 182.74 to 185.25
+     - 183.42 to 185.38
+     - 182.22 to 184.98
+   * - 103
+     - 8 of 8
+     - 185.46 to 186.88
+     - 184.94 to 186.35
+     - 185.31 to 186.71
+     - 184.42 to 186.07
+   * - 104
+     - 5 of 8
+     - 187.34 to 188.00
+     - 186.87 to 188.00
+     - 187.19 to 187.97
+     - 185.92 to 187.83
+   * - 105 to 128
+     - 0 of 192
+     - 188.00
+     - 188.00
+     - 187.98 to 188.03
+     - 185.38 to 187.82
+   * - 129
+     - 8 of 8
+     - 182.76 to 183.83
+     - 182.08 to 183.45
+     - 182.56 to 183.66
+     - 181.56 to 183.16
+   * - 130
+     - 8 of 8
+     - 184.03 to 185.06
+     - 183.43 to 184.90
+     - 183.83 to 184.87
+     - 182.71 to 184.59
+   * - 131
+     - 8 of 8
+     - 185.61 to 186.95
+     - 184.81 to 186.46
+     - 185.39 to 186.74
+     - 184.42 to 186.33
+   * - 132
+     - 7 of 8
+     - 186.73 to 188.00
+     - 186.18 to 188.00
+     - 186.50 to 187.95
+     - 185.04 to 186.88
+   * - 133
+     - 1 of 8
+     - 187.28 to 188.00
+     - 186.84 to 188.00
+     - 187.08 to 188.01
+     - 185.82 to 187.67
+   * - 134 to 161
+     - 0 of 224
+     - 188.00
+     - 188.00
+     - 187.94 to 188.05
+     - 185.23 to 187.93
+   * - 193, 257, 500, 1,000, 1,500
+     - 0 of 40
+     - 188.00
+     - 188.00
+     - 187.95 to 188.08
+     - 182.31 to 187.63
+   * - 1,501, 2,000, 3,000, 4,500, 5,000
+     - 0 of 40
+     - 188.00 to 188.03
+     - 188.00
+     - 187.84 to 188.17
+     - 177.40 to 187.49
+   * - 5,200
+     - 2 of 8
+     - 187.93 to 188.00
+     - 187.71 to 188.00
+     - 187.74 to 188.04
+     - 176.26 to 185.59
+   * - 5,454
+     - 2 of 8
+     - 187.71 to 188.02
+     - 186.81 to 188.00
+     - 187.69 to 188.13
+     - 178.07 to 186.10
+   * - 5,455
+     - 0 of 8
+     - 188.00 to 188.05
+     - 188.00
+     - 187.92 to 188.16
+     - 178.24 to 186.14
+   * - 5,700
+     - 5 of 8
+     - 187.94 to 188.01
+     - 187.80 to 188.00
+     - 187.79 to 188.04
+     - 175.46 to 184.90
+   * - 6,000
+     - 3 of 8
+     - 187.65 to 188.00
+     - 186.85 to 188.00
+     - 187.56 to 188.03
+     - 178.76 to 186.08
+   * - 7,000
+     - 4 of 8
+     - 187.88 to 188.07
+     - 187.71 to 188.00
+     - 187.79 to 188.13
+     - 175.09 to 184.73
+   * - 7,500
+     - 5 of 8
+     - 187.32 to 188.01
+     - 186.06 to 188.00
+     - 187.22 to 188.07
+     - 173.58 to 186.38
+   * - 8,000
+     - 8 of 8
+     - 187.34 to 188.04
+     - 186.48 to 187.94
+     - 187.23 to 188.11
+     - 166.95 to 186.40
+   * - 8,192
+     - 7 of 8
+     - 186.38 to 188.02
+     - 185.34 to 188.00
+     - 186.31 to 188.04
+     - 178.72 to 184.82
+   * - 8,206
+     - 7 of 8
+     - 187.24 to 188.05
+     - 186.76 to 188.00
+     - 187.20 to 188.09
+     - 178.54 to 185.01
+   * - 8,207
+     - 8 of 8
+     - 164.75 to 171.03
+     - 158.81 to 164.12
+     - 164.69 to 171.02
+     - 153.07 to 168.65
+   * - 8,300
+     - 8 of 8
+     - 164.45 to 169.04
+     - 160.45 to 166.12
+     - 164.39 to 168.96
+     - 152.39 to 162.09
+   * - 8,500
+     - 8 of 8
+     - 165.63 to 169.66
+     - 160.54 to 167.76
+     - 165.45 to 169.48
+     - 147.31 to 163.51
+   * - 9,000
+     - 8 of 8
+     - 165.33 to 169.69
+     - 161.83 to 166.50
+     - 165.25 to 169.69
+     - 154.40 to 164.38
+   * - 9,230
+     - 8 of 8
+     - 167.41 to 170.22
+     - 161.41 to 165.65
+     - 167.38 to 170.08
+     - 155.79 to 165.71
+
+By this criterion the block carries 96 bytes, 105 to 128 bytes, every size
+from 134 to 161 bytes and each measured size from 193 to 5,000 bytes at full
+rate, and 5,455 bytes as well. The smallest full-rate size is 134 bytes. The
+runs at 104 and 133 bytes repeat the figures of the section above exactly.
+The misses fall into four bands:
+
+- 97 to 104 bytes, 174.68 to 188.00 in the direction means, short on every
+  seed up to 103 bytes and on 5 of 8 at 104 bytes.
+- 129 to 133 bytes, 182.56 to 188.01, short on 7 of 8 seeds at 132 bytes and
+  on 1 of 8 at 133 bytes.
+- 5,200 to 8,206 bytes, 186.31 to 188.16. Every measured size but 5,455
+  bytes is short on 2 to 8 of the 8 seeds. At each size the worst ingress
+  group falls 1.1 to 10.0 packets behind its offered load over the window
+  (10.0 at 8,192 bytes with seed 4), which is more than one packet left over
+  at the window's end. We have not traced the cause. It is not the pair count, because
+  5,454 bytes (a payload of 85 pairs, three packets fit in 256) is short on
+  2 seeds while 5,455 bytes (86 pairs) is not.
+- 8,207 to 9,230 bytes, 164.39 to 171.03. A payload above 8,192 bytes takes
+  more than 128 of its owner's 256 pairs, so a second packet no longer fits
+  while the first waits for a busy egress, the cause that the rate model
+  gives for 9,000 bytes. The step falls exactly there, from 187.20 to 188.09
+  at 8,206 bytes to 164.69 to 171.03 at 8,207 bytes.
+
+An ingress mean above 188.00 (up to 188.07) is a source that catches up on a
+backlog from before the window. Egress means above it come from the stored
+backlog falling over the window.
+
+Nothing failed. These were not checked:
+
+- Sizes between the sampled points above 161 bytes. The full-rate band from
+  134 to 5,000 bytes and the short band from 5,200 to 8,206 bytes rest on
+  their sampled sizes, and 5,001 to 5,199 bytes were not run.
+- Whether the shortfall at 5,200 to 8,206 bytes keeps growing on a longer
+  window.
+- A warm-up of 6,000 cycles. Every run used 4,000.
+
 Workload
 --------
 
@@ -221,9 +498,8 @@ mutants 30 of 30 and 20 of 20). The slice's bench passes on it too.
 Not run
 -------
 
-- Sizes under 96 bytes, from 161 to 1,499 bytes and from 1,501 to 8,999
-  bytes.
-- The 240,000-cycle window at the other sizes and seeds.
+- Sizes under 96 bytes, and the sizes between the sampled points above 161
+  bytes (section Bands over 240,000 cycles).
 - The workload on the synthesized and final netlists (gatesim), which now
   simulates 65,751 cycles in place of 4,271.
 - The power check on the new window, which needs the layout.

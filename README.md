@@ -81,8 +81,9 @@ parasitics, so it is an estimate.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Line rate, bench workload (97 bytes to random destinations, lower of the two direction means) | 188 bits/cycle | 176.1 bits/cycle (miss; ingress 176.2, lowest ingress port group 175.7) | bench `+test=workload`, seed 1, 60,140 cycles after 4,000 |
-| Smallest packet carried at full rate, uniform traffic | 96 bytes | 133 bytes (miss). Over seeds 1 to 8 the direction means read 173.2 to 176.7 bits/cycle at 97 bytes, 175.4 to 178.5 at 98, 178.4 to 180.4 at 99, 180.1 to 182.2 at 100, 182.2 to 184.2 at 101, 183.1 to 186.9 at 102, 185.4 to 187.6 at 103, 181.9 to 184.9 at 129, 184.4 to 186.6 at 130, 184.4 to 188.0 at 131 and 186.7 to 188.0 at 132. 96 and 104 to 128 bytes reach 188 | `make rates-rtl`, seeds 1 to 8, 60,000 cycles after 4,000 |
-| Line rate at 9,000 bytes, uniform traffic | 188 bits/cycle | 163.0 to 170.5 bits/cycle (miss) | `make rates-rtl`, seeds 1 to 8, 72,000 cycles after 4,000 |
+| Smallest packet carried at full rate, uniform traffic | 96 bytes | 134 bytes (miss). Over seeds 1 to 8 the direction means read 174.7 to 176.5 bits/cycle at 97 bytes, 176.3 to 177.7 at 98, 178.5 to 179.6 at 99, 180.6 to 181.8 at 100, 182.2 to 183.4 at 101, 183.4 to 185.5 at 102, 185.3 to 186.9 at 103, 187.2 to 188.0 at 104 (short on 5 seeds), 182.6 to 183.8 at 129, 183.8 to 185.1 at 130, 185.4 to 187.0 at 131, 186.5 to 188.0 at 132 (short on 7 seeds) and 187.1 to 188.0 at 133 (short on 1 seed). 96, 105 to 128 and 134 to 5,000 bytes reach 188 | `make rates-rtl RATES_RTL_WINDOW=240000` with the sizes of its run record, seeds 1 to 8, 240,000 cycles after 4,000 |
+| Line rate, 1,501 to 8,206 bytes, uniform traffic | 188 bits/cycle | 188 at 1,501 to 5,000 bytes; 186.3 to 188.2 bits/cycle at 5,200 to 8,206 bytes (miss; every measured size there but 5,455 bytes is short on 2 to 8 of 8 seeds, 8,192 bytes down to 186.3) | `make rates-rtl RATES_RTL_WINDOW=240000` with the sizes of its run record, seeds 1 to 8, 240,000 cycles after 4,000 |
+| Line rate, 8,207 bytes (payload 8,193) to the largest packet of 9,230 bytes, uniform traffic | 188 bits/cycle | 164.4 to 171.0 bits/cycle (miss; 164.7 to 171.0 at 8,207 bytes, 165.3 to 169.7 at 9,000, 167.4 to 170.2 at 9,230) | `make rates-rtl RATES_RTL_WINDOW=240000` with the sizes of its run record, seeds 1 to 8, 240,000 cycles after 4,000, up to 258,440 cycles at 9,230 bytes |
 | Dequeue to first egress byte | 14 cycles | 14 cycles | bench `+test=idle` |
 | Slice setup WNS after placement, ideal clock | -47 ps or better | -37.5 ps (P5: -34.6 ps) | P8, P5 |
 | Slice setup / hold WNS after the clock tree and repair | 0 ps | -64.5 / 6.3 ps at FF (setup miss; C12 on f537b31: -21.6 / -5.0 ps) | C16, C12 |
@@ -120,16 +121,27 @@ parasitics, so it is an estimate.
 | Static IR drop with layout, top / slice, estimate at default activity | 2% / 1% | 2.829% / 1.197% on VDD (misses) | `make signoff-ir` on T11 with R6 |
 
 The rate misses are measured on the RTL by `make rates-rtl`, which runs the
-bench's uniform mode (runs/rates_rtl.rst). Each ingress is offered exactly
+bench's uniform mode (run record *Line rate of the RTL under uniform
+traffic*, section Bands over 240,000 cycles). Each ingress is offered exactly
 188 bits per cycle in packets of one size, each packet goes to a random
-egress port group, and every egress is ready. The sizes that miss lie just
-above a multiple of 32 bytes, where each owner's lane and each egress must
-run at 0.88 to 0.97 beats per cycle. With a dequeue queue of 8 and a
-look-ahead of 4 the router then often has no packet for an owner whose lane
-comes free. In the rate model, jumbo packets that wait for a busy egress use
-up their owner's 256 pairs. Over 240,000 cycles 104 and 133 bytes miss as
-well (on 5 and 1 of 8 seeds), so the 60,000-cycle window does not settle the
-edges of the bands. The bench's workload now runs this traffic at 97 bytes.
+egress port group, and every egress is ready. We count a size as full rate
+when every ingress port group takes 188.00 bits per cycle on every seed over
+240,000 cycles. By that rule the block carries 96 bytes, 105 to 128 bytes
+and 134 to 5,000 bytes at full rate, and misses at these sizes:
+
+- 97 to 104 and 129 to 133 bytes, just above a multiple of 32 bytes, where
+  each owner's lane and each egress must run at 0.88 to 0.97 beats per
+  cycle. With a dequeue queue of 8 and a look-ahead of 4 the router then
+  often has no packet for an owner whose lane comes free.
+- 5,200 to 8,206 bytes, where every measured size but 5,455 bytes falls
+  short on some seeds, by up to 1.7 bits per cycle in the direction means.
+  We have not traced the cause.
+- 8,207 bytes to the largest packet of 9,230 bytes. A payload above 8,192
+  bytes takes more than 128 of its owner's 256 pairs, so a second packet no
+  longer fits while the first waits for a busy egress, and the rate drops to
+  164.4 to 171.0 bits per cycle.
+
+The bench's workload now runs this traffic at 97 bytes.
 Its figure is the lower of the two direction means over the port groups,
 because each egress group carries only the random share of the traffic that
 it is sent.
