@@ -96,11 +96,11 @@ parasitics, so it is an estimate.
 | Slice clock trunk share | 90% | 94.7% of 14,127.2 um (R10: 94.8%; R8: 94.6%) | R11, R10, R8, `make slice-clock-check` |
 | Top clock slew, every clock pin, SS and FF, both modes | 60 ps | 321.9 ps at SS and 313.8 ps at FF at `clkbuf_split_21/A` on the final database after one detailed-route iteration, 421 of 19,084 tree pins over at SS and 223 at FF (miss, estimate on the slice's global-route views; after the global route's repair: 200.3 ps, 193 over) | T19, `make top-clock-check`, the step of `make signoff`; `make top-clock-check-grt` |
 | Top clock trunk share | 90% | 88.8% of 20,592.0 um on M6 and M7 on the final database (miss; 100.0% of 20,476.1 um at global route after repair) | T19, as above |
-| Top setup WNS after placement | -47 ps or better | -715.6 ps (miss, estimate on the slice's global-route views; T18 on R10's routed views: -690.8 ps; T16 on R8's views: -567.0 ps, u_buffer1's link RAM into run_pair over a net stretched by the final spread) | T19, T18, T16 |
+| Top setup WNS after placement | -47 ps or better | -674.8 ps (miss, estimate on R11's routed views and typical-only SRAM views; T19 on R11's global-route views: -715.6 ps; T16 on R8's views: -567.0 ps, u_buffer1's link RAM into run_pair over a net stretched by the final spread) | T20, T19, T16 |
 | Top scan chains, longest hop between neighbours | short | 132.2 um (T8: 1,060.8 um from a chain's last flop to its port) | T10, `check_floorplan.tcl` |
-| Top hold WNS after the clock tree and repair, FF / SS | 0 ps | -123.6 / -159.3 ps after 11,651 hold buffers (miss, estimate on the slice's global-route views; T18 on R10's views: -112.5 / -135.4 ps after 6,987; T16: -119.0 / -145.6 ps) | T19, T18, T16 |
-| Top flops' mean clock arrival after the tree, SS | as low as the slices allow | 726.2 ps (584.2 to 943.5 ps), the slices' clock pins with their views' latency within 6.3 ps of it (estimate on the slice's global-route views; T14: 813.2 ps) | tree of T19 |
-| Top global-route overflow | 0 | 16,913 after ten congestion iterations by the router's table, first route (miss; T18: 15,024; T16: 14,511; T14: 244,621, left after repair) | T19, T18, T16, T14 |
+| Top hold WNS after the clock tree and repair, FF / SS | 0 ps | -123.3 / -153.2 ps after 6,251 hold buffers (miss, estimate on R11's routed views; T19 on the global-route views: -123.6 / -159.3 ps after 11,651; T16: -119.0 / -145.6 ps) | T20, T19, T16 |
+| Top flops' mean clock arrival after the tree, SS | as low as the slices allow | 750.5 ps (564.1 to 965.9 ps), the slices' clock pins with their views' latency within 12.3 ps of it (estimate on R11's routed views; T19: 726.2 ps; T14: 813.2 ps) | tree of T20 |
+| Top global-route overflow | 0 | 15,854 after ten congestion iterations by the router's table, first route (miss; T19: 16,913; T16: 14,511; T14: 244,621, left after repair) | T20, T19, T16, T14 |
 | Top detailed-route violations | 0 | 132,137 after one iteration of 1 h 23 min (miss; T14: 1,145,412 after one; T11: 1,383,646) | T19, T14, T11 |
 | Top static IR drop, estimate on placement | 2% | 2.243% / 2.314% on VDD / VSS (miss; 23.14% / 12.33% with the old grid on T8) | T10, `make signoff-ir-estimate-top` |
 | Top axi_clk flops against core flops, mean clock arrival | balanced | 1,024.4 against 1,013.7 ps (T7 without the axi_clk chain: about 90 against 1,017 ps) | tree of T8 |
