@@ -100,7 +100,11 @@ on slew only. Shift mode reads as func mode at each corner.
 The split buffers' input nets no longer lead the list: after the tree's
 upper buffers (``clkbuf_0_clk`` 85.8 ps, ``clkbuf_slices_feed`` 77.1 ps at
 SS) come register-tree leaves at 67.9 to 77.4 ps. More pins are over at SS
-than on T19 and fewer at FF. The leaf net of the worst flop was not read.
+than on T19 and fewer at FF. A probe of the database found the worst flop on ``u_buffer1/alloc_clk``,
+which its clock gate (``ICGx2``) drives without a tree: 8 flops over a
+43.2 um span, the tree stage's rule for gates with a few flops. The
+worst FF pin, ``clkload9``, is a load on a split net of 7 loads within
+27.5 um.
 
 Not run
 -------
