@@ -868,14 +868,14 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - top_route_t19.rst
    * - T20
      - ``dpx_top``
-     - placement, tree stage with the long-clock-net repeaters after the splits (73 splits, 113 repeaters) and hold repair (6,251 buffers), first global route, on R11's routed views (commit b5982e8, 8 threads); clock check on the first route: 232 pins over 60 ps at SS, worst 183.1 ps, trunk share 100.0%; the route's repair was still running
-     - -1,118.2
-     - -1,703,674.5
-     - -160.3
-     - 15,854 first (router's table)
+     - placement, tree stage with the long-clock-net repeaters after the splits (73 splits, 113 repeaters) and hold repair (6,251 buffers), first global route, on R11's routed views (commit b5982e8, 8 threads); clock check on the first route: 232 pins over 60 ps at SS, worst 183.1 ps; repair at global route; clock check after it: 174 pins over at SS, worst 110.6 ps, trunk share 100.0%
+     - -921.9
+     - -1,716,649.3
+     - -115.1
+     - 15,854 first (router's table), left after repair
      - not run
-     - 107,379
-     - 69.3%
+     - 128,222
+     - 70.7%
      - top_grt_t20.rst
    * - R9, placement
      - ``dpx_slice``

@@ -106,9 +106,53 @@ which its clock gate (``ICGx2``) drives without a tree: 8 flops over a
 worst FF pin, ``clkload9``, is a load on a split net of 7 loads within
 27.5 um.
 
+Repair at global route
+----------------------
+
+The stage's repair took about 1 h 10 min and ends the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T19 after repair
+     - T20 after repair
+   * - instances, inserted buffers
+     - 126,294, 33,468
+     - 128,222, 35,056 (repair_design 17,623 buffers, setup repair 426, hold repair 2,780, RSZ-0062 and RSZ-0064)
+   * - utilization
+     - 70.7%
+     - 70.7%
+   * - setup WNS / TNS at SS
+     - -918.3 / -1,833,903.6 ps
+     - -921.9 / -1,716,649.3 ps
+   * - hold WNS at FF / SS
+     - -129.9 / -166.3 ps
+     - -115.1 / -135.6 ps
+
+``make top-clock-check-grt`` on the stage's database fails on slew only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T19, SS / FF
+     - T20, SS / FF
+   * - tree pins over 60 ps
+     - 193 / 112
+     - 174 / 63 of 19,066
+   * - worst slew
+     - 200.3 / 196.4 ps at ``clkbuf_split_21/A``
+     - 110.6 ps at SS at the clock pin of ``u_buffer1/alloc_pair_n[1]``, 97.3 ps at FF at ``clkbuf_5_7_0_clk/A``
+   * - trunk share on M6 and M7
+     - 100.0% of 20,476.1 um
+     - 100.0% of 21,754.6 um
+
+With the repeaters after the splits, the worst pin after the repair reads
+about half of T19's, and the worst at SS is again a flop behind the clock
+gate of ``u_buffer1/alloc_clk``.
+
 Not run
 -------
 
-The stage's repair at global route was still running when this record was
-written, so T20 has no repaired global route, detailed route or final
-database here.
+No detailed route or final stage on T20 yet.

@@ -94,7 +94,7 @@ parasitics, so it is an estimate.
 | Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 66.3 / 108.9 ps (misses, 1 of 12,679 pins over 60 ps, 26 of 3,068 port registers over; R10: 68.8 / 109.1 ps; R8: 74.4 / 99.9 ps) | R11 with its ECO, `signoff` clocks; R10, R8 |
 | Slice clock slew at SS, every clock pin | 60 ps | 182.7 ps (miss, 482 of 15,154 tree pins over at SS, 145 at FF; R10: 182.6 ps, 468 over; R8: 216.0 ps, 523 over; R7: 338.5 ps; gate copies on one register tree: 55.5 ps after the global-route repair, every mode and corner within 60 ps, not routed) | R11, R10, R8, `make slice-clock-check`; d128ecb on R9's placement, `make slice-clock-check-grt` |
 | Slice clock trunk share | 90% | 94.7% of 14,127.2 um (R10: 94.8%; R8: 94.6%) | R11, R10, R8, `make slice-clock-check` |
-| Top clock slew, every clock pin, SS and FF, both modes | 60 ps | 321.9 ps at SS and 313.8 ps at FF at `clkbuf_split_21/A` on the final database after one detailed-route iteration, 421 of 19,084 tree pins over at SS and 223 at FF (miss, estimate on the slice's global-route views; after the global route's repair: 200.3 ps, 193 over) | T19, `make top-clock-check`, the step of `make signoff`; `make top-clock-check-grt` |
+| Top clock slew, every clock pin, SS and FF, both modes | 60 ps | 321.9 ps at SS and 313.8 ps at FF at `clkbuf_split_21/A` on the final database after one detailed-route iteration, 421 of 19,084 tree pins over at SS and 223 at FF (miss, estimate on the slice's global-route views; after the global route's repair: 200.3 ps, 193 over). T20, with the long-clock-net repeaters after the splits, reads 110.6 ps at SS and 174 pins over after the global route's repair, not routed | T19, `make top-clock-check`, the step of `make signoff`; T20, `make top-clock-check-grt` |
 | Top clock trunk share | 90% | 88.8% of 20,592.0 um on M6 and M7 on the final database (miss; 100.0% of 20,476.1 um at global route after repair) | T19, as above |
 | Top setup WNS after placement | -47 ps or better | -674.8 ps (miss, estimate on R11's routed views and typical-only SRAM views; T19 on R11's global-route views: -715.6 ps; T16 on R8's views: -567.0 ps, u_buffer1's link RAM into run_pair over a net stretched by the final spread) | T20, T19, T16 |
 | Top scan chains, longest hop between neighbours | short | 132.2 um (T8: 1,060.8 um from a chain's last flop to its port) | T10, `check_floorplan.tcl` |
