@@ -22,7 +22,7 @@ route repair stage, and a Vt-swap ECO on the routed block takes its setup to
 -30.8 ps at SS. Its whole sign-off run ends SIGNOFF OPEN: 23 checks pass,
 routing, DRC and LVS among them, and it stays open on slack (hold -25.2 ps at
 FF), clocks, electrical and IR drop (1.012% on VSS), each listed in
-signoff/pending with its cause. The top's latest layout (T19, on the slice's
+signoff/pending with its cause. The top's latest routed layout (T19, on the slice's
 global-route views) has been taken through one detailed-route iteration and
 the final stage. It leaves 132,137 routing violations over a global route
 with 16,913 overflows, and its extracted setup is -1,159.2 ps, because the
