@@ -877,6 +877,17 @@ views scaled by the measured SS/TT ratio, so every slack here is an estimate.
      - 128,222
      - 70.7%
      - top_grt_t20.rst
+   * - T20, route
+     - ``dpx_top``
+     - one detailed-route iteration (1 h 3 min, 29.1 GB), final stage and GDS on T20's repaired global route; clock check on the final database: 399 pins over 60 ps at SS, worst 168.9 ps, trunk share 88.4%; scan shift and SLVT (26.30%) pass; sign-off checks in groups: ir 1.088%, power 517.5 mW, drc ended by the OOM killer
+     - -1,149.2
+     - -2,443,516.5
+     - -123.2
+     - 15,854 first (router's table), left after repair
+     - 129,597 after one iteration
+     - 128,222
+     - 70.7%
+     - top_route_t20.rst
    * - R9, placement
      - ``dpx_slice``
      - placement on the denser M5 grid, stopped at 20% overflow (commit 6f29f97)

@@ -13,7 +13,7 @@ and placed four times in `dpx_top`.
 
 ![dpx_slice after detailed routing, route repair and the Vt-swap ECO, run R11](runs/dpx_slice_route.png)
 
-![dpx_top's layout of its current RTL after one detailed-route iteration, run T19 on the slice's global-route views](runs/dpx_top_route.png)
+![dpx_top's layout of its current RTL and flow after one detailed-route iteration, run T20 on R11's routed slice views](runs/dpx_top_route.png)
 
 The design is **not signed off**. Both levels are synthesized at full size and
 laid out. The slice's latest layout (R11, on the frozen RTL) routes without a
@@ -22,14 +22,20 @@ route repair stage, and a Vt-swap ECO on the routed block takes its setup to
 -30.8 ps at SS. Its whole sign-off run ends SIGNOFF OPEN: 23 checks pass,
 routing, DRC and LVS among them, and it stays open on slack (hold -25.2 ps at
 FF), clocks, electrical and IR drop (1.012% on VSS), each listed in
-signoff/pending with its cause. The top's latest routed layout (T19, on the slice's
-global-route views) has been taken through one detailed-route iteration and
-the final stage. It leaves 132,137 routing violations over a global route
-with 16,913 overflows, and its extracted setup is -1,159.2 ps, because the
-return lanes cross the band in one cycle. Its scan chains and SLVT share
-pass on that final database, and its clock check fails on slew (321.9 ps)
-and trunk share (88.8%). The top has no sign-off run on a routed layout that
-reached its end.
+signoff/pending with its cause. The top's latest layout (T20, its current RTL and flow on
+R11's routed slice views) has been taken through one detailed-route
+iteration, the final stage and its GDS. It leaves 129,597 routing violations
+by the router's count over a global route with 15,854 overflows, and its
+extracted setup is -1,149.2 ps, because the return lanes cross the band in
+one cycle. Its scan chains and SLVT share pass on that final database, and
+its clock check fails on slew (168.9 ps) and trunk share (88.4%). Sign-off
+runs of its checks in groups (`signoff run --only`) pass lock, size, design,
+bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings,
+placement, macros, grid, power, ir (1.088% against 2%), corners and
+parasitics, and fail routing, slack and electrical; drc was ended by the OOM
+killer, so drc and lvs have no result, and the timing audit of clocks, sdc,
+constrained and exceptions had not ended when these figures were taken. The
+top has no whole sign-off run.
 
 ## RTL freeze and outline
 
@@ -58,7 +64,7 @@ with the flow of d62cb54; P8, C16, G12 and R7 on fb711e9 with the flow of
 sign-off run after the final stage of 29831cb), and R8's ECO with the flow of
 d0dabaf; R9 on fb711e9 with the flow of 6f29f97 (its tree's slew fix of
 d128ecb on R9's placement, outside the stamps); R10 on fb711e9 with the flow of e3faf2d (R8's), rebuilt from synthesis;
-R11, the same again on another machine, and T19 on the top RTL of ce8ba52 with the flow
+R11, the same again on another machine; T20 on the top RTL of ce8ba52 with the flow of b5982e8 (the current flow) and R11's routed views; T19 on ce8ba52 with the flow
 of 7e241d5 and R11's global-route views; T18 on ce8ba52 with the flow of e3faf2d and R10's views;
 T17 on the top RTL of ce8ba52
 with the flow of e3faf2d and the rebuilt slice's placement views, its global
@@ -94,29 +100,29 @@ parasitics, so it is an estimate.
 | Slice clock slew at TT / port-register skew at SS | 60 ps / 47.05 ps | 66.3 / 108.9 ps (misses, 1 of 12,679 pins over 60 ps, 26 of 3,068 port registers over; R10: 68.8 / 109.1 ps; R8: 74.4 / 99.9 ps) | R11 with its ECO, `signoff` clocks; R10, R8 |
 | Slice clock slew at SS, every clock pin | 60 ps | 182.7 ps (miss, 482 of 15,154 tree pins over at SS, 145 at FF; R10: 182.6 ps, 468 over; R8: 216.0 ps, 523 over; R7: 338.5 ps; gate copies on one register tree: 55.5 ps after the global-route repair, every mode and corner within 60 ps, not routed) | R11, R10, R8, `make slice-clock-check`; d128ecb on R9's placement, `make slice-clock-check-grt` |
 | Slice clock trunk share | 90% | 94.7% of 14,127.2 um (R10: 94.8%; R8: 94.6%) | R11, R10, R8, `make slice-clock-check` |
-| Top clock slew, every clock pin, SS and FF, both modes | 60 ps | 321.9 ps at SS and 313.8 ps at FF at `clkbuf_split_21/A` on the final database after one detailed-route iteration, 421 of 19,084 tree pins over at SS and 223 at FF (miss, estimate on the slice's global-route views; after the global route's repair: 200.3 ps, 193 over). T20, with the long-clock-net repeaters after the splits, reads 110.6 ps at SS and 174 pins over after the global route's repair, not routed | T19, `make top-clock-check`, the step of `make signoff`; T20, `make top-clock-check-grt` |
-| Top clock trunk share | 90% | 88.8% of 20,592.0 um on M6 and M7 on the final database (miss; 100.0% of 20,476.1 um at global route after repair) | T19, as above |
+| Top clock slew, every clock pin, SS and FF, both modes | 60 ps | 168.9 ps at SS and 162.4 ps at FF at `clkbuf_5_7_0_clk/A` on the final database after one detailed-route iteration, 399 of 19,066 tree pins over at SS and 206 at FF (miss, estimate on R11's routed views; after the global route's repair: 110.6 ps, 174 over; T19 final: 321.9 ps, 421 over) | T20, `make top-clock-check`, the step of `make signoff`; T19 |
+| Top clock trunk share | 90% | 88.4% of 21,900.7 um on M6 and M7 on the final database (miss; 100.0% of 21,754.6 um at global route after repair; T19 final: 88.8%) | T20, as above |
 | Top setup WNS after placement | -47 ps or better | -674.8 ps (miss, estimate on R11's routed views and typical-only SRAM views; T19 on R11's global-route views: -715.6 ps; T16 on R8's views: -567.0 ps, u_buffer1's link RAM into run_pair over a net stretched by the final spread) | T20, T19, T16 |
 | Top scan chains, longest hop between neighbours | short | 132.2 um (T8: 1,060.8 um from a chain's last flop to its port) | T10, `check_floorplan.tcl` |
 | Top hold WNS after the clock tree and repair, FF / SS | 0 ps | -123.3 / -153.2 ps after 6,251 hold buffers (miss, estimate on R11's routed views; T19 on the global-route views: -123.6 / -159.3 ps after 11,651; T16: -119.0 / -145.6 ps) | T20, T19, T16 |
 | Top flops' mean clock arrival after the tree, SS | as low as the slices allow | 750.5 ps (564.1 to 965.9 ps), the slices' clock pins with their views' latency within 12.3 ps of it (estimate on R11's routed views; T19: 726.2 ps; T14: 813.2 ps) | tree of T20 |
 | Top global-route overflow | 0 | 15,854 after ten congestion iterations by the router's table, first route (miss; T19: 16,913; T16: 14,511; T14: 244,621, left after repair) | T20, T19, T16, T14 |
-| Top detailed-route violations | 0 | 132,137 after one iteration of 1 h 23 min (miss; T14: 1,145,412 after one; T11: 1,383,646) | T19, T14, T11 |
+| Top detailed-route violations | 0 | 129,597 by the router's count after one iteration of 1 h 3 min; the sign-off routing check reads 107,450 rule violations and 24,216 shorts, no open net (miss; T19: 132,137; T14: 1,145,412 after one) | T20, `signoff run --only` with the routing check; T19, T14 |
 | Top static IR drop, estimate on placement | 2% | 2.243% / 2.314% on VDD / VSS (miss; 23.14% / 12.33% with the old grid on T8) | T10, `make signoff-ir-estimate-top` |
 | Top axi_clk flops against core flops, mean clock arrival | balanced | 1,024.4 against 1,013.7 ps (T7 without the axi_clk chain: about 90 against 1,017 ps) | tree of T8 |
 | Slice utilization | 52% | 51.5% at the floorplan, 55.8% placed, 59.6% at global route | P8, G13 |
-| SLVT share, slice / top, of the netlist handed over | 35% at most | slice 28.94% on R11's final database (R10: 28.95%); top 26.40% with the slices' cells and 19.59% of its own on T19's final database with R11's final slices | R11, `make checks-slvt-slice CHECK_STAGE=6_final`, the step of `make signoff`; T19 with R11, `make checks-slvt-top` on T19's `6_final.odb` |
+| SLVT share, slice / top, of the netlist handed over | 35% at most | slice 28.94% on R11's final database (R10: 28.95%); top 26.30% with the slices' cells and 19.30% of its own on T20's final database with R11's final slices | R11 and T20, `make checks-slvt-slice checks-slvt-top CHECK_STAGE=6_final`, the steps of `make signoff` |
 | Slice instances | 26,000 planned | 74,046 placed, 84,797 at global route | P8, G13 |
 | Top cells at synthesis, buffers and ties aside | 48,000 at most (1.5 x the locked 32,000) | 46,799 (T8: 80,085) | `signoff --only size` on ce8ba52 |
-| Scan shift, every chain of both levels, netlist handed over | pass | pass: slice on R10's and R11's final databases (4 chains of 3,170, 3,170, 3,170 and 3,169 flops, 3,698 shift cycles); top on T19's final database with R11's final slices (20 chains, 3,928 shift cycles) | R11, `make checks-scan-slice CHECK_STAGE=6_final`, the step of `make signoff`; T19 with R11, `make checks-scan-top` on T19's `6_final.odb` |
+| Scan shift, every chain of both levels, netlist handed over | pass | pass: slice on R10's and R11's final databases (4 chains of 3,170, 3,170, 3,170 and 3,169 flops, 3,698 shift cycles); top on T20's final database with R11's final slices (20 chains, 3,928 shift cycles) | R11 and T20, `make checks-scan-slice checks-scan-top CHECK_STAGE=6_final`, the steps of `make signoff` |
 | Four-state reset, control outputs known | none unknown | none (slice 16, top 35 outputs) | `make checks-fourstate` (the top's again on 6ae9866, where an Icarus build error of cdb9d8e is gone) |
 | Gate-level bench, synthesized slice | pass | pass, three random starts and all ones | `signoff --only gatesim` |
 | RTL coverage, lines and branches | 90% | slice 100% / 99.6%, top 99.86% / 99.34% (ce8ba52) | `signoff --only coverage` |
 | Mutants, slice | 85% of the draw, 70% of control | 30 of 30, 16 of 20 (mutant 104 now caught by the malformed run; 15 of 20 on fb711e9 with the earlier bench) | `signoff --only mutants` with the bench of e90b37b |
 | Mutants, top | 85% of the draw, 70% of control | 30 of 30, 20 of 20 (ce8ba52) | `signoff --only mutants` |
 | Sign-off run on the routed slice | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 23 checks pass (drc, lvs, routing, mutants, coverage, gatesim, power, crossings and equiv among them) and every failure is on the pending list: slack (setup -30.8 ps at SS on 30 endpoints, hold -25.2 ps at FF), clocks (port skew 108.9 ps, clock slew 66.3 ps at TT on one pin), electrical (5,880 slew misses at SS) and ir (VSS 1.012%, VDD 0.992%). The run wrote the figures now in runs/signoff.csv | `signoff run --record` on R11 with its ECO |
-| Sign-off run on the top's layout | SIGNOFF PASS | no whole run yet: the run of every check on T14 passed lock, size, design, equiv, placement, bench, coverage, gatesim, crossings, grid, rtl and power (structure after six unread AXI data bits were listed) and was ended by the OOM killer in drc at 47.4 GB; its timing checks read setup -1,267.0 ps, hold -450.5 ps at FF and 28,982 slew misses, and its timing audit ran past 60 minutes | `signoff run` on T14 |
-| Top setup / hold WNS, extracted, slice views | 0 ps | -1,159.2 ps at SS / -152.2 ps at FF on a routing of 132,137 violations (misses, estimate on the slice's global-route views; T14: -1,280.4 / -450.5 ps) | T19, T14, final stage |
+| Sign-off run on the top's layout | SIGNOFF PASS | no whole run: on T20, runs of the checks in groups pass lock, size, design, bench, coverage, mutants (30 of 30, 20 of 20), gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power (517.5 mW at TT), ir (VDD 1.088%, VSS 1.011% against 2%, fed over the 172 M9 pin shapes of each supply), corners and parasitics; routing, slack and electrical fail, each on the pending list; levels and goals stay open; drc was ended by the OOM killer at 31.2 GB in its main process, so drc and lvs have no result; the timing audit that clocks, sdc, constrained and exceptions read had not ended after 2 h 40 min | `signoff run --only` in four groups on T20 (runs/top_route_t20.rst) |
+| Top setup / hold WNS, extracted, slice views | 0 ps | setup -1,149.2 ps at SS (7,614 endpoints), hold -175.7 ps at SS and -143.5 ps at FF, output setup -338.8 ps, output hold -28.8 ps at FF, on a routing of 129,597 violations (misses, estimate on R11's routed views and typical-only SRAM views; T19: -1,159.2 / -152.2 ps; T14: -1,267.0 / -450.5 ps) | T20, `signoff run --only` with the timing checks; T19, T14 |
 | Flat timing across the hierarchy, setup / hold at SS in func mode | 0 ps | -936.4 / -667.2 ps (misses; FF -400.1 / -416.7 ps; shift mode meets setup, hold -343.7 ps) | sessions of `make signoff-flat` on T11 with R6 |
 | Static IR drop with layout, top / slice, estimate at default activity | 2% / 1% | 2.829% / 1.197% on VDD (misses) | `make signoff-ir` on T11 with R6 |
 
@@ -252,9 +258,7 @@ stamps in the same way. Three iterations leave far too much overflow (T9), ten s
 `GRT_ALLOW_OVERFLOW=1` does the same for the slice. The slice's runs R10
 and R11 and their ECOs were made with `GRT_ALLOW_OVERFLOW=1 DROUTE_END_ITER=9 THREADS=8`;
 the route repair stage that follows detailed routing works off what ten
-iterations leave. The top's own folder holds no run of the current flow:
-T19 was made in a folder of its own with `TOP=build/dpx_top_t19
-SLICE_VIEWS=build/dpx_slice/views_grt TOP_SLICE_PREREQ= THREADS=6
-TOP_GRT_ALLOW_OVERFLOW=1 TOP_GRT_ITERATIONS=10`, on the views of the slice's
-global route.
+iterations leave. The top's run T20 was made in its own folder with the
+same three variables and `TOP_GRT_ALLOW_OVERFLOW=1 TOP_GRT_ITERATIONS=10
+TOP_DROUTE_END_ITER=0`, one detailed-route iteration.
 `make signoff` has not been run to its end.
