@@ -203,3 +203,37 @@ each with its own ``--out``, read T20 and R11's sign-off report:
 
 Hold now leads from the TM ports into the links' flops, where T14 led from
 the configuration block; those paths were not traced.
+
+Project steps of make signoff on T20 with R11
+---------------------------------------------
+
+``make signoff-ir`` and ``make -k signoff-flat`` (views from the flow's
+extraction of both levels; default activity 0.2, so the drops are
+estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - T20 with R11
+     - T11 with R6
+   * - IR drop, top, 44 assumed bumps a supply, limit 2%
+     - VDD 2.786% (19.50 mV), VSS 2.857% (20.00 mV); 525.0 mW
+     - 2.829% / 2.914%
+   * - IR drop, each slice fed where the top's vias land, limit 1%
+     - VDD 0.987%, VSS 1.000% (7.00 mV, counted as over)
+     - 1.197% / 1.081%
+   * - flat setup / hold, func, SS
+     - -1,181.4 / -338.0 ps
+     - -936.4 / -667.2 ps
+   * - flat setup / hold, func, FF
+     - -529.1 / -186.8 ps
+     - -400.1 / -416.7 ps
+   * - flat setup / hold, shift, SS / FF
+     - 779.5 / -199.4 ps; 833.1 / -147.1 ps
+     - hold -343.7 / -361.5 ps
+
+Flat setup ends where the grouped sign-off run's does, in ``u_slice0``'s
+return input register. Flat hold starts at the ingress ports and ends at
+``u_slice0/u_ingress_stage/beat_skid``, the registers where the slice alone
+reads -25.2 ps at FF; the added miss at the top was not traced.

@@ -123,8 +123,8 @@ parasitics, so it is an estimate.
 | Sign-off run on the routed slice | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 23 checks pass (drc, lvs, routing, mutants, coverage, gatesim, power, crossings and equiv among them) and every failure is on the pending list: slack (setup -30.8 ps at SS on 30 endpoints, hold -25.2 ps at FF), clocks (port skew 108.9 ps, clock slew 66.3 ps at TT on one pin), electrical (5,880 slew misses at SS) and ir (VSS 1.012%, VDD 0.992%). The run wrote the figures now in runs/signoff.csv | `signoff run --record` on R11 with its ECO |
 | Sign-off run on the top's layout | SIGNOFF PASS | no whole run: on T20, runs of the checks in groups pass lock, size, design, bench, coverage, mutants (30 of 30, 20 of 20), gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power (517.5 mW at TT), ir (VDD 1.088%, VSS 1.011% against 2%, fed over the 172 M9 pin shapes of each supply), corners and parasitics; routing, slack and electrical fail, each on the pending list; levels and goals stay open; drc was ended by the OOM killer at 31.2 GB in its main process, so drc and lvs have no result; the timing audit that clocks, sdc, constrained and exceptions read had not ended after 2 h 40 min | `signoff run --only` in four groups on T20 (runs/top_route_t20.rst) |
 | Top setup / hold WNS, extracted, slice views | 0 ps | setup -1,149.2 ps at SS (7,614 endpoints), hold -175.7 ps at SS and -143.5 ps at FF, output setup -338.8 ps, output hold -28.8 ps at FF, on a routing of 129,597 violations (misses, estimate on R11's routed views and typical-only SRAM views; T19: -1,159.2 / -152.2 ps; T14: -1,267.0 / -450.5 ps) | T20, `signoff run --only` with the timing checks; T19, T14 |
-| Flat timing across the hierarchy, setup / hold at SS in func mode | 0 ps | -936.4 / -667.2 ps (misses; FF -400.1 / -416.7 ps; shift mode meets setup, hold -343.7 ps) | sessions of `make signoff-flat` on T11 with R6 |
-| Static IR drop with layout, top / slice, estimate at default activity | 2% / 1% | 2.829% / 1.197% on VDD (misses) | `make signoff-ir` on T11 with R6 |
+| Flat timing across the hierarchy, setup / hold at SS in func mode | 0 ps | -1,181.4 / -338.0 ps (misses; FF -529.1 / -186.8 ps; shift mode meets setup, hold -199.4 ps at SS; T11 with R6: -936.4 / -667.2 ps) | sessions of `make signoff-flat` on T20 with R11 |
+| Static IR drop with layout, top / slice, estimate at default activity | 2% / 1% | top 2.786% on VDD and 2.857% on VSS at the 44 assumed bumps of each supply (miss); slice 0.987% on VDD and 1.000% on VSS, which the step counts as over (T11 with R6: 2.829% / 1.197% on VDD). The sign-off ir check, fed over every M9 pin shape, passes the top at 1.088% | `make signoff-ir` on T20 with R11; `signoff run --only` with ir on T20 |
 
 The rate misses are measured on the RTL by `make rates-rtl`, which runs the
 bench's uniform mode (run record *Line rate of the RTL under uniform
